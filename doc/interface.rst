@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and ordering of the stash slice
 .. ===========================================================================
 
-==========================================
+===========================================
 Whitney-SF stash slice: interface datasheet
-==========================================
+===========================================
 
 1. Overview
 ===========
@@ -688,9 +688,10 @@ or resource.
 | Two fills that need an entry when    | Each waits in the update intake, in order,      |
 | none is free                         | until an entry is free                          |
 +--------------------------------------+-------------------------------------------------+
-| AHB access during a mesh reset       | ERROR, nothing changes                          |
+| AHB access during a mesh reset       | ERROR and nothing changes, except for ``ID``    |
+|                                      | and ``STATUS``, which are read as usual         |
 +--------------------------------------+-------------------------------------------------+
 | AHB write during a settings transfer | Sent by the next transfer                       |
 +--------------------------------------+-------------------------------------------------+
-| Traffic during a fabric reset        | Continues with the last settings               |
+| Traffic during a fabric reset        | Continues with the last settings                |
 +--------------------------------------+-------------------------------------------------+

@@ -1,0 +1,779 @@
+.. ===========================================================================
+.. spec.rst : specification of the stash slice
+.. ===========================================================================
+
+=====================================
+Whitney-SF stash slice: specification
+=====================================
+
+1. Design
+=========
+
+Whitney-SF is one slice of the coherent I/O bridge of a 64-core SoC. It takes
+untargeted stash hints from the I/O bridge, looks each line up in its share of
+an inclusive snoop filter over the cores' 512 KB L2 caches, and issues the
+stash with its line to the core that last owned the line, or to the LLC. Fill
+and evict messages from the mesh stop keep the filter current, and a fill into
+a full set sends a back-invalidation. The slice runs at 1.2 GHz in ASAP7 and
+sustains one hint and one filter update a cycle when addresses are spread
+evenly.
+
+The design has two levels. The top level ``stash_slice`` contains the hint
+intake, the line buffer, the race tracker, the mesh interfaces and the
+AHB-Lite registers. The partition ``filter_part`` contains two filter banks.
+It is built once and placed four times (``u_part0`` to ``u_part3``, all at
+R0), and partition p serves banks 2p and 2p+1. The planned size is about
+62,000 cells in each partition and 32,000 at the top, 280,000 in all, with 60
+SRAMs.
+
+Everything that is seen at the ports and registers is specified in
+"Whitney-SF stash slice: interface datasheet", which is binding and is called
+the datasheet below.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+Each level is built from the units in the next table, one module to a file.
+
++-----------+--------------------------------+----------------------------------------------------------+
+| Level     | Unit                           | Function                                                 |
++===========+================================+==========================================================+
+| Top       | ``hint_intake``                | Valid/ready intake with the bank hash ahead of its       |
+|           |                                | register, line buffer slot allocation                    |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``line_buffer``                | Four 64x256 SRAMs as two pairs of 64 lines, one write    |
+|           |                                | and one read a cycle                                     |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``race_tracker``               | Pool of 32 entries shared by all banks, one-cycle        |
+|           |                                | address match, waiting hints                             |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``update_intake``              | Credit receiver for updates, bank hash ahead of the      |
+|           |                                | register, entry reservation for each fill                |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``ack_intake``                 | Credit receiver for acknowledges                         |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``bank_router``                | Credits and request queues to the eight banks, result    |
+|           |                                | collection                                               |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``stash_egress``,              | Credit senders on the east edge, ordered per line (rule  |
+|           | ``binv_egress``                | 5)                                                       |
++-----------+--------------------------------+----------------------------------------------------------+
+| Top       | ``ahb_regs``                   | AHB-Lite slave, settings, counters and the crossing      |
+|           |                                | between the clocks                                       |
++-----------+--------------------------------+----------------------------------------------------------+
+| Partition | ``filter_bank`` (x2)           | Request queue, SRAM port arbiter, sweep, read, correct,  |
+|           |                                | compare, decide, write back                              |
++-----------+--------------------------------+----------------------------------------------------------+
+| Partition | ``secded_dec``, ``secded_enc`` | One of each per way                                      |
++-----------+--------------------------------+----------------------------------------------------------+
+| Both      | ``sram_*``, ``clock_gate``,    | Wrappers for macros and special cells                    |
+|           | ``sync_2ff``, ``reset_sync``   |                                                          |
++-----------+--------------------------------+----------------------------------------------------------+
+
+A filter entry holds a 24-bit tag, a 2-bit state, a 6-bit last owner, a 16-bit
+sharer vector with one bit for each group of four cores, 7 SEC-DED check bits
+over those 48 bits and a not-recently-used bit, 56 bits in all (datasheet,
+section 7.1). A set is 56 x ``WAYS`` bits, so 8 ways fill one 448-bit row
+across seven 256x64 SRAMs. Every operation reads the whole row, corrects it,
+compares and writes the whole row back, because the macros have no write mask.
+
+2.2 Pipeline
+------------
+
+An uncontended hint is issued as a stash request 8 cycles after it was taken,
+one cycle inside the limit of 9. The next table gives the clock edge at which
+each step is registered, counted from edge 0, where the hint is taken.
+
++------+------------------+----------------------------------------------------------------+
+| Edge | Level            | Step                                                           |
++======+==================+================================================================+
+| 0    | Top              | Header, bank number and line registered at the west edge       |
++------+------------------+----------------------------------------------------------------+
+| 1    | Top to partition | Request registered in the partition input register, line       |
+|      |                  | written into the line buffer                                   |
++------+------------------+----------------------------------------------------------------+
+| 2    | Partition        | Bank arbitration, SRAM read address taken by the macro         |
++------+------------------+----------------------------------------------------------------+
+| 3    | Partition        | Raw row registered                                             |
++------+------------------+----------------------------------------------------------------+
+| 4    | Partition        | SEC-DED correction of every way, tag compare                   |
++------+------------------+----------------------------------------------------------------+
+| 5    | Partition        | Target decided, new row encoded into the write-back register,  |
+|      |                  | result into the output register                                |
++------+------------------+----------------------------------------------------------------+
+| 6    | Partition to top | Result registered in the top near the line buffer, write-back  |
+|      |                  | takes the SRAM                                                 |
++------+------------------+----------------------------------------------------------------+
+| 7    | Top              | Tracker check, line buffer read address taken by the macro     |
++------+------------------+----------------------------------------------------------------+
+| 8    | Top              | Line and header registered at the east edge, stash request     |
+|      |                  | issued                                                         |
++------+------------------+----------------------------------------------------------------+
+
+The bank reads its row at edge 2 and writes it back at edge 6, so each
+operation takes the SRAM port twice, and the write-back has priority there.
+The spare cycle is kept for a second route stage to the far partitions, to be
+used only if placed timing needs it. The stash then leaves at edge 9, which
+still meets the limit.
+
+An update is registered at the east edge with its bank number, which is
+computed ahead of the register. The update intake reserves a tracker entry for
+each fill when it sends the fill to its bank, and the update then follows
+steps 1 to 6. The partition reports the outcome of each fill on its
+``evict_`` ports at edge 5, either a victim to back-invalidate or an entry to
+free. The top writes the tracker entry at edge 6 and sends the
+back-invalidation at edge 7. An evict needs no entry.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The design uses two SRAM macros of the ASAP7 kit, as the next table shows.
+
++-------------+----------------------+--------------+-------------+------------------------------------+
+| Use         | Macro                | Size (um)    | Count       | Organisation                       |
++=============+======================+==============+=============+====================================+
+| Filter rows | ``fakeram_256x64``   | 16.72 x 42.0 | 7 a bank,   | 256 sets, one row across 7 macros  |
+|             |                      |              | 56 in all   |                                    |
++-------------+----------------------+--------------+-------------+------------------------------------+
+| Line buffer | ``fakeram7_64x256``  | 33.25 x 46.8 | 4 at the    | Pair A holds lines 0 to 63, pair B |
+|             |                      |              | top         | lines 64 to 127, 512 bits a line   |
++-------------+----------------------+--------------+-------------+------------------------------------+
+
+Both macros are single ported, with no write mask, and their LEF pins lie on
+one side edge on M4. Their Liberty is typical only, so the SRAM instances are
+timed with a 10% derate, and figures that rest on these views are
+estimates. The kit's model of ``fakeram7_64x256`` is an empty stub and that of
+``fakeram_256x64`` ORs each write into the array, so the project writes its
+own behavioural models of both and names them as the macro models in the
+sign-off configuration.
+
+3.2 Bank capacity
+-----------------
+
+A bank operation reads the row and writes it back, so a bank serves at most
+one operation every two cycles, and the eight banks together serve four. The
+evenly spread load of one hint and one update a cycle is 2 operations over 8
+banks, a quarter of an operation a cycle for each bank. Half the capacity of
+each bank is therefore left for bunched addresses and same-set waits.
+
+3.3 Line buffer
+---------------
+
+The line buffer takes one write and one read in a cycle by putting them in
+different pairs. The read for the next cycle is known one cycle ahead, so the
+slot allocator picks a free slot in the other pair. When only the busy pair has
+free slots, the line waits one cycle in the intake register. ``br_hint_ready``
+falls only when the intake register is still full or all 128 slots are in use.
+
+4. Sizing parameter
+===================
+
+The parameter ``WAYS`` sets the ways per set and may lie between 4 and 10.
+Throughput does not depend on it. A bank needs ceil(56 x ``WAYS`` / 64) SRAMs,
+as the next table shows for each allowed value.
+
++-------+----------+--------------+--------------------+
+| WAYS  | Row bits | SRAMs a bank | SRAMs in the slice |
++=======+==========+==============+====================+
+| 4     | 224      | 4            | 36                 |
++-------+----------+--------------+--------------------+
+| 5     | 280      | 5            | 44                 |
++-------+----------+--------------+--------------------+
+| 6     | 336      | 6            | 52                 |
++-------+----------+--------------+--------------------+
+| 7     | 392      | 7            | 60                 |
++-------+----------+--------------+--------------------+
+| 8     | 448      | 7            | 60                 |
++-------+----------+--------------+--------------------+
+| 9     | 504      | 8            | 68                 |
++-------+----------+--------------+--------------------+
+| 10    | 560      | 9            | 76                 |
++-------+----------+--------------+--------------------+
+
+``WAYS`` is chosen after trial synthesis as the value that brings the
+partition nearest 62,000 cells, with the macro count that follows from the
+table. Four ways take about a third off the partition. The current setting is
+``WAYS`` = 8, which fills one row of 7 SRAMs with no spare bits. The
+trial-synthesis record, with cells and macro count for the chosen value, is
+kept with the run records.
+
+5. Clocks and modes
+===================
+
+The design has two functional clocks, asynchronous to each other, and two
+modes, as the next table shows.
+
++---------+----------------+--------------------+------------------+
+| Clock   | Port           | func               | scan             |
++=========+================+====================+==================+
+| Mesh    | ``clk_mesh``   | 833 ps (1.2 GHz)   | 10 ns (100 MHz)  |
++---------+----------------+--------------------+------------------+
+| Fabric  | ``clk_fabric`` | 1666 ps (600 MHz)  | 10 ns (100 MHz)  |
++---------+----------------+--------------------+------------------+
+
+Mode ``func`` is functional operation. Mode ``scan`` is scan shift, with
+``scan_mode`` and ``scan_en`` at 1 and all scan clocks at 100 MHz. Both modes
+are timed with the margins of the next table.
+
++--------------------+------------------------------------------+
+| Item               | Value                                    |
++====================+==========================================+
+| Setup uncertainty  | 25 ps                                    |
++--------------------+------------------------------------------+
+| Hold uncertainty   | 8 ps                                     |
++--------------------+------------------------------------------+
+| On-chip variation  | 5%, early and late, on cells and nets    |
++--------------------+------------------------------------------+
+| SRAM instances     | 10% (typical views only)                 |
++--------------------+------------------------------------------+
+| Slow corner        | SS, 0.63 V, 100 C                        |
++--------------------+------------------------------------------+
+| Fast corner        | FF                                       |
++--------------------+------------------------------------------+
+
+Settings cross from the fabric clock to the mesh clock as one held word, moved
+by a four-phase request and acknowledge handshake. The held-data register is
+not reset while a handshake is open. Counters and status cross the other way
+as held snapshots. Synchronizers and clock gates are instantiated through
+their wrappers (``sync_2ff``, ``reset_sync``, ``clock_gate``).
+
+6. Resets
+=========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in its own domain. All other
+flip-flops take a synchronous reset from the synchronized signal, or none,
+because no ASAP7 scan flip-flop has an asynchronous reset. Each domain's reset
+state is also synchronized into the other domain. The datasheet, section 2,
+gives the behaviour, which the next table summarizes.
+
++--------------------+------------------------------------------------------------------+
+| Case               | Behaviour                                                        |
++====================+==================================================================+
+| Mesh reset alone   | The west and east ports are quiet and the mesh inputs are        |
+|                    | ignored. AHB accesses other than to ``ID`` and ``STATUS`` get    |
+|                    | ERROR. After the release every bank sweeps its 256 sets and the  |
+|                    | mesh side fetches the settings, and the slice then becomes ready |
+|                    | and pulses its initial credits.                                  |
++--------------------+------------------------------------------------------------------+
+| Fabric reset alone | The AHB-Lite slave ignores transfers, and traffic runs on with   |
+|                    | the mesh copy of the settings. After the release the fabric side |
+|                    | sends its reset values to the mesh side once. A transfer that    |
+|                    | was open is abandoned.                                           |
++--------------------+------------------------------------------------------------------+
+| Both resets        | As a mesh reset, with the settings fetch held until the fabric   |
+|                    | reset has ended.                                                 |
++--------------------+------------------------------------------------------------------+
+| Leaving scan mode  | Needs a mesh reset, because scan shift leaves the SRAM contents  |
+|                    | undefined.                                                       |
++--------------------+------------------------------------------------------------------+
+
+Both resets must stay asserted for at least 8 cycles of ``clk_fabric``
+(13.4 ns, 16 mesh cycles), with both clocks running. The length covers the
+worst case, a reset that meets an open transfer between the clocks. The other
+domain needs up to three cycles of its own clock to see the reset through its
+synchronizer and one more to drop its request or acknowledge. The resetting
+domain must then see that drop through its own synchronizer, three cycles of
+its clock, before it leaves reset, or it would start with a stale handshake.
+For a mesh reset this is 3 + 1 fabric cycles and 3 mesh cycles, 5.5 fabric
+cycles in all. For a fabric reset it is 3 + 1 mesh cycles and 3 fabric cycles,
+5 fabric cycles in all. Eight fabric cycles cover both, with 2.5 cycles left
+for the phase between the clocks.
+
+The mesh stop must be reset with ``rst_mesh_n``, so that no acknowledge sent
+before a mesh reset arrives after it and frees a reused tracker entry.
+
+7. Sizes and margins
+====================
+
+7.1 Partition outline
+---------------------
+
+The partition outline follows from its cell and macro area at 62%
+utilization. With the estimate of about 0.12 um2 a cell, the working is as
+follows.
+
++----------------------+----------------------------+----------------+
+| Item                 | Working                    | Value          |
++======================+============================+================+
+| Cell area            | 62,000 x 0.12 um2          | about 7,400    |
+|                      |                            | um2            |
++----------------------+----------------------------+----------------+
+| SRAM area            | 14 x 16.72 x 42.0 um       | 9,830 um2      |
++----------------------+----------------------------+----------------+
+| Outline area at 62%  | (7,400 + 9,830) / 0.62     | 27,790 um2     |
++----------------------+----------------------------+----------------+
+| Side of a square     | sqrt(27,790)               | about 166 um   |
++----------------------+----------------------------+----------------+
+
+The cell area measured by trial synthesis replaces the estimate. The outline
+is then recomputed from it and fixed at RTL freeze.
+
+7.2 Die outline
+---------------
+
+The four partitions sit 2 by 2, with 12 um channels between them, above a
+south band 60 um tall that holds the top-level logic. The next table gives the
+die and checks that the band holds the top.
+
++--------------------+----------------------------+--------------+
+| Item               | Working                    | Value        |
++====================+============================+==============+
+| Width              | 2 x 166 + 12               | 344 um       |
++--------------------+----------------------------+--------------+
+| Height             | 2 x 166 + 12 + 60          | 404 um       |
++--------------------+----------------------------+--------------+
+| Aspect             | 404 / 344 (limit 1.2)      | 1.17         |
++--------------------+----------------------------+--------------+
+| South band         | 344 x 60                   | 20,640 um2   |
++--------------------+----------------------------+--------------+
+| Top cells          | 32,000 x 0.12 um2          | 3,840 um2    |
++--------------------+----------------------------+--------------+
+| Line buffer macros | 4 x 33.25 x 46.8 um        | 6,220 um2    |
++--------------------+----------------------------+--------------+
+| Band use           | (3,840 + 6,220) / 20,640   | 49%          |
++--------------------+----------------------------+--------------+
+
+The band can grow by about 8 um before the aspect passes 1.2 (344 x 1.2 =
+412.8 um). The rest of the band is left for the repeaters of the line route
+and of the requests to the north partitions.
+
+7.3 Split between the levels
+----------------------------
+
+The partition ports are registered on both sides of the boundary, so each
+crossing is one register-to-register path. Of the 833 ps period, about 650 ps
+go to the top side and 180 ps to the partition side. The split is uneven
+because the top side carries the route. The far partition's pins are 450 to
+540 um from the top's registers, and that route with its repeaters, the launch
+register and the derates takes most of the cycle. The partition side is only a
+pin buffer and a short wire to the port register next to the pin.
+
+In the partition's constraints the 650 ps are the input delay of the ``req_``
+ports and the output delay of the ``rsp_`` and ``evict_`` ports. That leaves
+833 - 650 - 25 = 158 ps inside the partition after setup uncertainty. The bank
+hash is computed ahead of the intake register, so the hop carries no logic.
+Setup is checked at all four instances, and hold at the nearest one, where the
+route is shortest.
+
+7.4 Port budgets
+----------------
+
+The top's port budgets are the outside delays of the next table, counted from
+the mean clock arrival at the port registers. What is left inside, after the
+25 ps setup uncertainty, is for the pin buffer, the wire to the register and
+any logic ahead of it, before the 5% derate.
+
++--------------------+--------------+----------+-------------+----------------------------------------------+
+| Edge               | Clock period | Outside  | Left inside | Logic ahead of or behind the port register   |
++====================+==============+==========+=============+==============================================+
+| West (``br_``)     | 833 ps       | 330 ps   | 478 ps      | Bank hash (two XOR levels) ahead of the      |
+|                    |              |          |             | intake register. ``br_hint_ready`` comes     |
+|                    |              |          |             | straight from a register.                    |
++--------------------+--------------+----------+-------------+----------------------------------------------+
+| East (``mesh_``)   | 833 ps       | 420 ps   | 388 ps      | Bank hash of the update address ahead of its |
+|                    |              |          |             | register. Outputs come straight from the     |
+|                    |              |          |             | egress registers.                            |
++--------------------+--------------+----------+-------------+----------------------------------------------+
+| South (``ahb_``)   | 1666 ps      | 750 ps   | 891 ps      | Address decode into the data-phase register. |
+|                    |              |          |             | Read data comes from a register.             |
++--------------------+--------------+----------+-------------+----------------------------------------------+
+
+The minimum outside delay is 0 on all ports, so hold is met inside the slice.
+
+7.5 Clock insertion
+-------------------
+
+The insertion limit is 645 ps from the corner pin to any clock pin over both
+levels, with at most 120 ps of skew. The next table gives its split.
+
++--------------------------------------------------+----------+
+| Segment                                          | Budget   |
++==================================================+==========+
+| Corner pin to the farthest partition clock pin   | 300 ps   |
++--------------------------------------------------+----------+
+| Partition clock pin to its registers and SRAMs   | 300 ps   |
++--------------------------------------------------+----------+
+| Total, derated at SS                             | 600 ps   |
++--------------------------------------------------+----------+
+| Margin to the 645 ps limit                       | 45 ps    |
++--------------------------------------------------+----------+
+
+The farthest partition clock pin is that of the northeast partition, in the
+middle of its south edge, about 261 um east and 238 um north of the corner
+pin. The branches to the other three partitions are matched to it. The top's
+own flip-flops get a local tree matched to the partitions' internal
+insertion. SRAM clock pins hang on the register tree, because a separate macro
+tree spreads the SRAM arrivals beyond what the 120 ps skew limit allows.
+
+7.6 Static IR drop
+------------------
+
+The static drop limit of 3% is shared between the levels, since their drops
+add. The next table gives the shares with the macro power that the limit
+assumes.
+
++------------+--------+------------+--------------------------------------------------+
+| Level      | Share  | At 0.63 V  | Macro load                                       |
++============+========+============+==================================================+
+| Partition  | 1.0%   | 6.3 mV     | 14 x ``fakeram_256x64`` at 3 mW, 42 mW           |
++------------+--------+------------+--------------------------------------------------+
+| Top        | 2.0%   | 12.6 mV    | 4 x ``fakeram7_64x256`` at 5 mW, 20 mW, and the  |
+|            |        |            | current of the four partitions (168 mW of SRAM)  |
++------------+--------+------------+--------------------------------------------------+
+| Both       | 3.0%   | 18.9 mV    | 188 mW of SRAM in all                            |
++------------+--------+------------+--------------------------------------------------+
+
+The top takes the larger share because its M7 straps carry the current of all
+four partitions and of the band to the feed points, while each partition's
+grid carries only its own current across at most 166 um. The partition's
+supply pins are its M6 straps. The top's supply pins are its M7 straps, and
+its drop check takes the feed points at their crossings with the SoC's straps,
+on a 40 um grid.
+
+7.7 Threshold voltage
+---------------------
+
+At most 32% of the cells at each level are SLVT cells, which also bounds the
+share over both levels.
+
+7.8 Race tracker
+----------------
+
+The tracker has 32 entries in one pool shared by all banks. An entry is
+reserved for each fill when the update intake sends the fill to its bank,
+because the bank must be able to name an entry at edge 5 without waiting. The
+next table gives the load with the filter full and updates spread evenly.
+
++------------------------------+------------------------------------------+-------------------+
+| Quantity                     | Working                                  | Value             |
++==============================+==========================================+===================+
+| Fills                        | 1 update a cycle, half of them fills     | 0.5 a cycle       |
++------------------------------+------------------------------------------+-------------------+
+| Victims a bank               | 0.5 / 8 banks, filter full               | 1 every 16 cycles |
++------------------------------+------------------------------------------+-------------------+
+| Hold time of an entry        | reservation to acknowledge (48 cycles)   | 52 to 54 cycles   |
+|                              | and release                              |                   |
++------------------------------+------------------------------------------+-------------------+
+| Entries busy                 | 0.5 x 52 to 54                           | 26 to 27 of 32    |
++------------------------------+------------------------------------------+-------------------+
+| Reservations idle in a bank  | 0.5 x 6 to 7 cycles                      | 3 to 4            |
++------------------------------+------------------------------------------+-------------------+
+| Demand with four a bank      | 52 to 54 / 16                            | 3.3 to 3.4 of 4   |
++------------------------------+------------------------------------------+-------------------+
+
+An entry is held from the reservation until its acknowledge has arrived and
+its waiting hints have left, about 52 to 54 cycles for an acknowledge 48 cycles
+after the back-invalidation. About 26 of the 32 entries are then busy on
+average, and 3 to 4 of them are reservations that wait while their fill is in
+its bank. A fixed share of four entries a bank would be busy 3.3 of 4 on
+average. With random arrivals a bank would often find all four taken, and the
+waiting fill would block the requests behind it in that bank. The shared pool
+evens the demand over the eight banks and leaves 5 to 6 entries of headroom.
+
+The headroom is small. A mean hold time of 64 cycles uses the whole pool at
+0.5 fills a cycle, which is an acknowledge about 58 cycles after the
+back-invalidation, and bunched fills wait well before that. The ``workload``
+run measures the update rate with the 48-cycle acknowledge model.
+
+7.9 Queues and credits
+----------------------
+
+A credit loop of N cycles needs N credits to carry one transfer a cycle. Each
+queue covers the round trip of its channel at its peak rate, as the next table
+shows. The slice's own registers take 2 cycles of each mesh loop, one on each
+way.
+
++------------------------+-------+----------------------+------------------+------------------------------------------+
+| Queue                  | Depth | Credits held by      | Peak rate        | Round trip covered                       |
++========================+=======+======================+==================+==========================================+
+| Bank request queue     | 8     | Top, one count a     | 0.5 a cycle      | A loop of about 4 cycles needs 2. The    |
+|                        |       | bank                 | (bank service)   | other 6 absorb up to 2 arrivals a cycle  |
+|                        |       |                      |                  | and same-set waits of up to 5 cycles.    |
++------------------------+-------+----------------------+------------------+------------------------------------------+
+| Update intake          | 8     | Mesh stop, pulsed by | 1 a cycle        | 8 cycles, of which the slice's registers |
+|                        |       | the slice            |                  | take 2                                   |
++------------------------+-------+----------------------+------------------+------------------------------------------+
+| Acknowledge intake     | 4     | Mesh stop, pulsed by | 1 a cycle, 0.5   | 4 cycles at the peak, 8 at the sustained |
+|                        |       | the slice            | sustained        | rate. The slice takes one acknowledge    |
+|                        |       |                      |                  | every cycle.                             |
++------------------------+-------+----------------------+------------------+------------------------------------------+
+| Stash queue of the     | 8     | Slice                | 1 a cycle        | 8 cycles, of which the slice's registers |
+| mesh stop              |       |                      |                  | take 2                                   |
++------------------------+-------+----------------------+------------------+------------------------------------------+
+| Back-invalidation      | 4     | Slice                | 0.5 a cycle      | 8 cycles                                 |
+| queue of the mesh stop |       |                      | sustained        |                                          |
++------------------------+-------+----------------------+------------------+------------------------------------------+
+
+8. Address map
+==============
+
+The datasheet, section 6, gives the bit map. The set is A[7:0], the bank is
+A[16:14] ^ A[19:17] ^ A[2:0], the slice is A[13:8] ^ A[25:20] and the tag is
+A[39:17].
+
+For a fixed slice number s the map from a line address to bank, set and tag
+can be inverted, which is how the top rebuilds the address of a victim:
+
+1. The tag gives A[39:17], which contains A[19:17] and A[25:20].
+2. The set gives A[7:0], which contains A[2:0].
+3. The bank then gives A[16:14] = bank ^ A[19:17] ^ A[2:0].
+4. The slice number gives A[13:8] = s ^ A[25:20].
+
+This fixes all 40 bits (23 + 8 + 3 + 6), so two different lines of one slice
+differ in bank, set or tag, and 23 stored tag bits identify a line. Bit 23 of
+the stored tag is spare and kept at 0. Consecutive lines fall in different
+banks, because A[2:0] enters the bank hash.
+
+9. Floorplan, clocking and power grid
+=====================================
+
+9.1 Floorplan
+-------------
+
+The floorplan follows the data flow. The top routes up to M7, which is
+vertical, and the partitions use M1 to M6, so top-level wires cross a
+partition only vertically. The four partitions sit in a 2 by 2 block in the
+north with 12 um channels between them. The top-level logic fills the band
+along the south edge, the full width of the die.
+
+The 512-bit line enters on the west edge, crosses the band eastward to the line
+buffer in the band's east half, and leaves on the east edge with the stash.
+Requests go up from the band to each partition's south edge. The north
+partitions are reached over the south ones on M7, with repeaters in the
+horizontal channel. The pins are placed by interface, as the next table shows.
+
++-------------------+------------------------------------------------+------------------------------------+
+| Edge              | Ports                                          | Position                           |
++===================+================================================+====================================+
+| West              | ``br_*``                                       | Near the south band                |
++-------------------+------------------------------------------------+------------------------------------+
+| East              | ``mesh_*``                                     | Near the south band                |
++-------------------+------------------------------------------------+------------------------------------+
+| South             | ``ahb_*``, ``strap_slice_id``, ``scan_*``,     | Along the band                     |
+|                   | ``clk_fabric``, resets                         |                                    |
++-------------------+------------------------------------------------+------------------------------------+
+| Southwest corner  | ``clk_mesh``                                   | Where the mesh clock spine drops   |
++-------------------+------------------------------------------------+------------------------------------+
+
+9.2 Partition
+-------------
+
+The SRAMs stand in columns of at most three, at R0 or MY, so that the pin edge
+of each macro faces the logic of its own bank. Bank 0 is in the west half and
+bank 1 in the east half. The port registers and request queues lie along the
+south edge, next to the pins. All partition pins are on the south edge, with
+the hint requests at the west end, the update requests at the east end and the
+clock pin in the middle.
+
+9.3 Clocking
+------------
+
+The top clock tree runs on M6 and M7 from the corner pin along the band and
+drives the four partition clock pins through branches matched to the
+northeast one. The top's flip-flops and the line buffer SRAMs hang on a local
+tree matched to the partitions' internal insertion. Inside the partition the
+tree starts at the clock pin in the middle of the south edge, and the SRAM
+clock pins are on the register tree.
+
+9.4 Power grid
+--------------
+
+The grid of each level stays within its own routing layers. The partition grid uses
+M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps.
+The top uses the same rails and straps in the band and the channels, and adds
+M7 straps over the whole die as its supply pins. M8 and above are left to the
+SoC.
+
+10. Ordering rules
+==================
+
+The following rules hold between units.
+
+1. Same-set operations in one bank stay in order. A request whose set matches
+   an older operation that has not yet written back waits in the queue, with
+   no bypass. Requests to other sets may pass it. A hint and an update that
+   enter one bank in the same cycle are queued hint first.
+2. A tracker entry written at edge N is matched by every check from cycle N+1
+   on. A bank serves its operations in order, and results and fill outcomes
+   travel the same number of stages, so a hint looked up after the fill whose
+   victim is its line sees that fill's entry.
+3. A tracker entry stays live, and keeps matching, until its acknowledge has
+   arrived and every hint waiting on it has left the line buffer. Waiting hints
+   go to the LLC in the order in which they were checked, ahead of any later
+   hint to the same line.
+4. The 32 tracker entries form one pool. A fill reserves an entry when it is
+   sent to its bank and waits at the head of the update intake while none is
+   free, with later updates behind it. A fill that needs no back-invalidation
+   frees its entry when its outcome returns. A fill with no usable enabled way
+   allocates nothing and back-invalidates the filled line itself through its
+   entry.
+5. A back-invalidation for a line leaves only after every older stash request
+   for that line has left, counting each stash from its tracker check at edge
+   7 through the egress queue.
+6. An acknowledge whose ID is not a live entry waiting for its acknowledge is
+   counted in ``ACK_STRAY`` and dropped.
+7. The mesh side keeps the five rules of the datasheet, section 4.6. Credits
+   on each channel return whatever the other channels do, and acknowledges are
+   always taken. A core passes a stash for a line that it no longer holds to
+   the LLC. Stashes to one line take effect in the order in which the slice
+   issued them, including those passed to the LLC. A core's updates for one
+   line arrive in the order sent, with its evict after its fill. The mesh
+   stop's update and acknowledge counts start at zero after a mesh reset, and
+   the slice pulses 8 and 4 credits once it is ready. The slice's stash and
+   back-invalidation counts start full, at 8 and 4.
+
+An evict never clears a sharer bit, because another core of the same group may
+still hold the line (datasheet, section 7.2). It frees an entry only in state
+``SOLE`` with the evicting core as owner, and turns ``OWNED`` into ``SHARED``.
+The filter may therefore track more than the cores hold, but never less, and
+mesh rules 3 and 4 keep a stash to a stale owner correct.
+
+Each rule and settled point is covered by the tests in the next table.
+
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Rule or settled point                    | Protocol model                         | Testbench runs                             |
++==========================================+========================================+============================================+
+| 1 Same-set order                         | pipeline                               | ``race``, ``overflow``, ``workload``       |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 2 Entry seen next cycle                  | pipeline                               | ``overflow``, ``race``                     |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 3 Entry live until drained               | message, pipeline                      | ``race``                                   |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 4 Shared pool                            | pipeline                               | ``workload``, ``overflow``                 |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 5 Back-invalidation after older stashes  | message                                | ``credits``, ``overflow``                  |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 6 Stray acknowledge                      | none                                   | ``overflow``, ``resets``                   |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| 7 Mesh-side rules                        | message                                | ``credits``, and the mesh model in all     |
+|                                          |                                        | runs                                       |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Evicts keep sharer bits                  | message (two cores in one group)       | ``workload``, ``race``                     |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Initial credits                          | none                                   | ``resets``, ``credits``                    |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| No usable enabled way                    | message                                | ``ecc``                                    |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Issue order at the mesh                  | message (two hints, a delayed forward) | ``race``, and the mesh model               |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Reset state                              | four-state reset check                 | ``resets``                                 |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+| Address rebuild                          | none                                   | ``slice0``, ``slice45``, ``overflow``      |
++------------------------------------------+----------------------------------------+--------------------------------------------+
+
+11. Verification plan
+=====================
+
+11.1 Testbench
+--------------
+
+The self-checking testbench is written from the datasheet. It drives
+``stash_slice`` with the partitions in place, through a mesh model that keeps
+the rules of the datasheet, section 4.6, and acknowledges each
+back-invalidation 48 cycles after it leaves. Its scoreboard checks each stash
+target and data word, the order of stashes for each line, and that all lines
+held by a core model are tracked. It has the runs of the next table.
+
++------------------------+------------------------------------------------+------------------------------------------------------+
+| Run                    | Stimulus                                       | Passes when                                          |
++========================+================================================+======================================================+
+| ``workload``           | Every way of every set filled first, then a    | ``FIGURE hint_rate_pct`` and ``FIGURE                |
+|                        | hint and an update offered every cycle for     | update_rate_pct``, the transfers accepted per 100    |
+|                        | 5,000 cycles, addresses uniform over banks and | cycles over the last 4,000 cycles, are at least 99.  |
+|                        | sets, updates half fills and half evicts       | Its activity gives the power figure.                 |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``spread``             | From the empty filter after reset, addresses   | Every offered hint and update is accepted            |
+|                        | round-robin over the banks                     |                                                      |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``latency``            | Hints one at a time, the slice otherwise idle  | ``FIGURE stash_latency_cycles``, the largest latency |
+|                        |                                                | seen, is at most 9                                   |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``race``               | Three hints waiting on one entry and a fourth  | Stashes for each line reach the LLC in issue order,  |
+|                        | one cycle after its acknowledge. A hint and a  | and the hint sees the row before the fill            |
+|                        | fill on one line in one cycle                  |                                                      |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``overflow``           | Fills that overflow sets until the pool is     | Each back-invalidation address equals the evicted    |
+|                        | empty, hints to victim lines, an acknowledge   | line, fills wait while no entry is free, and         |
+|                        | with an unused ID                              | ``ACK_STRAY`` counts the stray acknowledge           |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``ecc``                | Single and double errors through ``INJECT``,   | ``ECC_UNCORR`` rises by 2 over two reads, the hint   |
+|                        | then a fill to a set whose enabled ways are    | goes to the LLC, ``STATUS.ecc_error`` is set, and    |
+|                        | all uncorrectable                              | the filled line is back-invalidated with nothing     |
+|                        |                                                | allocated                                            |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``resets``             | Each reset alone in mid-traffic and in each    | Ports are quiet in reset, an access in the first     |
+|                        | cycle of a settings transfer, both together,   | cycle after each reset ends behaves as specified,    |
+|                        | at the minimum length, from a random start     | the first hint and fill are taken in the cycle after |
+|                        | state, and a mesh reset with                   | ready, 8 and 4 credits are pulsed, and no stale      |
+|                        | back-invalidations outstanding                 | acknowledge frees an entry                           |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``regs``               | All registers, unmapped and read-only          | Reset values read back, and no ERROR response        |
+|                        | addresses, other sizes, ``WAYDIS`` all ones,   | changes anything                                     |
+|                        | then a fill to a full set                      |                                                      |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``credits``            | Stash credits withheld for 1,000 cycles and    | No transfer is sent without a credit, the            |
+|                        | then returned, a hint and an overflowing fill  | back-invalidation leaves after the older stash, and  |
+|                        | in one set meanwhile, credit pulses back to    | traffic resumes                                      |
+|                        | back                                           |                                                      |
++------------------------+------------------------------------------------+------------------------------------------------------+
+| ``slice0``,            | ``strap_slice_id`` at 0 and at 45, with        | Rebuilt back-invalidation addresses equal the        |
+| ``slice45``            | addresses of that slice                        | evicted lines                                        |
++------------------------+------------------------------------------------+------------------------------------------------------+
+
+11.2 Protocol models
+--------------------
+
+The protocol is model-checked with two Murphi models, which ``make model``
+runs outside CI. Both work at the smallest size at which requests collide: two
+cores in one group, one bank, one set of two ways and three addresses, so that
+a set overflows. The message model covers hints, fills, evicts,
+back-invalidations, acknowledges, stashes and the stashes that a core passes to
+the LLC, and any message that a state does not expect is an error. The
+pipeline model covers one bank cycle by cycle, with its queue, the SRAM port,
+the set-conflict hold, the tracker pool and the waiting hints, and only the
+stalls and bypasses that this specification states.
+
+Both check ownership, data, order and deadlock. Cover statements must reach a
+set overflow, a hint waiting on the tracker and two live entries for one line.
+A model that runs past five minutes is cut down, and this section then states
+what it leaves out. Each counterexample becomes a testbench test. Neither
+model has been run at this revision.
+
+11.3 Reference model and sign-off
+---------------------------------
+
+A Python reference model implements the datasheet, sections 7 and 8, one
+operation at a time, and is the reference for the scoreboard. Sign-off and the
+project's own scripts cover the checks of the next table. Coverage and mutants
+are part of sign-off, and CI runs the testbench on each landing, with mutants
+from the first landing whose testbench passes and coverage from RTL freeze.
+
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Check              | Run by                     | Measures                                                           |
++====================+============================+====================================================================+
+| Sign-off           | ``signoff`` at each level  | Testbench on RTL and netlists, coverage, mutants, equivalence,     |
+|                    |                            | crossings, timing in both modes at SS and FF with parasitics and   |
+|                    |                            | 5% OCV, port budgets, slew and load, layout, power grid and static |
+|                    |                            | drop, DRC and LVS                                                  |
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Four-state check   | Own script                 | No control output is unknown after reset                           |
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Scan shift         | Own script                 | A pattern shifted through each of the 10 chains comes out intact   |
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Flat timing        | Own script                 | Setup and hold over both levels with extracted parasitics at SS    |
+|                    |                            | and FF, reported per partition instance                            |
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Floorplan targets  | Own script                 | Partition utilization 62%, channels at most 12 um, aspect at most  |
+|                    |                            | 1.2, SLVT at most 32%, insertion at most 645 ps and skew at most   |
+|                    |                            | 120 ps over both levels                                            |
++--------------------+----------------------------+--------------------------------------------------------------------+
+| Placement targets  | Own script in CI           | Utilization, keep-outs, pin sides, macro orientation, scan chains  |
+|                    |                            | and routing layers against the flow's settings                     |
++--------------------+----------------------------+--------------------------------------------------------------------+
