@@ -99,25 +99,24 @@ module filter_part
     end
   end
 
+  // The payload loads every cycle and only the registered valid qualifies
+  // it. An enable here would put a mux behind every pin and leave no room
+  // for the hold buffers that the short pin-to-register paths need.
   always_ff @(posedge clk_mesh) begin
-    if (req_hint_valid) begin
-      hint_bank <= req_hint_bank;
-      hint_set  <= req_hint_set;
-      hint_tag  <= req_hint_tag;
-      hint_slot <= req_hint_slot;
-      hint_txn  <= req_hint_txn;
-    end
+    hint_bank <= req_hint_bank;
+    hint_set  <= req_hint_set;
+    hint_tag  <= req_hint_tag;
+    hint_slot <= req_hint_slot;
+    hint_txn  <= req_hint_txn;
   end
 
   always_ff @(posedge clk_mesh) begin
-    if (req_upd_valid) begin
-      upd_bank <= req_upd_bank;
-      upd_op   <= req_upd_op;
-      upd_core <= req_upd_core;
-      upd_set  <= req_upd_set;
-      upd_tag  <= req_upd_tag;
-      upd_id   <= req_upd_id;
-    end
+    upd_bank <= req_upd_bank;
+    upd_op   <= req_upd_op;
+    upd_core <= req_upd_core;
+    upd_set  <= req_upd_set;
+    upd_tag  <= req_upd_tag;
+    upd_id   <= req_upd_id;
   end
 
   // ------------------------------------------------------------------------

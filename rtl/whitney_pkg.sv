@@ -4,7 +4,7 @@
 package whitney_pkg;
 
   // Filter geometry
-  localparam int WAYS        = 8;
+  localparam int WAYS        = 10;
   localparam int SETS        = 256;
   localparam int SET_BITS    = 8;
   localparam int TAG_BITS    = 23;
