@@ -75,8 +75,9 @@ high and ``ahb_hresp`` low and ignores every transfer. The mesh side keeps its
 copy of the settings and all traffic continues. When the fabric reset ends, the
 settings registers hold their reset values, and the fabric side transfers them
 to the mesh side once (section 8.3), so that the two sides agree again. A
-transfer that was open when the fabric reset began is abandoned, and the mesh
-copy keeps the last complete transfer.
+transfer that was open when the fabric reset began either completes or is
+abandoned, so the mesh copy holds either that word or the last one before it,
+never a mixture.
 
 2.3 Both resets
 ---------------
@@ -379,7 +380,8 @@ bits. The next table gives the outcome of each operation. Way w is the hit way.
 +-----------------+-------------------------------+--------------------------------------+
 
 An evict never clears a sharer bit, because another core of the same group may
-still hold the line. An entry in state SHARED is freed only as a victim.
+still hold the line. An entry in state SHARED is freed only as a victim. Evicts
+leave every nru bit unchanged.
 
 Hints never change tag, state, owner or sharers. The filter's record of the
 target is its owner field, which the hint has just read. When ``CTRL.target_en``
@@ -426,8 +428,9 @@ such hint is counted once in ``RACE_WAIT``.
 -------
 
 The slave follows AHB-Lite with a 32-bit data bus on ``clk_fabric``. Reads and
-writes complete with no wait state. An ERROR response takes two cycles, as the
-protocol defines. Only word transfers (``ahb_hsize`` = 2) to word-aligned
+writes complete with no wait state, except a write to ``WAYDIS``, which takes
+one wait state while its data is checked. An ERROR response takes two cycles,
+as the protocol defines. Only word transfers (``ahb_hsize`` = 2) to word-aligned
 addresses are accepted, and any other transfer gets ERROR.
 
 +-----------------------+-----+-------+---------------------------------------+
@@ -457,10 +460,12 @@ addresses are accepted, and any other transfer gets ERROR.
 8.2 Register map
 ----------------
 
-Addresses are byte offsets. A read of an unmapped address or a write to a
+Addresses are byte offsets. An access to an unmapped address or a write to a
 read-only register gets ERROR and changes nothing. While the mesh domain is in
 reset, every access other than to ``ID`` and ``STATUS`` gets ERROR and changes
-nothing.
+nothing. The fabric side sees the mesh reset through a synchronizer, so this
+holds from up to 3 cycles of ``clk_fabric`` after the reset is asserted until
+up to 3 cycles after it is released.
 
 +--------+----------------+------+-------------------------------------------------+
 | Offset | Name           | Type | Contents                                        |
@@ -510,7 +515,9 @@ continuously. A read returns a snapshot that is at most 32 cycles of
 ``INJECT`` holds the fields of the next table. While ``enable`` is 1, every
 write-back of the chosen set in the chosen bank flips bits ``bit_a`` and
 ``bit_b`` of the chosen way's codeword (bits 54:0 of the entry). Equal bit
-numbers flip one bit. Numbers above 54 flip nothing.
+numbers flip one bit. Numbers above 54 flip nothing. Because every write-back
+flips the bits again, software sets ``enable`` for exactly one write-back of the
+set and then clears it. The sweep after a mesh reset is never injected.
 
 +--------+-------------+------------------------------------+
 | Bits   | Field       | Meaning                            |
