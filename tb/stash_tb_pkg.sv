@@ -1,0 +1,335 @@
+// ===========================================================================
+// stash_tb_pkg.sv : random source and filter reference model
+// ===========================================================================
+package stash_tb_pkg;
+
+  import whitney_pkg::WAYS;
+  import whitney_pkg::SETS;
+  import whitney_pkg::BANKS;
+  import whitney_pkg::TAG_BITS;
+  import whitney_pkg::ADDR_BITS;
+  import whitney_pkg::LINE_BITS;
+  import whitney_pkg::ST_INVALID;
+  import whitney_pkg::ST_SOLE;
+  import whitney_pkg::ST_OWNED;
+  import whitney_pkg::ST_SHARED;
+
+  // ===========================================================================
+  // Random source
+  // ===========================================================================
+  // A generator of its own keeps the traffic the same in every simulator.
+  class random_source;
+
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = (seed + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 64'h2545_F491_4F6C_DD1D;
+      end
+    endfunction
+
+    function longint unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      longint unsigned value;
+      value = next();
+      return int'((value >> 11) % longint'(limit));
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [LINE_BITS-1:0] line();
+      logic [LINE_BITS-1:0] value;
+      for (int i = 0; i < LINE_BITS / 64; i++) begin
+        value[i*64 +: 64] = next();
+      end
+      return value;
+    endfunction
+
+  endclass
+
+  // ===========================================================================
+  // Address fields
+  // ===========================================================================
+  function automatic int line_bank(logic [ADDR_BITS-1:0] addr);
+    return int'(addr[16:14] ^ addr[19:17] ^ addr[2:0]);
+  endfunction
+
+  function automatic int line_set(logic [ADDR_BITS-1:0] addr);
+    return int'(addr[7:0]);
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] line_tag(logic [ADDR_BITS-1:0] addr);
+    return addr[39:17];
+  endfunction
+
+  function automatic logic [5:0] line_slice(logic [ADDR_BITS-1:0] addr);
+    return addr[13:8] ^ addr[25:20];
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] line_address(logic [5:0] slice, int bank, int set,
+                                                        logic [TAG_BITS-1:0] tag);
+    logic [ADDR_BITS-1:0] addr;
+    addr[39:17] = tag;
+    addr[7:0]   = 8'(set);
+    addr[16:14] = 3'(bank) ^ addr[19:17] ^ addr[2:0];
+    addr[13:8]  = slice ^ addr[25:20];
+    return addr;
+  endfunction
+
+  // ===========================================================================
+  // Filter reference model
+  // ===========================================================================
+  // Whether an evict that hits a way also sets its nru bit is not fixed, so
+  // the bench runs one model of each kind and keeps whichever agrees with the
+  // design.
+  class filter_model;
+
+    bit [TAG_BITS-1:0] tag     [BANKS][SETS][WAYS];
+    bit [1:0]          state   [BANKS][SETS][WAYS];
+    bit [5:0]          owner   [BANKS][SETS][WAYS];
+    bit [15:0]         sharers [BANKS][SETS][WAYS];
+    bit                nru     [BANKS][SETS][WAYS];
+    bit                broken  [BANKS][SETS][WAYS];
+
+    bit                evict_touches_nru;
+    bit                target_en;
+    bit [WAYS-1:0]     way_disable;
+    bit [5:0]          slice;
+    int unsigned       uncorrectable_reads;
+
+    function new(bit evict_touches);
+      evict_touches_nru = evict_touches;
+      target_en         = 1'b1;
+      way_disable       = '0;
+      slice             = '0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            tag[b][s][w]     = '0;
+            state[b][s][w]   = ST_INVALID;
+            owner[b][s][w]   = '0;
+            sharers[b][s][w] = '0;
+            nru[b][s][w]     = 1'b0;
+            broken[b][s][w]  = 1'b0;
+          end
+        end
+      end
+      uncorrectable_reads = 0;
+    endfunction
+
+    // Way predicates
+    function bit usable(int b, int s, int w);
+      return !broken[b][s][w];
+    endfunction
+
+    function bit enabled(int w);
+      return !way_disable[w];
+    endfunction
+
+    function bit valid(int b, int s, int w);
+      return state[b][s][w] != ST_INVALID;
+    endfunction
+
+    function int find_hit(int b, int s, bit [TAG_BITS-1:0] line_tag);
+      for (int w = 0; w < WAYS; w++) begin
+        if (valid(b, s, w) && usable(b, s, w) && tag[b][s][w] == line_tag) begin
+          return w;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void count_reads(int b, int s);
+      for (int w = 0; w < WAYS; w++) begin
+        if (broken[b][s][w]) begin
+          uncorrectable_reads++;
+        end
+      end
+    endfunction
+
+    // Replacement
+    function void touch(int b, int s, int w);
+      bit all_set;
+      nru[b][s][w] = 1'b1;
+      all_set = 1'b1;
+      for (int v = 0; v < WAYS; v++) begin
+        if (v != w && enabled(v) && usable(b, s, v) && valid(b, s, v) && !nru[b][s][v]) begin
+          all_set = 1'b0;
+        end
+      end
+      if (all_set) begin
+        for (int v = 0; v < WAYS; v++) begin
+          if (v != w && enabled(v) && usable(b, s, v) && valid(b, s, v)) begin
+            nru[b][s][v] = 1'b0;
+          end
+        end
+      end
+    endfunction
+
+    function int free_way(int b, int s);
+      for (int w = 0; w < WAYS; w++) begin
+        if (enabled(w) && usable(b, s, w) && !valid(b, s, w)) begin
+          return w;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int victim_way(int b, int s);
+      int first;
+      first = -1;
+      for (int w = 0; w < WAYS; w++) begin
+        if (enabled(w) && usable(b, s, w)) begin
+          if (first < 0) begin
+            first = w;
+          end
+          if (!nru[b][s][w]) begin
+            return w;
+          end
+        end
+      end
+      return first;
+    endfunction
+
+    function logic [ADDR_BITS-1:0] line_of(int b, int s, int w);
+      return line_address(slice, b, s, tag[b][s][w]);
+    endfunction
+
+    // Hint lookup
+    function void hint(input logic [ADDR_BITS-1:0] addr, output bit llc,
+                       output bit [5:0] target);
+      int b;
+      int s;
+      int w;
+      b = line_bank(addr);
+      s = line_set(addr);
+      count_reads(b, s);
+      w = find_hit(b, s, line_tag(addr));
+      llc    = 1'b1;
+      target = '0;
+      if (w >= 0) begin
+        if (target_en && (state[b][s][w] == ST_SOLE || state[b][s][w] == ST_OWNED)) begin
+          llc    = 1'b0;
+          target = owner[b][s][w];
+        end
+        touch(b, s, w);
+      end
+    endfunction
+
+    // Fill or evict
+    function void update(input bit [5:0] core, input bit op, input logic [ADDR_BITS-1:0] addr,
+                         output bit binv, output logic [ADDR_BITS-1:0] binv_addr,
+                         output bit [15:0] binv_sharers, output bit [5:0] binv_owner);
+      int b;
+      int s;
+      int w;
+      bit [15:0] group_bit;
+      b = line_bank(addr);
+      s = line_set(addr);
+      group_bit = 16'(1) << core[5:2];
+      binv         = 1'b0;
+      binv_addr    = '0;
+      binv_sharers = '0;
+      binv_owner   = '0;
+      count_reads(b, s);
+      w = find_hit(b, s, line_tag(addr));
+
+      // Evict
+      if (op) begin
+        if (w >= 0) begin
+          if (state[b][s][w] == ST_SOLE && owner[b][s][w] == core) begin
+            state[b][s][w] = ST_INVALID;
+          end else if (state[b][s][w] == ST_OWNED && owner[b][s][w] == core) begin
+            state[b][s][w] = ST_SHARED;
+            if (evict_touches_nru) begin
+              touch(b, s, w);
+            end
+          end else if (evict_touches_nru) begin
+            touch(b, s, w);
+          end
+        end
+        return;
+      end
+
+      // Fill that hits
+      if (w >= 0) begin
+        if (!(state[b][s][w] == ST_SOLE && owner[b][s][w] == core)) begin
+          owner[b][s][w]   = core;
+          sharers[b][s][w] = sharers[b][s][w] | group_bit;
+          state[b][s][w]   = ST_OWNED;
+        end
+        touch(b, s, w);
+        return;
+      end
+
+      // Fill that allocates
+      w = free_way(b, s);
+      if (w < 0) begin
+        w = victim_way(b, s);
+        if (w < 0) begin
+          binv         = 1'b1;
+          binv_addr    = addr;
+          binv_sharers = group_bit;
+          binv_owner   = core;
+          return;
+        end
+        binv         = 1'b1;
+        binv_addr    = line_of(b, s, w);
+        binv_sharers = sharers[b][s][w];
+        binv_owner   = owner[b][s][w];
+      end
+      tag[b][s][w]     = line_tag(addr);
+      state[b][s][w]   = ST_SOLE;
+      owner[b][s][w]   = core;
+      sharers[b][s][w] = group_bit;
+      touch(b, s, w);
+    endfunction
+
+    // Whether core still counts as a possible holder of the line
+    function bit tracks(logic [ADDR_BITS-1:0] addr, bit [5:0] core);
+      int b;
+      int s;
+      int w;
+      b = line_bank(addr);
+      s = line_set(addr);
+      w = find_hit(b, s, line_tag(addr));
+      if (w < 0) begin
+        return 1'b0;
+      end
+      if ((state[b][s][w] == ST_SOLE || state[b][s][w] == ST_OWNED) && owner[b][s][w] == core) begin
+        return 1'b1;
+      end
+      return sharers[b][s][w][core[5:2]];
+    endfunction
+
+    function bit present(logic [ADDR_BITS-1:0] addr);
+      return find_hit(line_bank(addr), line_set(addr), line_tag(addr)) >= 0;
+    endfunction
+
+    function int occupancy(int b, int s);
+      int count;
+      count = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (valid(b, s, w)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+  endclass
+
+endpackage
