@@ -690,7 +690,9 @@ or resource.
 | victim is its line                   | after it was written                            |
 +--------------------------------------+-------------------------------------------------+
 | Back-invalidation against an older   | Leaves only after every stash request for that  |
-| stash of the same line               | line that passed its tracker check earlier      |
+| stash of the same line               | line that passed its tracker check earlier. A   |
+|                                      | hint still waiting on the tracker is not yet a  |
+|                                      | stash request, and goes to the LLC              |
 +--------------------------------------+-------------------------------------------------+
 | Two fills that need an entry when    | Each waits in the update intake, in order,      |
 | none is free                         | until an entry is free                          |
