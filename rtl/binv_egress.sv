@@ -1,0 +1,251 @@
+// ===========================================================================
+// binv_egress.sv : back-invalidations, ordered behind older stashes
+// ===========================================================================
+module binv_egress
+  import whitney_pkg::*;
+#(
+  parameter int EGRESS_DEPTH = 4
+) (
+  input  logic                                             clk,
+  input  logic                                             rst_n,
+  input  logic [5:0]                                       strap_slice_id,
+
+  // Registered fill outcomes
+  input  logic [BANKS-1:0]                                 write_valid,
+  input  logic [BANKS-1:0]                                 write_victim,
+  input  logic [BANKS*TRACKER_ID_BITS-1:0]                 write_id,
+  input  logic [BANKS*(3+SET_BITS+TAG_BITS)-1:0]           write_line,
+  input  logic [BANKS*16-1:0]                              write_sharers,
+  input  logic [BANKS*6-1:0]                               write_owner,
+  input  logic [TRACKER_ENTRIES*(3+SET_BITS+TAG_BITS)-1:0] entry_line,
+  output logic [TRACKER_ENTRIES-1:0]                       binv_pending,
+
+  // Stash path
+  input  logic [EGRESS_DEPTH-1:0]                          path_queued,
+  input  logic [EGRESS_DEPTH*(3+SET_BITS+TAG_BITS)-1:0]    path_line,
+  input  logic                                             path_sent,
+  input  logic                                             path_pop,
+  input  logic                                             path_offer_append,
+  input  logic                                             path_offer_direct,
+  input  logic                                             path_offer_release,
+  input  logic [3+SET_BITS+TAG_BITS-1:0]                   release_line,
+  input  logic [3+SET_BITS+TAG_BITS-1:0]                   check_line,
+
+  // East edge
+  output logic                                             mesh_binv_valid,
+  output logic [ADDR_BITS-1:0]                             mesh_binv_addr,
+  output logic [15:0]                                      mesh_binv_sharers,
+  output logic [5:0]                                       mesh_binv_owner,
+  output logic [TRACKER_ID_BITS-1:0]                       mesh_binv_id,
+  input  logic                                             mesh_binv_credit
+);
+
+  localparam int LINE_ID_BITS = 3 + SET_BITS + TAG_BITS;
+  localparam int PATH_BITS    = EGRESS_DEPTH + 1;
+  localparam int CREDIT_BITS  = 3;
+
+  // Bit EGRESS_DEPTH of a wait mask is the read stage, the others are
+  // positions of the egress queue.
+  logic [TRACKER_ENTRIES-1:0][PATH_BITS-1:0] wait_mask;
+  logic [TRACKER_ENTRIES-1:0][15:0]          sharers;
+  logic [TRACKER_ENTRIES-1:0][5:0]           owner;
+  logic [BANKS-1:0][EGRESS_DEPTH-1:0]        same_queued;
+  logic [BANKS-1:0]                          same_release;
+  logic [BANKS-1:0]                          same_check;
+  logic [BANKS-1:0]                          same_new;
+  logic [BANKS-1:0][PATH_BITS-1:0]           written_mask;
+  logic [EGRESS_DEPTH-1:0]                   after_pop;
+  logic [EGRESS_DEPTH-1:0]                   append_at;
+  logic [PATH_BITS-1:0]                      occupied;
+  logic [TRACKER_ENTRIES-1:0]                eligible;
+  logic [TRACKER_ENTRIES-1:0]                eligible_ahead;
+  logic [TRACKER_ID_BITS-1:0]                round_robin;
+  logic                                      send;
+  logic [TRACKER_ID_BITS-1:0]                send_id;
+  logic                                      picked;
+  logic [TRACKER_ID_BITS-1:0]                picked_id;
+  logic [CREDIT_BITS-1:0]                    credit;
+  logic                                      credit_back;
+  logic [2:0]                                send_bank;
+  logic [SET_BITS-1:0]                       send_set;
+  logic [TAG_BITS-1:0]                       send_tag;
+
+  // Where the new stash-path entry lands
+  always_comb begin
+    for (int k = 0; k < EGRESS_DEPTH; k++) begin
+      if (path_pop && k < EGRESS_DEPTH - 1) begin
+        after_pop[k] = path_queued[k+1];
+      end else if (path_pop) begin
+        after_pop[k] = 1'b0;
+      end else begin
+        after_pop[k] = path_queued[k];
+      end
+    end
+    for (int k = 0; k < EGRESS_DEPTH; k++) begin
+      if (k == 0) begin
+        append_at[k] = path_offer_append && !after_pop[k];
+      end else begin
+        append_at[k] = path_offer_append && !after_pop[k] && after_pop[k-1];
+      end
+    end
+  end
+
+  // Wait mask of each fill outcome, over the stash path after this edge
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < EGRESS_DEPTH; k++) begin
+        same_queued[b][k] = path_queued[k]
+                            && path_line[k*LINE_ID_BITS +: LINE_ID_BITS] == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
+      end
+      same_release[b] = release_line == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
+      same_check[b]   = check_line == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
+      same_new[b]     = path_offer_release ? same_release[b] : same_check[b];
+      for (int k = 0; k < EGRESS_DEPTH; k++) begin
+        if (path_pop && k < EGRESS_DEPTH - 1) begin
+          written_mask[b][k] = same_queued[b][k+1] || (append_at[k] && same_new[b]);
+        end else if (path_pop) begin
+          written_mask[b][k] = append_at[k] && same_new[b];
+        end else begin
+          written_mask[b][k] = same_queued[b][k] || (append_at[k] && same_new[b]);
+        end
+      end
+      written_mask[b][EGRESS_DEPTH] = (path_pop && same_queued[b][0]) || (path_offer_direct && same_new[b]);
+    end
+  end
+
+  // Per-entry wait masks follow their stashes down the path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_mask    <= '0;
+      binv_pending <= '0;
+    end else begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        for (int k = 0; k < EGRESS_DEPTH; k++) begin
+          if (path_pop && k < EGRESS_DEPTH - 1) begin
+            wait_mask[e][k] <= wait_mask[e][k+1];
+          end else if (path_pop) begin
+            wait_mask[e][k] <= 1'b0;
+          end
+        end
+        wait_mask[e][EGRESS_DEPTH] <= path_pop && wait_mask[e][0];
+        if (send && send_id == TRACKER_ID_BITS'(e)) begin
+          binv_pending[e] <= 1'b0;
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          if (write_valid[b] && write_victim[b]
+              && write_id[b*TRACKER_ID_BITS +: TRACKER_ID_BITS] == TRACKER_ID_BITS'(e)) begin
+            wait_mask[e]    <= written_mask[b];
+            binv_pending[e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_valid[b] && write_victim[b]
+            && write_id[b*TRACKER_ID_BITS +: TRACKER_ID_BITS] == TRACKER_ID_BITS'(e)) begin
+          sharers[e] <= write_sharers[b*16 +: 16];
+          owner[e]   <= write_owner[b*6 +: 6];
+        end
+      end
+    end
+  end
+
+  // Round-robin pick of a pending entry whose older stashes have left
+  assign occupied = {path_sent, path_queued};
+
+  always_comb begin
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      eligible[e] = binv_pending[e] && ((wait_mask[e] & occupied) == '0);
+    end
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      eligible_ahead[e] = eligible[e] && (TRACKER_ID_BITS'(e) >= round_robin);
+    end
+    send_id = '0;
+    for (int e = TRACKER_ENTRIES - 1; e >= 0; e--) begin
+      if (eligible[e]) begin
+        send_id = TRACKER_ID_BITS'(e);
+      end
+    end
+    for (int e = TRACKER_ENTRIES - 1; e >= 0; e--) begin
+      if (eligible_ahead[e]) begin
+        send_id = TRACKER_ID_BITS'(e);
+      end
+    end
+    send = (credit != '0) && (eligible != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin <= '0;
+    end else if (send) begin
+      round_robin <= send_id + 1'b1;
+    end
+  end
+
+  // Back-invalidation credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_back <= 1'b0;
+      credit      <= CREDIT_BITS'(BINV_CREDITS);
+    end else begin
+      credit_back <= mesh_binv_credit;
+      credit      <= credit + CREDIT_BITS'(credit_back) - CREDIT_BITS'(send);
+    end
+  end
+
+  // Picked entry, registered ahead of the 32-way field select
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked    <= 1'b0;
+      picked_id <= '0;
+    end else begin
+      picked    <= send;
+      picked_id <= send_id;
+    end
+  end
+
+  // East edge registers
+  assign {send_bank, send_set, send_tag} = entry_line[picked_id*LINE_ID_BITS +: LINE_ID_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_binv_valid   <= 1'b0;
+      mesh_binv_addr    <= '0;
+      mesh_binv_sharers <= '0;
+      mesh_binv_owner   <= '0;
+      mesh_binv_id      <= '0;
+    end else begin
+      mesh_binv_valid <= picked;
+      if (picked) begin
+        mesh_binv_addr    <= addr_of(strap_slice_id, send_bank, send_set, send_tag);
+        mesh_binv_sharers <= sharers[picked_id];
+        mesh_binv_owner   <= owner[picked_id];
+        mesh_binv_id      <= picked_id;
+      end
+    end
+  end
+
+  // Credits and order
+  assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_BITS'(BINV_CREDITS))
+    else $error("binv_egress: back-invalidation credits overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) send |-> binv_pending[send_id] && (wait_mask[send_id] & occupied) == '0)
+    else $error("binv_egress: back-invalidation sent ahead of an older stash");
+
+  // One cycle after an entry is written, every queued stash of its line is
+  // in its wait mask. Stashes that joined later are younger.
+  for (genvar b = 0; b < BANKS; b++) begin : gen_order
+    for (genvar k = 0; k < EGRESS_DEPTH; k++) begin : gen_position
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       (write_valid[b] && write_victim[b]) |=>
+                       (!path_queued[k]
+                        || path_line[k*LINE_ID_BITS +: LINE_ID_BITS] != $past(write_line[b*LINE_ID_BITS +: LINE_ID_BITS])
+                        || wait_mask[$past(write_id[b*TRACKER_ID_BITS +: TRACKER_ID_BITS])][k]))
+        else $error("binv_egress: queued stash of the line missing from the wait mask");
+    end
+  end
+
+endmodule
