@@ -549,8 +549,9 @@ set and then clears it. The sweep after a mesh reset is never injected.
 +------------------------+-----+-------+---------------------------------------------+
 | ``scan_en``            | in  | 1     | Scan shift enable                           |
 +------------------------+-----+-------+---------------------------------------------+
-| ``scan_mode``          | in  | 1     | Test mode: reset synchronizers bypassed,    |
-|                        |     |       | clock gates open under ``scan_en``          |
+| ``scan_mode``          | in  | 1     | Test mode: every synchronized reset held    |
+|                        |     |       | released, clock gates open under            |
+|                        |     |       | ``scan_en``                                 |
 +------------------------+-----+-------+---------------------------------------------+
 | ``scan_in``            | in  | 10    | Chains 0 to 7 run through the partitions    |
 |                        |     |       | (two each), 8 and 9 through the top         |

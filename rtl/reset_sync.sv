@@ -21,8 +21,9 @@ module reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin, so that the tester
-  // controls it during shift and capture.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // Test mode holds the reset released. A bypass from the pin would let
+  // the raw reset reach data pins once synthesis merges the mux into the
+  // logic behind it, and the chains initialize the flops instead.
+  assign rst_out_n = stage2 | scan_mode;
 
 endmodule

@@ -1,0 +1,100 @@
+# ===========================================================================
+# setup.tcl : stash slice top-level settings by flow stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+set design       stash_slice
+set flow_lib     [file normalize [file join [file dirname [info script]] .. lib]]
+set block_dir    [file normalize [file dirname [info script]]]
+set build_dir    $::env(BLOCK_BUILD)
+set netlist      $build_dir/synth/$design.v
+set func_sdc     $::env(FUNC_SDC)
+set thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+set core_margin  1.08
+
+# Partitions stand in a 2 x 2 block in the north, u_part0 at the south-west
+# corner and u_part3 at the north-east corner, with rows of partitions
+# counted from the south.
+set partition_master  filter_part
+set partition_pattern {u_part([0-3])$}
+set partition_orient  R0
+set partition_halo    1.0
+set channel_width     12.0
+
+# The south band holds the top-level logic and the line buffer at
+# band_utilization, and is never lower than band_min_height. Where that would
+# make the die taller than max_aspect, strips of equal width on the west and
+# east of the partition block widen the die and the band.
+set band_min_height   60.0
+set band_utilization  0.60
+set max_aspect        1.18
+
+# Line buffer SRAMs stand in the east half of the band. Each pair is a
+# low and a high macro whose pin edges face one shared channel, the low
+# one mirrored.
+set buffer_master     fakeram7_64x256
+set buffer_pair_pattern {gen_pair[^0-9]*([0-9])}
+set buffer_half_pattern {u_(low|high)}
+set buffer_halo       2.0
+set buffer_channel    16.0
+set buffer_east_gap   24.0
+
+set pin_hor_layers    {M4 M6}
+set pin_ver_layers    {M5 M7}
+set pin_min_distance  2
+set clock_pin_offset  2.0
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+set top_signal_layer  M7
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# M7 straps cover the whole die and land on the partitions' M6 supply pins.
+# The SoC's straps above cross them on a 40 um grid.
+set strap_m7_width    0.544
+set strap_m7_pitch    10.0
+set strap_m7_offset   2.0
+set soc_grid_pitch    40.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_flop_map [dict create \
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R \
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R \
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R \
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L]
+set top_chains        {8 9}
+set scan_band_height  [expr {8 * $row_height}]
+set sync_first_stage  {sync.*stage1}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density     0.60
+set min_signal_layer  M2
+set min_clock_layer   M4
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The top's own tree takes 40 ps of the 120 ps skew that both levels share.
+set buffer_clock_pin  clk
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew    40
+set hold_margin       8

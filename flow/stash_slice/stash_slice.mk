@@ -1,0 +1,110 @@
+# ===========================================================================
+# stash_slice.mk : stash slice top-level stages
+# ===========================================================================
+
+STASH_SLICE_BUILD := $(BUILD)/stash_slice
+STASH_SLICE_FLOW  := flow/stash_slice
+STASH_SLICE_SDC   := constraints/stash_slice/func.sdc
+
+# The top's RTL without the partition, whose Liberty view stands in for it,
+# but with the package and wrappers that both levels use.
+STASH_SLICE_RTL := $(shell $(PYTHON) -c 'import json, re; \
+  top = json.load(open("design.json"))["files"]; \
+  block = json.load(open("designs/filter_part.json")); \
+  own = [name for name in top if name not in block["files"]]; \
+  text = "".join(open(name).read() for name in own); \
+  module = lambda name: (re.findall(r"^module\s+(\w+)", open(name).read(), re.M) or [""])[0]; \
+  print(" ".join(name for name in top if name in own or module(name) != block["top"] and \
+    (not module(name) or re.search(r"\b%s\b" % module(name), text))))')
+
+# Partition views, from the partition's placed design unless given
+STASH_SLICE_PART_VIEWS ?= $(FILTER_PART_BUILD)/abstract
+STASH_SLICE_PART_LEF   := $(STASH_SLICE_PART_VIEWS)/filter_part.lef
+STASH_SLICE_PART_LIB   := $(STASH_SLICE_PART_VIEWS)/filter_part_slow.lib
+
+STASH_SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(STASH_SLICE_PART_LEF)
+STASH_SLICE_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram7_64x256.lib $(STASH_SLICE_PART_LIB)
+
+stash_slice_env = $(kit_env) BLOCK_BUILD='$(STASH_SLICE_BUILD)' FUNC_SDC='$(STASH_SLICE_SDC)' \
+  MACRO_LEFS='$(STASH_SLICE_MACRO_LEFS)' MACRO_LIBS='$(STASH_SLICE_MACRO_LIBS)'
+
+.PHONY: stash_slice stash_slice-synth stash_slice-floorplan stash_slice-place stash_slice-clock \
+        stash_slice-picture stash_slice-floorplan-check stash_slice-early
+
+stash_slice: stash_slice-place stash_slice-picture stash_slice-floorplan-check
+
+# ---------------------------------------------------------------------------
+# Synthesis, with the partition as a hardened block
+# ---------------------------------------------------------------------------
+stash_slice-synth: $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-lef filter_part-view-slow)
+	$(STAGE) --name stash_slice-synth \
+	  --stamp $(STASH_SLICE_BUILD)/synth.stamp --log $(STASH_SLICE_BUILD)/synth/synth.log \
+	  --inputs $(STASH_SLICE_RTL) $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) $(STASH_SLICE_PART_LIB) $(SYNTH_TOOL_FILES) \
+	  --outputs $(STASH_SLICE_BUILD)/synth/stash_slice.v \
+	  -- env SYNTH_TOP=stash_slice SYNTH_DIR='$(STASH_SLICE_BUILD)/synth' \
+	  SYNTH_FILES='$(STASH_SLICE_RTL)' SYNTH_SDC='$(STASH_SLICE_SDC)' \
+	  SYNTH_LIBS='$(SLOW_LIBS) $(STASH_SLICE_MACRO_LIBS)' \
+	  SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(STASH_SLICE_MACRO_LEFS)' \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' THREADS='$(THREADS)' \
+	  $(SYNTH)
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ---------------------------------------------------------------------------
+stash_slice-floorplan: stash_slice-synth
+	$(STAGE) --name stash_slice-floorplan \
+	  --stamp $(STASH_SLICE_BUILD)/floorplan.stamp --log $(STASH_SLICE_BUILD)/floorplan/floorplan.log \
+	  --inputs $(STASH_SLICE_BUILD)/synth/stash_slice.v $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) \
+	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	  --outputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_BUILD)/floorplan/floorplan.def \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Placement and scan chains
+# ---------------------------------------------------------------------------
+stash_slice-place: stash_slice-floorplan
+	$(STAGE) --name stash_slice-place \
+	  --stamp $(STASH_SLICE_BUILD)/place.stamp --log $(STASH_SLICE_BUILD)/place/place.log \
+	  --inputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_SDC) \
+	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	  --outputs $(STASH_SLICE_BUILD)/place/place.odb $(STASH_SLICE_BUILD)/place/place.def \
+	            $(STASH_SLICE_BUILD)/place/place.v \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/place.tcl
+
+# ---------------------------------------------------------------------------
+# Clock trees and timing repair
+# ---------------------------------------------------------------------------
+stash_slice-clock: stash_slice-place
+	$(STAGE) --name stash_slice-clock \
+	  --stamp $(STASH_SLICE_BUILD)/clock.stamp --log $(STASH_SLICE_BUILD)/clock/clock.log \
+	  --inputs $(STASH_SLICE_BUILD)/place/place.odb $(STASH_SLICE_SDC) \
+	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	  --outputs $(STASH_SLICE_BUILD)/clock/clock.odb $(STASH_SLICE_BUILD)/clock/clock.def \
+	            $(STASH_SLICE_BUILD)/clock/clock.v \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/clock.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets of the placed top
+# ---------------------------------------------------------------------------
+stash_slice-floorplan-check: stash_slice-place
+	$(PYTHON) scripts/check_floorplan.py top --def $(STASH_SLICE_BUILD)/place/place.def \
+	  --lef $(STASH_SLICE_PART_LEF) --settings $(STASH_SLICE_FLOW)/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Early sign-off of the constraints on the placed top
+# ---------------------------------------------------------------------------
+stash_slice-early: stash_slice-place
+	signoff run signoff/stash_slice.toml --early $(STASH_SLICE_BUILD)/place/place.def \
+	  --out $(BUILD)/signoff_early/stash_slice
+
+# ---------------------------------------------------------------------------
+# Picture of the placed top
+# ---------------------------------------------------------------------------
+stash_slice-picture: stash_slice-place
+	$(STAGE) --name stash_slice-picture \
+	  --stamp $(STASH_SLICE_BUILD)/picture.stamp --log $(STASH_SLICE_BUILD)/picture/picture.log \
+	  --inputs $(STASH_SLICE_BUILD)/place/place.def flow/lib/picture.tcl \
+	  --outputs doc/images/stash_slice_placed.png \
+	  -- env $(stash_slice_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(STASH_SLICE_BUILD)/place/place.def' \
+	  PICTURE_FILE=doc/images/stash_slice_placed.png PICTURE_WIDTH=600 \
+	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl

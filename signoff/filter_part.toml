@@ -1,0 +1,73 @@
+# ===========================================================================
+# filter_part.toml : sign-off configuration of the filter partition
+# ===========================================================================
+include = "signoff/filter_part.limits.toml"
+design  = "designs/filter_part.json"
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/filter_part/synth/filter_part.v"
+def   = "build/filter_part/final/final.def"
+gds   = "build/filter_part/final/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/filter_part/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc  = ["constraints/filter_part/scan.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The top drives and loads every partition port from its own registers
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Of the 833 ps mesh period, the top level takes 653 ps and the partition 180
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.653]
+output_ns = [0.0, 0.653]
+
+# In shift, the partition keeps the same 180 ps of the 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["scan"]
+input_ns  = [0.0, 9.82]
+output_ns = [0.0, 9.82]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after the first placement, so functional mode is compared with both test controls low"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=workload"
