@@ -742,9 +742,33 @@ stalls and bypasses that this specification states.
 
 Both check ownership, data, order and deadlock. Cover statements must reach a
 set overflow, a hint waiting on the tracker and two live entries for one line.
-A model that runs past five minutes is cut down, and this section then states
-what it leaves out. Each counterexample becomes a testbench test. Neither
-model has been run at this revision.
+A model that runs past five minutes is cut down, and the models' README states
+what it leaves out. Each counterexample becomes a testbench test.
+
+Both models pass (message model 3.6 million states in 110 s, pipeline model
+2.5 million states in 67 s, run by ``make model``). Their findings settle the
+following points of this specification.
+
+* An evict must keep the sharer bits. A variant that clears the group bit
+  loses a line that another core of the group still holds.
+* Mesh rule 4 of the datasheet (stashes to one line take effect in issue
+  order, forwards included) is needed. Without it, a stash that a core
+  forwards to the LLC can land after a newer one.
+* The recorded owner may hold nothing. A core that evicts and refills a line
+  while an older back-invalidation of it is in flight loses the new copy, and
+  the filter still records it as owner. Later hints go to that core, which
+  passes them to the LLC under mesh rule 3, so the target is "the owner that
+  the filter records".
+* The back-invalidation ordering rule was not needed for any checked property,
+  because mesh rules 3 and 4 already cover the case. It is kept, since it
+  avoids forwards to the LLC.
+* One busy set serves one operation every five cycles (read at edge 2,
+  write-back at edge 6, next read one edge later). The rate of one operation
+  every two cycles holds across different sets of a bank.
+
+The models leave out ECC, way disables, more than one bank, set or group,
+resets, the registers and credit delays. The reference model and the
+testbench cover those.
 
 11.3 Reference model and sign-off
 ---------------------------------
