@@ -393,12 +393,12 @@ module ahb_regs
   // Bus checks
   // ------------------------------------------------------------------------
   error_two_cycles_a : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (rst_fabric_n !== 1'b1)
     error_first |=> error_second && !error_first
   );
 
   no_change_on_error_a : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (rst_fabric_n !== 1'b1)
     error_first |-> (settings_word == {inject_enable_next, inject_bank_next, inject_set_next, inject_way_next,
                                        inject_bit_b_next, inject_bit_a_next, way_disable_next, target_enable_next})
   );

@@ -191,10 +191,10 @@ module bank_queue
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !overflow)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !overflow)
     else $error("bank queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (entry_valid & (entry_valid + 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (entry_valid & (entry_valid + 1'b1)) == '0)
     else $error("bank queue entries not packed from slot 0");
 
 endmodule

@@ -230,16 +230,16 @@ module binv_egress
   end
 
   // Credits and order
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_BITS'(BINV_CREDITS))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(BINV_CREDITS))
     else $error("binv_egress: back-invalidation credits overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> binv_pending[send_id] && (wait_mask[send_id] & occupied) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> binv_pending[send_id] && (wait_mask[send_id] & occupied) == '0)
     else $error("binv_egress: back-invalidation sent ahead of an older stash");
 
   // One cycle after an entry is written, every queued stash of its line is
   // in its wait mask. Stashes that joined later are younger.
   for (genvar b = 0; b < BANKS; b++) begin : gen_order
     for (genvar k = 0; k < EGRESS_DEPTH; k++) begin : gen_position
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                        (write_valid[b] && write_victim[b]) |=>
                        (!path_queued[k]
                         || path_line[k*LINE_ID_BITS +: LINE_ID_BITS] != $past(write_line[b*LINE_ID_BITS +: LINE_ID_BITS])

@@ -144,29 +144,29 @@ module counter_cdc #(
   assign receiver_checked = rst_fabric_n && !mesh_reset_seen;
 
   held_stable_a : assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n)
+    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
     request |-> $stable(held_word)
   );
 
   request_after_load_a : assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n)
+    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
     $rose(request) |-> $past(send_state == SEND_SETTLE) && $stable(held_word)
   );
 
   ack_rise_a : assert property (
-    @(posedge clk_fabric) disable iff (!receiver_checked)
+    @(posedge clk_fabric) disable iff (receiver_checked !== 1'b1)
     $rose(acknowledge) |-> $past(request_seen)
   );
 
   ack_fall_a : assert property (
-    @(posedge clk_fabric) disable iff (!receiver_checked)
+    @(posedge clk_fabric) disable iff (receiver_checked !== 1'b1)
     $fell(acknowledge) |-> !$past(request_seen)
   );
 
   // Simulation has no metastability, so a word taken apart from its
   // sender shows up here as a mismatch.
   capture_whole_a : assert property (
-    @(posedge clk_fabric) disable iff (!receiver_checked)
+    @(posedge clk_fabric) disable iff (receiver_checked !== 1'b1)
     capture |-> (held_seen == held_word)
   );
 

@@ -36,9 +36,9 @@ module credit_return #(
   end
 
   // Credits owed never exceed the receiver's queue
-  assert property (@(posedge clk) disable iff (!rst_n) pending <= BITS'(INITIAL))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= BITS'(INITIAL))
     else $error("credit_return: more credits owed than queue entries");
-  assert property (@(posedge clk) disable iff (!rst_n) take |-> granted)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> granted)
     else $error("credit_return: transfer taken before any credit was given");
 
 endmodule

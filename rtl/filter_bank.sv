@@ -419,15 +419,15 @@ module filter_bank
   // ------------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && sram_write))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_valid && sram_write))
     else $error("read issued while the port writes");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && !sweep_done))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_valid && !sweep_done))
     else $error("request issued before the sweep ended");
 
   for (genvar first = 0; first < BUSY; first++) begin : g_busy
     for (genvar second = first + 1; second < BUSY; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           !(busy_valid[first] && busy_valid[second]
             && busy_set[first*SET_BITS +: SET_BITS] == busy_set[second*SET_BITS +: SET_BITS]))
         else $error("two operations in flight on one set");

@@ -151,9 +151,9 @@ module hint_intake
   end
 
   // Slot bookkeeping
-  assert property (@(posedge clk) disable iff (!rst_n) slot_free |-> !slot_open[slot_free_id])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_free |-> !slot_open[slot_free_id])
     else $error("hint_intake: a free slot was released again");
-  assert property (@(posedge clk) disable iff (!rst_n) hint_go |-> slot_open[hint_slot])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hint_go |-> slot_open[hint_slot])
     else $error("hint_intake: a slot in use was allocated");
 
 endmodule

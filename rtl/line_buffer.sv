@@ -5,6 +5,7 @@ module line_buffer
   import whitney_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 wr_en,
   input  logic [SLOT_BITS-1:0] wr_slot,
   input  logic [LINE_BITS-1:0] wr_line,
@@ -59,7 +60,8 @@ module line_buffer
   assign rd_line = pair_data[read_pair];
 
   // The intake places its write away from the pair being read
-  assert property (@(posedge clk) !(pair_write[0] && pair_read[0]) && !(pair_write[1] && pair_read[1]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(pair_write[0] && pair_read[0]) && !(pair_write[1] && pair_read[1]))
     else $error("line_buffer: write and read in one pair");
 
 endmodule

@@ -290,15 +290,15 @@ module race_tracker
   end
 
   // Pool and entry discipline
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    pool_reserve |-> (pool_valid && state[pool_id] == ENTRY_FREE))
     else $error("race_tracker: entry reserved while not free");
   for (genvar b = 0; b < BANKS; b++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      write_valid[b] |-> (state[write_id[b*TRACKER_ID_BITS +: TRACKER_ID_BITS]] == ENTRY_RESERVED))
       else $error("race_tracker: fill outcome for an entry that was not reserved");
   end
-  assert property (@(posedge clk) disable iff (!rst_n) (wait_mask[0] != '0) || !wait_valid[0])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (wait_mask[0] != '0) || !wait_valid[0])
     else $error("race_tracker: waiting hint names no entry");
 
 endmodule

@@ -49,9 +49,9 @@ module ring_fifo #(
   assign head       = entry[read_pointer];
 
   // Queue discipline
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> (head_valid || push))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (head_valid || push))
     else $error("ring_fifo: pop from an empty queue");
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> ((count != (POINTER_BITS+1)'(DEPTH)) || pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> ((count != (POINTER_BITS+1)'(DEPTH)) || pop))
     else $error("ring_fifo: push into a full queue");
 
 endmodule

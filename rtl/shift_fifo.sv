@@ -60,9 +60,9 @@ module shift_fifo #(
   end
 
   // Queue discipline
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> valid[0])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> valid[0])
     else $error("shift_fifo: pop from an empty queue");
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (!valid[DEPTH-1] || pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (!valid[DEPTH-1] || pop))
     else $error("shift_fifo: push into a full queue");
 
 endmodule

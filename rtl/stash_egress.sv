@@ -213,11 +213,11 @@ module stash_egress
   end
 
   // Stash credits stay within the mesh stop queue
-  assert property (@(posedge clk) disable iff (!rst_n) credit <= CREDIT_BITS'(STASH_CREDITS))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(STASH_CREDITS))
     else $error("stash_egress: stash credits overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) issue |-> credit_ok)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> credit_ok)
     else $error("stash_egress: stash sent without a credit");
-  assert property (@(posedge clk) disable iff (!rst_n) (release_take && check_valid) |-> !check_take || check_match)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (release_take && check_valid) |-> !check_take || check_match)
     else $error("stash_egress: two entries into the stash path in one cycle");
 
 endmodule

@@ -264,6 +264,7 @@ module stash_slice
 
   line_buffer u_line_buffer (
     .clk     (clk_mesh),
+    .rst_n   (rst_mesh_sync_n),
     .wr_en   (hint_go),
     .wr_slot (hint_slot),
     .wr_line (hint_line),
