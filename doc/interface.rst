@@ -260,9 +260,10 @@ integration notes repeat them.
 5. Timing of one hint
 =====================
 
-An uncontended hint is issued as a stash request 8 cycles after it was taken:
-``mesh_stash_valid`` is high in the cycle that starts at the eighth rising edge
-after the transfer edge. The limit is 9 cycles. The slice sustains one hint and
+An uncontended hint is issued as a stash request 9 cycles after it was taken:
+``mesh_stash_valid`` is high in the cycle that starts at the ninth rising edge
+after the transfer edge. This is the limit. The ninth cycle is the second route
+stage from the partitions, which placed timing needs. The slice sustains one hint and
 one update a cycle when addresses are spread evenly over the banks.
 
 6. Address map

@@ -83,8 +83,8 @@ compares and writes the whole row back, because the macros have no write mask.
 2.2 Pipeline
 ------------
 
-An uncontended hint is issued as a stash request 8 cycles after it was taken,
-one cycle inside the limit of 9. The next table gives the clock edge at which
+An uncontended hint is issued as a stash request 9 cycles after it was taken,
+which is the limit. The next table gives the clock edge at which
 each step is registered, counted from edge 0, where the hint is taken.
 
 +------+------------------+----------------------------------------------------------------+
@@ -104,20 +104,22 @@ each step is registered, counted from edge 0, where the hint is taken.
 | 5    | Partition        | Target decided, new row encoded into the write-back register,  |
 |      |                  | result into the output register                                |
 +------+------------------+----------------------------------------------------------------+
-| 6    | Partition to top | Result registered in the top near the line buffer, write-back  |
-|      |                  | takes the SRAM                                                 |
+| 6    | Partition to top | Result registered in the top's result queue of its bank,       |
+|      |                  | write-back takes the SRAM                                      |
 +------+------------------+----------------------------------------------------------------+
-| 7    | Top              | Tracker check, line buffer read address taken by the macro     |
+| 7    | Top              | One result picked among the eight banks' queues and registered |
 +------+------------------+----------------------------------------------------------------+
-| 8    | Top              | Line and header registered at the east edge, stash request     |
+| 8    | Top              | Tracker check, line buffer read address taken by the macro     |
++------+------------------+----------------------------------------------------------------+
+| 9    | Top              | Line and header registered at the east edge, stash request     |
 |      |                  | issued                                                         |
 +------+------------------+----------------------------------------------------------------+
 
 The bank reads its row at edge 2 and writes it back at edge 6, so each
 operation takes the SRAM port twice, and the write-back has priority there.
-The spare cycle is kept for a second route stage to the far partitions, to be
-used only if placed timing needs it. The stash then leaves at edge 9, which
-still meets the limit.
+The plan's spare cycle is used for the second route stage: the first placement
+of the top missed setup by 190 ps where the pick among the eight banks sat
+behind the route from the far partitions (run stash_slice_clock_1).
 
 An update is registered at the east edge with its bank number, which is
 computed ahead of the register. The update intake reserves a tracker entry for
