@@ -80,13 +80,12 @@ module bank_router
   logic                                      hint_same_bank;
 
   logic [BANKS-1:0][RESULT_BITS-1:0]         result_in;
-  logic [BANKS-1:0][RESULT_BITS-1:0]         result_head;
-  logic [BANKS-1:0]                          result_stored;
-  logic [BANKS-1:0][RESULT_BITS-1:0]         result_data;
   logic [BANKS-1:0]                          offered;
+  logic [BANKS-1:0][RESULT_BITS-1:0]         result_head;
+  logic [BANKS-1:0]                          first_offered;
   logic [BANKS-1:0]                          grant;
   logic [2:0]                                grant_bank;
-  logic [2:0]                                round_robin;
+  logic [BANKS-1:0]                          first_banks;
   logic                                      check_load;
   logic                                      check_move;
   logic                                      spare_valid;
@@ -160,8 +159,9 @@ module bank_router
     end
   end
 
-  // Result queues, one per bank. A result that is picked as it arrives
-  // passes its queue in the same cycle.
+  // Result queues, one per bank. Every result is written at the edge after
+  // it leaves its partition, and the pick below reads only queue heads, so
+  // the route from the far partitions ends at a register.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       result_in[b] = {rsp_slot[b*SLOT_BITS +: SLOT_BITS],
@@ -170,8 +170,6 @@ module bank_router
                       rsp_tag[b*TAG_BITS +: TAG_BITS],
                       rsp_llc[b],
                       rsp_target[b*6 +: 6]};
-      offered[b]     = result_stored[b] || rsp_valid[b];
-      result_head[b] = result_stored[b] ? result_data[b] : result_in[b];
     end
   end
 
@@ -185,36 +183,49 @@ module bank_router
       .push       (rsp_valid[b]),
       .push_data  (result_in[b]),
       .pop        (grant[b]),
-      .head_valid (result_stored[b]),
-      .head       (result_data[b])
+      .head_valid (offered[b]),
+      .head       (result_head[b])
     );
   end
 
-  // Round-robin pick of one result a cycle. The pick waits only for the
-  // spare register, so that the race check never reaches the result queues.
-  assign check_load = !spare_valid;
+  // Round-robin pick of one result a cycle. first_banks marks the banks
+  // after the last grant, which go first. The pick waits only for the spare
+  // register, so that the race check never reaches the result queues.
+  assign check_load    = !spare_valid;
+  assign first_offered = offered & first_banks;
 
   always_comb begin
-    grant      = '0;
-    grant_bank = '0;
-    for (int i = BANKS - 1; i >= 0; i--) begin
-      if (check_load && offered[3'(round_robin + 3'(i))]) begin
-        grant      = '0;
-        grant[3'(round_robin + 3'(i))] = 1'b1;
-        grant_bank = 3'(round_robin + 3'(i));
+    grant = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (offered[b]) begin
+        grant    = '0;
+        grant[b] = 1'b1;
       end
     end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (first_offered[b]) begin
+        grant    = '0;
+        grant[b] = 1'b1;
+      end
+    end
+    if (!check_load) begin
+      grant = '0;
+    end
+    grant_bank = '0;
     granted_result = '0;
     for (int b = 0; b < BANKS; b++) begin
+      grant_bank     = grant_bank | (grant[b] ? 3'(b) : 3'd0);
       granted_result = granted_result | (grant[b] ? result_head[b] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= '0;
+      first_banks <= '1;
     end else if (grant != '0) begin
-      round_robin <= grant_bank + 3'd1;
+      for (int b = 0; b < BANKS; b++) begin
+        first_banks[b] <= b > int'(grant_bank);
+      end
     end
   end
 
@@ -249,14 +260,14 @@ module bank_router
 
   // Credit counters stay within the bank queue depth
   for (genvar b = 0; b < BANKS; b++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n) queue_credit[b] <= COUNT_BITS'(BANK_QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_credit[b] <= COUNT_BITS'(BANK_QUEUE_DEPTH))
       else $error("bank_router: bank %0d queue credits overflow", b);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      (COUNT_BITS'(hint_sent[b]) + COUNT_BITS'(update_sent[b])) <= queue_credit[b])
       else $error("bank_router: bank %0d sent without a queue credit", b);
-    assert property (@(posedge clk) disable iff (!rst_n) outstanding[b] <= COUNT_BITS'(RESULT_DEPTH))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) outstanding[b] <= COUNT_BITS'(RESULT_DEPTH))
       else $error("bank_router: bank %0d has more hints out than result entries", b);
-    assert property (@(posedge clk) disable iff (!rst_n) grant[b] |-> (outstanding[b] != '0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant[b] |-> (outstanding[b] != '0))
       else $error("bank_router: bank %0d returned a result that was not sent", b);
   end
 

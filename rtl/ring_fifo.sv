@@ -20,6 +20,7 @@ module ring_fifo #(
   logic [POINTER_BITS-1:0]     write_pointer;
   logic [POINTER_BITS-1:0]     read_pointer;
   logic [POINTER_BITS:0]       count;
+  logic [POINTER_BITS:0]       next_count;
 
   // A pop with the queue empty takes the push of the same cycle, which is
   // still written so that the entries never wait for the pop.
@@ -29,11 +30,16 @@ module ring_fifo #(
     end
   end
 
+  assign next_count = count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+
+  // The head flag is a register of its own, so that a consumer's choice
+  // among several queues starts from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      head_valid    <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -41,12 +47,12 @@ module ring_fifo #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      count      <= next_count;
+      head_valid <= next_count != '0;
     end
   end
 
-  assign head_valid = count != '0;
-  assign head       = entry[read_pointer];
+  assign head = entry[read_pointer];
 
   // Queue discipline
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (head_valid || push))

@@ -97,4 +97,47 @@ set buffer_clock_pin  clk
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew    40
+set clock_wire_layer  M6
 set hold_margin       8
+
+# The partition clock pins hang on a trunk of their own: M6 along the band,
+# M7 up the channel between the partitions, with a strong repeater about
+# every 90 um. The south pair waits behind delay buffers until it is within
+# branch_tolerance of the north pair.
+set partition_clock_pin clk_mesh
+set trunk_buffer      BUFx16f_ASAP7_75t_R
+set trunk_layers      M6-M7
+set trunk_inset       3.0
+set branch_buffer     BUFx4_ASAP7_75t_R
+set branch_tolerance  8.0
+
+# The register tree starts behind delay buffers until its mean arrival is
+# within register_tolerance of the partition pin arrival plus the mean of
+# the partition's own shortest and longest insertion. The aim never passes
+# the insertion limit less register_headroom, which covers the spread of
+# the top's own tree about its mean.
+set register_tolerance 15.0
+set insertion_limit   645.0
+set register_headroom 45.0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Capacity held back from the global router on each layer. M2 keeps the
+# most for pin access, and M7 carries the request and result buses over the
+# south partitions, so it keeps little back.
+set route_layer_adjustments {
+  M2 0.25
+  M3 0.10
+  M4 0.05
+  M5 0.05
+  M6 0.05
+  M7 0.05
+}
+set route_end_iteration 64
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+# Fillers of both flavours, because each gap must match its row's implant
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

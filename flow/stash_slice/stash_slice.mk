@@ -29,6 +29,7 @@ stash_slice_env = $(kit_env) BLOCK_BUILD='$(STASH_SLICE_BUILD)' FUNC_SDC='$(STAS
   MACRO_LEFS='$(STASH_SLICE_MACRO_LEFS)' MACRO_LIBS='$(STASH_SLICE_MACRO_LIBS)'
 
 .PHONY: stash_slice stash_slice-synth stash_slice-floorplan stash_slice-place stash_slice-clock \
+        stash_slice-route stash_slice-finish stash_slice-gds stash_slice-routed-picture stash_slice-layout \
         stash_slice-picture stash_slice-floorplan-check stash_slice-early
 
 stash_slice: stash_slice-place stash_slice-picture stash_slice-floorplan-check
@@ -55,7 +56,7 @@ stash_slice-floorplan: stash_slice-synth
 	$(STAGE) --name stash_slice-floorplan \
 	  --stamp $(STASH_SLICE_BUILD)/floorplan.stamp --log $(STASH_SLICE_BUILD)/floorplan/floorplan.log \
 	  --inputs $(STASH_SLICE_BUILD)/synth/stash_slice.v $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) \
-	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	           $(FLOW_LIB_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl floorplan.tcl pdn.tcl) $(PNR_TOOL_FILES) \
 	  --outputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_BUILD)/floorplan/floorplan.def \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/floorplan.tcl
 
@@ -66,7 +67,7 @@ stash_slice-place: stash_slice-floorplan
 	$(STAGE) --name stash_slice-place \
 	  --stamp $(STASH_SLICE_BUILD)/place.stamp --log $(STASH_SLICE_BUILD)/place/place.log \
 	  --inputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_SDC) \
-	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	           $(FLOW_LIB_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl place.tcl) $(PNR_TOOL_FILES) \
 	  --outputs $(STASH_SLICE_BUILD)/place/place.odb $(STASH_SLICE_BUILD)/place/place.def \
 	            $(STASH_SLICE_BUILD)/place/place.v \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/place.tcl
@@ -78,10 +79,69 @@ stash_slice-clock: stash_slice-place
 	$(STAGE) --name stash_slice-clock \
 	  --stamp $(STASH_SLICE_BUILD)/clock.stamp --log $(STASH_SLICE_BUILD)/clock/clock.log \
 	  --inputs $(STASH_SLICE_BUILD)/place/place.odb $(STASH_SLICE_SDC) \
-	           $(FLOW_LIB_FILES) $(wildcard $(STASH_SLICE_FLOW)/*.tcl) $(PNR_TOOL_FILES) \
+	           $(FLOW_LIB_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl clock.tcl) $(PNR_TOOL_FILES) \
 	  --outputs $(STASH_SLICE_BUILD)/clock/clock.odb $(STASH_SLICE_BUILD)/clock/clock.def \
 	            $(STASH_SLICE_BUILD)/clock/clock.v \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/clock.tcl
+
+# ---------------------------------------------------------------------------
+# Global and detailed route
+# ---------------------------------------------------------------------------
+stash_slice-route: stash_slice-clock
+	$(STAGE) --name stash_slice-route \
+	  --stamp $(STASH_SLICE_BUILD)/route.stamp --log $(STASH_SLICE_BUILD)/route/route.log \
+	  --inputs $(STASH_SLICE_BUILD)/clock/clock.odb $(STASH_SLICE_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
+	           $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl route.tcl) \
+	  --outputs $(STASH_SLICE_BUILD)/route/route.odb $(STASH_SLICE_BUILD)/route/route.def \
+	            $(STASH_SLICE_BUILD)/route/route.v $(STASH_SLICE_BUILD)/route/route.figures \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/route.tcl
+
+# ---------------------------------------------------------------------------
+# Fill, final checks and final views
+# ---------------------------------------------------------------------------
+stash_slice-finish: stash_slice-route
+	$(STAGE) --name stash_slice-finish \
+	  --stamp $(STASH_SLICE_BUILD)/finish.stamp --log $(STASH_SLICE_BUILD)/final/finish.log \
+	  --inputs $(STASH_SLICE_BUILD)/route/route.odb $(STASH_SLICE_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
+	           $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl finish.tcl) \
+	  --outputs $(STASH_SLICE_BUILD)/final/final.odb $(STASH_SLICE_BUILD)/final/final.def \
+	            $(STASH_SLICE_BUILD)/final/final.v $(STASH_SLICE_BUILD)/final/final.figures \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/finish.tcl
+
+# ---------------------------------------------------------------------------
+# GDS: kit cells and the partition's GDS merged into the final DEF
+# ---------------------------------------------------------------------------
+KLAYOUT ?= klayout
+STASH_SLICE_PART_GDS ?= $(FILTER_PART_BUILD)/final/final.gds
+STASH_SLICE_CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+
+stash_slice-gds: stash_slice-finish
+	$(STAGE) --name stash_slice-gds \
+	  --stamp $(STASH_SLICE_BUILD)/gds.stamp --log $(STASH_SLICE_BUILD)/final/gds.log \
+	  --inputs $(STASH_SLICE_BUILD)/final/final.def $(STASH_SLICE_PART_GDS) scripts/stream_gds.py \
+	  --outputs $(STASH_SLICE_BUILD)/final/final.gds \
+	  -- $(KLAYOUT) -b -r scripts/stream_gds.py \
+	  -rd tech_file='$(PLATFORM_DIR)/KLayout/asap7.lyt' \
+	  -rd lef_files='$(TECH_LEF) $(CELL_LEFS) $(STASH_SLICE_MACRO_LEFS)' \
+	  -rd gds_files='$(STASH_SLICE_CELL_GDS) $(STASH_SLICE_PART_GDS)' \
+	  -rd black_boxes='fakeram7_64x256 fakeram_256x64' \
+	  -rd def_file='$(STASH_SLICE_BUILD)/final/final.def' \
+	  -rd top=stash_slice \
+	  -rd gds_file='$(STASH_SLICE_BUILD)/final/final.gds'
+
+# ---------------------------------------------------------------------------
+# Picture of the routed top
+# ---------------------------------------------------------------------------
+stash_slice-routed-picture: stash_slice-finish
+	$(STAGE) --name stash_slice-routed-picture \
+	  --stamp $(STASH_SLICE_BUILD)/routed-picture.stamp --log $(STASH_SLICE_BUILD)/picture/routed.log \
+	  --inputs $(STASH_SLICE_BUILD)/final/final.def flow/lib/routed_picture.tcl \
+	  --outputs doc/images/stash_slice_routed.png \
+	  -- env $(stash_slice_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(STASH_SLICE_BUILD)/final/final.def' \
+	  PICTURE_FILE=doc/images/stash_slice_routed.png PICTURE_WIDTH=500 \
+	  $(OPENROAD) -no_init -exit flow/lib/routed_picture.tcl
+
+stash_slice-layout: stash_slice-gds stash_slice-routed-picture
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed top
