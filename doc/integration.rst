@@ -102,10 +102,12 @@ reset after scan mode is left and before any functional traffic.
 4.1 Outline and pins
 --------------------
 
-The outline is about 344 um wide and 404 um tall, and it is fixed at RTL
-freeze from the measured cell area. The LEF in the hand-off is the reference.
-The four partitions lie in the north and the top-level logic in a band along
-the south edge. The pins are placed by interface, as the next table shows.
+The present outline is 360.4 um wide and 423.4 um tall, derived from the
+measured cell area in "Whitney-SF stash slice: specification", section 7.2.
+It is fixed at RTL freeze, which has not been declared, and the top's LEF,
+written once the top routes, is then the reference. The four partitions lie
+in the north and the top-level logic in a band along the south edge. The pins
+are placed by interface, as the next table shows.
 
 +-------------------+--------------------------------+------------------------------------------------------+
 | Edge              | Interface                      | Ports                                                |
@@ -127,7 +129,8 @@ The ``clk_mesh`` pin is at the southwest corner, where the mesh clock spine
 drops, and the SoC must drive it from the spine there. Most flip-flops and
 all partition SRAMs lie north and east of it. The slice's tree is built for
 at most 645 ps of insertion from that pin, with 120 ps of skew over both
-levels.
+levels. The present tree does not meet these limits yet (specification,
+section 7.5).
 
 4.3 Routing layers
 ------------------
@@ -176,36 +179,29 @@ with the clock tree included. The minimum delay outside is 0 on all ports.
 6. Hand-off views
 =================
 
-``make handoff`` builds both levels and collects the views of the next table
-in ``build/handoff/``.
+The Makefile has no hand-off target yet. The views of the next table can be
+built today, each by its own target, and all of them belong to the partition.
 
-+--------------------+------------------------------------------+----------------------------------------------+
-| View               | File in ``build/handoff/``               | Contents                                     |
-+====================+==========================================+==============================================+
-| GDS                | ``stash_slice.gds``                      | Layout of the slice with the four partitions |
-|                    |                                          | merged                                       |
-+--------------------+------------------------------------------+----------------------------------------------+
-| LEF                | ``stash_slice.lef``                      | Abstract with pins, obstructions up to M7    |
-|                    |                                          | and the M7 supply pins                       |
-+--------------------+------------------------------------------+----------------------------------------------+
-| Liberty            | ``stash_slice_ss.lib``,                  | Timing views at SS and FF                    |
-|                    | ``stash_slice_ff.lib``                   |                                              |
-+--------------------+------------------------------------------+----------------------------------------------+
-| Netlist            | ``stash_slice.v``                        | Final netlist of the top and the partition   |
-+--------------------+------------------------------------------+----------------------------------------------+
-| SPEF               | ``stash_slice_ss.spef``,                 | Extracted parasitics of the top, with those  |
-|                    | ``stash_slice_ff.spef``                  | of each partition instance                   |
-+--------------------+------------------------------------------+----------------------------------------------+
-| SDC                | ``stash_slice_func.sdc``,                | Constraints by mode                          |
-|                    | ``stash_slice_scan.sdc``                 |                                              |
-+--------------------+------------------------------------------+----------------------------------------------+
-| Partition abstract | ``filter_part.lef``,                     | Abstract and timing views of the partition   |
-|                    | ``filter_part_ss.lib``,                  |                                              |
-|                    | ``filter_part_ff.lib``                   |                                              |
-+--------------------+------------------------------------------+----------------------------------------------+
-| Budgets and pins   | ``budgets.rst``, ``pin_order.csv``       | Port budgets of both levels and the pin      |
-|                    |                                          | order on each edge                           |
-+--------------------+------------------------------------------+----------------------------------------------+
-| Flat timing        | ``flat_timing_ss.rpt``,                  | Timing over both levels with extracted       |
-|                    | ``flat_timing_ff.rpt``                   | parasitics                                   |
-+--------------------+------------------------------------------+----------------------------------------------+
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| View                   | Target                         | Files under ``build/filter_part/``       | Made from              |
++========================+================================+==========================================+========================+
+| Partition LEF          | ``make filter_part-abstract``  | ``abstract/filter_part.lef``             | Database after the     |
+|                        |                                |                                          | clock tree             |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| Partition Liberty at   | ``make filter_part-abstract``  | ``abstract/filter_part_slow.lib``,       | Database after the     |
+| SS, FF and TT          |                                | ``abstract/filter_part_fast.lib``,       | clock tree             |
+|                        |                                | ``abstract/filter_part_typical.lib``     |                        |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| Partition DEF, netlist | ``make filter_part-finish``    | ``final/final.def``, ``final/final.v``,  | Routed database after  |
+| and parasitics         |                                | ``final/final.spef``                     | the ECO                |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| Partition GDS          | ``make filter_part-gds``       | ``final/final.gds``                      | Final DEF with the     |
+|                        |                                |                                          | kit's cells merged     |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+
+The partition's LEF and Liberty views are abstracts of the partition with its
+clock tree, not of the routed partition. The constraints of each mode are kept
+with the sources. The views of the slice itself come after the top routes
+(specification, section 7.10). These are the slice GDS with the partitions
+merged, its LEF, Liberty at both corners, netlist and parasitics, the port
+budgets, the pin order on each edge, and flat timing at both corners.

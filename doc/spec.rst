@@ -22,9 +22,28 @@ The design has two levels. The top level ``stash_slice`` contains the hint
 intake, the line buffer, the race tracker, the mesh interfaces and the
 AHB-Lite registers. The partition ``filter_part`` contains two filter banks.
 It is built once and placed four times (``u_part0`` to ``u_part3``, all at
-R0), and partition p serves banks 2p and 2p+1. The planned size is about
-62,000 cells in each partition and 32,000 at the top, 280,000 in all, with 60
-SRAMs.
+R0), and partition p serves banks 2p and 2p+1.
+
+The plan sized the design at about 62,000 cells in each partition and 32,000
+at the top, 280,000 in all, with 60 SRAMs. The next table compares the plan
+with synthesis at the chosen ten ways. Cell counts include the macros, and
+nothing was added to reach a size.
+
++--------------------------+----------------+----------------+----------------------+
+| Item                     | Plan           | Measured       | Run                  |
++==========================+================+================+======================+
+| Ways per set (``WAYS``)  | 8              | 10             | filter_part_synth_1  |
++--------------------------+----------------+----------------+----------------------+
+| Cells in a partition     | about 62,000   | 26,683         | filter_part_synth_1  |
++--------------------------+----------------+----------------+----------------------+
+| Cells at the top         | about 32,000   | 51,751         | stash_slice_clock_1  |
++--------------------------+----------------+----------------+----------------------+
+| Cells in all             | about 280,000  | about 158,000  | both above           |
++--------------------------+----------------+----------------+----------------------+
+| Filter SRAMs             | 56             | 72             | filter_part_synth_1  |
++--------------------------+----------------+----------------+----------------------+
+| Line buffer SRAMs        | 4              | 4              | stash_slice_clock_1  |
++--------------------------+----------------+----------------+----------------------+
 
 Everything that is seen at the ports and registers is specified in
 "Whitney-SF stash slice: interface datasheet", which is binding and is called
@@ -76,9 +95,10 @@ Each level is built from the units in the next table, one module to a file.
 A filter entry holds a 24-bit tag, a 2-bit state, a 6-bit last owner, a 16-bit
 sharer vector with one bit for each group of four cores, 7 SEC-DED check bits
 over those 48 bits and a not-recently-used bit, 56 bits in all (datasheet,
-section 7.1). A set is 56 x ``WAYS`` bits, so 8 ways fill one 448-bit row
-across seven 256x64 SRAMs. Every operation reads the whole row, corrects it,
-compares and writes the whole row back, because the macros have no write mask.
+section 7.1). A set is 56 x ``WAYS`` bits. At the chosen ten ways a row has
+560 bits across nine 256x64 SRAMs, and the last 16 bits of the ninth macro are
+unused. Every operation reads the whole row, corrects it, compares and writes
+the whole row back, because the macros have no write mask.
 
 2.2 Pipeline
 ------------
@@ -117,9 +137,10 @@ each step is registered, counted from edge 0, where the hint is taken.
 
 The bank reads its row at edge 2 and writes it back at edge 6, so each
 operation takes the SRAM port twice, and the write-back has priority there.
-The plan's spare cycle is used for the second route stage: the first placement
-of the top missed setup by 190 ps where the pick among the eight banks sat
-behind the route from the far partitions (run stash_slice_clock_1).
+The plan's spare cycle became the second route stage. In the first placement
+of the top, the pick among the eight banks sat behind the route from the far
+partitions, and setup failed by 190 ps (run stash_slice_clock_1). The
+testbench measures 9 cycles (``stash_latency_cycles`` in the ``latency`` run).
 
 An update is registered at the east edge with its bank number, which is
 computed ahead of the register. The update intake reserves a tracker entry for
@@ -140,8 +161,8 @@ The design uses two SRAM macros of the ASAP7 kit, as the next table shows.
 +-------------+----------------------+--------------+-------------+------------------------------------+
 | Use         | Macro                | Size (um)    | Count       | Organisation                       |
 +=============+======================+==============+=============+====================================+
-| Filter rows | ``fakeram_256x64``   | 16.72 x 42.0 | 7 a bank,   | 256 sets, one row across 7 macros  |
-|             |                      |              | 56 in all   |                                    |
+| Filter rows | ``fakeram_256x64``   | 16.72 x 42.0 | 9 a bank,   | 256 sets, one row across 9 macros  |
+|             |                      |              | 72 in all   |                                    |
 +-------------+----------------------+--------------+-------------+------------------------------------+
 | Line buffer | ``fakeram7_64x256``  | 33.25 x 46.8 | 4 at the    | Pair A holds lines 0 to 63, pair B |
 |             |                      |              | top         | lines 64 to 127, 512 bits a line   |
@@ -200,10 +221,24 @@ as the next table shows for each allowed value.
 
 ``WAYS`` is chosen after trial synthesis as the value that brings the
 partition nearest 62,000 cells, with the macro count that follows from the
-table. Four ways take about a third off the partition. The current setting is
-``WAYS`` = 8, which fills one row of 7 SRAMs with no spare bits. The
-trial-synthesis record, with cells and macro count for the chosen value, is
-kept with the run records.
+table. Trial synthesis of the partition (run filter_part_synth_1) gave the
+counts of the next table, with the macros included.
+
++-------+------------------+------------------+--------------------+
+| WAYS  | Partition cells  | Share of 62,000  | SRAMs a partition  |
++=======+==================+==================+====================+
+| 4     | 15,047           | 24%              | 8                  |
++-------+------------------+------------------+--------------------+
+| 8     | 23,351           | 38%              | 14                 |
++-------+------------------+------------------+--------------------+
+| 10    | 26,683           | 43%              | 18                 |
++-------+------------------+------------------+--------------------+
+
+Every allowed value leaves the partition well below the plan. ``WAYS`` = 10
+comes nearest and is the current setting, with 9 SRAMs a bank and 18 a
+partition. The design then holds 72 filter SRAMs and 4 line buffer SRAMs, 76 in
+all. Nothing was added to reach a size. Four ways took about 36% off the
+eight-way partition, close to the third that the plan expected.
 
 5. Clocks and modes
 ===================
@@ -298,8 +333,8 @@ before a mesh reset arrives after it and frees a reused tracker entry.
 ---------------------
 
 The partition outline follows from its cell and macro area at 62%
-utilization. With the estimate of about 0.12 um2 a cell, the working is as
-follows.
+utilization. The plan started from about 0.12 um2 a cell and eight ways, with
+the working of the next table.
 
 +----------------------+----------------------------+----------------+
 | Item                 | Working                    | Value          |
@@ -314,15 +349,35 @@ follows.
 | Side of a square     | sqrt(27,790)               | about 166 um   |
 +----------------------+----------------------------+----------------+
 
-The cell area measured by trial synthesis replaces the estimate. The outline
-is then recomputed from it and fixed at RTL freeze.
+The floorplan of run filter_part_place_2 repeats the working with the areas of
+the ten-way partition, as the next table shows.
+
++----------------------+--------------------------------------------+------------------+
+| Item                 | Working                                    | Value            |
++======================+============================================+==================+
+| Cell area            | Ten ways, scan flops swapped in            | 4,277 um2        |
++----------------------+--------------------------------------------+------------------+
+| SRAM area            | 18 x 16.72 x 42.0 um                       | 12,640 um2       |
++----------------------+--------------------------------------------+------------------+
+| Outline area at 62%  | (4,277 + 12,640) / 0.62                    | 27,285 um2       |
++----------------------+--------------------------------------------+------------------+
+| Side of a square     | sqrt(27,285)                               | 165.2 um         |
++----------------------+--------------------------------------------+------------------+
+| Core                 | Tap cells added, rounded to rows and sites | 165.9 x 166.1 um |
++----------------------+--------------------------------------------+------------------+
+| Partition die        | Core and a 1.08 um margin on each side     | 168.1 x 168.2 um |
++----------------------+--------------------------------------------+------------------+
+
+The smaller cell area and the larger SRAM area nearly cancel, so the partition
+keeps the size of the plan. The outline is fixed at RTL freeze, which has not
+been declared.
 
 7.2 Die outline
 ---------------
 
 The four partitions sit 2 by 2, with 12 um channels between them, above a
-south band 60 um tall that holds the top-level logic. The next table gives the
-die and checks that the band holds the top.
+south band that holds the top-level logic. The plan gave the die of the next
+table, with a band 60 um tall.
 
 +--------------------+----------------------------+--------------+
 | Item               | Working                    | Value        |
@@ -342,9 +397,33 @@ die and checks that the band holds the top.
 | Band use           | (3,840 + 6,220) / 20,640   | 49%          |
 +--------------------+----------------------------+--------------+
 
-The band can grow by about 8 um before the aspect passes 1.2 (344 x 1.2 =
-412.8 um). The rest of the band is left for the repeaters of the line route
-and of the requests to the north partitions.
+The top synthesized to 51,751 cells against the planned 32,000, so the band
+must be taller than planned. The floorplan sizes the band for the top's cells
+and the line buffer with its halos at 60% utilization, and widens the die by
+strips on the west and east edges until the aspect is within its limit. The
+next table gives the outline of the present top (run stash_slice_clock_1).
+
++----------------------+--------------------------------------------------+------------------+
+| Item                 | Working                                          | Value            |
++======================+==================================================+==================+
+| Partition block      | 2 x 168.1 + 12 wide, 2 x 168.2 + 12 tall         | 348.2 x 348.4 um |
++----------------------+--------------------------------------------------+------------------+
+| Core width           | 348.2 + 2 x 5 (side strips)                      | 358.2 um         |
++----------------------+--------------------------------------------------+------------------+
+| Top cells            | 51,751 cells, scan flops swapped in              | 8,019 um2        |
++----------------------+--------------------------------------------------+------------------+
+| Line buffer macros   | 4 x 37.25 x 50.8 um, with 2 um halos             | 7,569 um2        |
++----------------------+--------------------------------------------------+------------------+
+| South band           | (8,019 + 7,569) / (0.60 x 358.2), in whole rows  | 72.8 um          |
++----------------------+--------------------------------------------------+------------------+
+| Die                  | Core and a 1.08 um margin on each side           | 360.4 x 423.4 um |
++----------------------+--------------------------------------------------+------------------+
+| Aspect               | 423.4 / 360.4 (limit 1.2)                        | 1.175            |
++----------------------+--------------------------------------------------+------------------+
+
+The side strips are 5 um wide. Without them the die would be 350.4 um wide,
+with an aspect of 1.21. The outline is not frozen, because RTL freeze has not
+been declared.
 
 7.3 Split between the levels
 ----------------------------
@@ -363,6 +442,12 @@ ports and the output delay of the ``rsp_`` and ``evict_`` ports. That leaves
 hash is computed ahead of the intake register, so the hop carries no logic.
 Setup is checked at all four instances, and hold at the nearest one, where the
 route is shortest.
+
+On the way back, the top writes each result into the queue of its bank as it
+arrives from the partition pins, and the pick among the banks has a cycle of
+its own (section 2.2). After the top's clock tree, the worst setup slack of the
+top, hops included, is +2.4 ps at SS on placement estimates (run
+stash_slice_clock_1). Flat timing over both levels has not been run.
 
 7.4 Port budgets
 ----------------
@@ -409,10 +494,35 @@ levels, with at most 120 ps of skew. The next table gives its split.
 
 The farthest partition clock pin is that of the northeast partition, in the
 middle of its south edge, about 261 um east and 238 um north of the corner
-pin. The branches to the other three partitions are matched to it. The top's
-own flip-flops get a local tree matched to the partitions' internal
-insertion. SRAM clock pins hang on the register tree, because a separate macro
-tree spreads the SRAM arrivals beyond what the 120 ps skew limit allows.
+pin. The branches to the other three partitions are matched to it, and the
+top's own registers are aimed at the partitions' mean internal insertion
+(section 9.3). SRAM clock pins hang on the register tree, because a separate
+macro tree spreads the SRAM arrivals beyond what the 120 ps skew limit allows.
+
+The split is not met yet. The next table gives the arrivals at SS after the
+top's clock tree and repair (run stash_slice_clock_1), with wires estimated
+from placement and the partition's internal insertion taken from its timing
+view.
+
++----------------------------------------------------+------------------------+----------------------+
+| Segment                                            | Budget                 | After the top's tree |
++====================================================+========================+======================+
+| Corner pin to the partition clock pins             | 300 ps                 | 339 to 385 ps        |
++----------------------------------------------------+------------------------+----------------------+
+| Partition clock pin to its registers and SRAMs     | 300 ps                 | 163 to 410 ps        |
++----------------------------------------------------+------------------------+----------------------+
+| Corner pin to the partition SRAMs                  | 600 ps (limit 645 ps)  | about 790 ps         |
++----------------------------------------------------+------------------------+----------------------+
+| Corner pin to the top's registers and line buffer  | 645 ps limit           | 608 to 646 ps        |
++----------------------------------------------------+------------------------+----------------------+
+| Skew over both levels                              | 120 ps limit           | about 250 ps         |
++----------------------------------------------------+------------------------+----------------------+
+
+Insertion and skew are open. The trunk cannot be made much faster, because the
+shortest trunk to the northeast pin, 523 um long, costs about 300 ps. The
+partition's own tree must bring its longest branch to about 260 ps and its
+spread to about 80 ps. These figures rest on estimated wires and on a
+partition view written from its clock stage, so they are estimates.
 
 7.6 Static IR drop
 ------------------
@@ -424,12 +534,12 @@ assumes.
 +------------+--------+------------+--------------------------------------------------+
 | Level      | Share  | At 0.63 V  | Macro load                                       |
 +============+========+============+==================================================+
-| Partition  | 1.0%   | 6.3 mV     | 14 x ``fakeram_256x64`` at 3 mW, 42 mW           |
+| Partition  | 1.0%   | 6.3 mV     | 18 x ``fakeram_256x64`` at 3 mW, 54 mW           |
 +------------+--------+------------+--------------------------------------------------+
 | Top        | 2.0%   | 12.6 mV    | 4 x ``fakeram7_64x256`` at 5 mW, 20 mW, and the  |
-|            |        |            | current of the four partitions (168 mW of SRAM)  |
+|            |        |            | current of the four partitions (216 mW of SRAM)  |
 +------------+--------+------------+--------------------------------------------------+
-| Both       | 3.0%   | 18.9 mV    | 188 mW of SRAM in all                            |
+| Both       | 3.0%   | 18.9 mV    | 236 mW of SRAM in all                            |
 +------------+--------+------------+--------------------------------------------------+
 
 The top takes the larger share because its M7 straps carry the current of all
@@ -513,6 +623,39 @@ way.
 | queue of the mesh stop |       |                      | sustained        |                                          |
 +------------------------+-------+----------------------+------------------+------------------------------------------+
 
+7.10 Top-level routing
+----------------------
+
+The first global route of the top (run stash_slice_route_1) overflows on
+10,413 gcell edges, almost all of them horizontal. The partitions take M1 to
+M6, so only M7, which is vertical, is free over them, and every horizontal
+top-level wire must use the band or the 12 um channels. The placer puts about
+6,600 cells in the channel between the columns and 11,400 in the channel
+between the rows, and their wires can leave only along the channel. The
+overflow falls into the regions of the next table.
+
++----------------------------------------------+----------------------+
+| Region                                       | Edges over capacity  |
++==============================================+======================+
+| Band, x = 150 to 250 um                      | 6,383                |
++----------------------------------------------+----------------------+
+| Over the partitions beside the channel       | 2,330                |
+| between the columns (x = 140 to 240 um)      |                      |
++----------------------------------------------+----------------------+
+| Channel between the partition rows           | 1,426                |
++----------------------------------------------+----------------------+
+| Channel between the partition columns        | 274                  |
++----------------------------------------------+----------------------+
+
+This is the known risk of top-level wiring, and it is open. The worst spot is
+the mouth of the channel between the south partitions, where the wires to the
+facing ends of their pin rows meet the wires that cross the band. A taller
+band and a line buffer moved to the band's south edge did not reduce the
+overflow. The next attempts are to spread each partition's hint and update
+pins over its whole south edge, to move the line buffer pairs further from the
+channel mouth, and to fence the channels against all cells but repeaters. The
+top has no routed layout until the overflow is removed.
+
 8. Address map
 ==============
 
@@ -567,22 +710,25 @@ horizontal channel. The pins are placed by interface, as the next table shows.
 9.2 Partition
 -------------
 
-The SRAMs stand in columns of at most three, at R0 or MY, so that the pin edge
-of each macro faces the logic of its own bank. Bank 0 is in the west half and
-bank 1 in the east half. The port registers and request queues lie along the
-south edge, next to the pins. All partition pins are on the south edge, with
+Each bank's nine SRAMs stand in three columns of three, at R0 or MY, so that
+the pin edge of each macro faces the logic of its own bank. Bank 0 is in the
+west half and bank 1 in the east half. The port registers and request queues
+lie along the south edge, next to the pins. All partition pins are on the south edge, with
 the hint requests at the west end, the update requests at the east end and the
 clock pin in the middle.
 
 9.3 Clocking
 ------------
 
-The top clock tree runs on M6 and M7 from the corner pin along the band and
-drives the four partition clock pins through branches matched to the
-northeast one. The top's flip-flops and the line buffer SRAMs hang on a local
-tree matched to the partitions' internal insertion. Inside the partition the
-tree starts at the clock pin in the middle of the south edge, and the SRAM
-clock pins are on the register tree.
+The partition clock pins hang on a trunk of large repeaters on M6 and M7,
+which runs from the corner pin along the band and up the channel between the
+partition columns. The south pair is matched to the north pair. The top's
+flip-flops and the line buffer SRAMs hang on a register tree of their own,
+which is aimed at the partition pin arrival plus the mean of the partition's
+shortest and longest internal insertion, or at 600 ps where that is earlier.
+Inside the partition the tree starts at the clock pin in the middle of the
+south edge, and each SRAM clock pin is on the nearest leaf of the ungated
+register tree.
 
 9.4 Power grid
 --------------
@@ -667,7 +813,7 @@ Each rule and settled point is covered by the tests in the next table.
 +------------------------------------------+----------------------------------------+--------------------------------------------+
 | Reset state                              | four-state reset check                 | ``resets``                                 |
 +------------------------------------------+----------------------------------------+--------------------------------------------+
-| Address rebuild                          | none                                   | ``slice0``, ``slice45``, ``overflow``      |
+| Address rebuild                          | none                                   | ``mixed`` at slices 0 and 45, ``overflow`` |
 +------------------------------------------+----------------------------------------+--------------------------------------------+
 
 11. Verification plan
@@ -681,53 +827,67 @@ The self-checking testbench is written from the datasheet. It drives
 the rules of the datasheet, section 4.6, and acknowledges each
 back-invalidation 48 cycles after it leaves. Its scoreboard checks each stash
 target and data word, the order of stashes for each line, and that all lines
-held by a core model are tracked. It has the runs of the next table.
+held by a core model are tracked. It has the twelve runs of the next table,
+each with a seed of its own.
 
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| Run                    | Stimulus                                       | Passes when                                          |
-+========================+================================================+======================================================+
-| ``workload``           | Every way of every set filled first, then a    | ``FIGURE hint_rate_pct`` and ``FIGURE                |
-|                        | hint and an update offered every cycle for     | update_rate_pct``, the transfers accepted per 100    |
-|                        | 5,000 cycles, addresses uniform over banks and | cycles over the last 4,000 cycles, are at least 99.  |
-|                        | sets, updates half fills and half evicts       | Its activity gives the power figure.                 |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``spread``             | From the empty filter after reset, addresses   | Every offered hint and update is accepted            |
-|                        | round-robin over the banks                     |                                                      |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``latency``            | Hints one at a time, the slice otherwise idle  | ``FIGURE stash_latency_cycles``, the largest latency |
-|                        |                                                | seen, is at most 9                                   |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``race``               | Three hints waiting on one entry and a fourth  | Stashes for each line reach the LLC in issue order,  |
-|                        | one cycle after its acknowledge. A hint and a  | and the hint sees the row before the fill            |
-|                        | fill on one line in one cycle                  |                                                      |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``overflow``           | Fills that overflow sets until the pool is     | Each back-invalidation address equals the evicted    |
-|                        | empty, hints to victim lines, an acknowledge   | line, fills wait while no entry is free, and         |
-|                        | with an unused ID                              | ``ACK_STRAY`` counts the stray acknowledge           |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``ecc``                | Single and double errors through ``INJECT``,   | ``ECC_UNCORR`` rises by 2 over two reads, the hint   |
-|                        | then a fill to a set whose enabled ways are    | goes to the LLC, ``STATUS.ecc_error`` is set, and    |
-|                        | all uncorrectable                              | the filled line is back-invalidated with nothing     |
-|                        |                                                | allocated                                            |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``resets``             | Each reset alone in mid-traffic and in each    | Ports are quiet in reset, an access in the first     |
-|                        | cycle of a settings transfer, both together,   | cycle after each reset ends behaves as specified,    |
-|                        | at the minimum length, from a random start     | the first hint and fill are taken in the cycle after |
-|                        | state, and a mesh reset with                   | ready, 8 and 4 credits are pulsed, and no stale      |
-|                        | back-invalidations outstanding                 | acknowledge frees an entry                           |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``regs``               | All registers, unmapped and read-only          | Reset values read back, and no ERROR response        |
-|                        | addresses, other sizes, ``WAYDIS`` all ones,   | changes anything                                     |
-|                        | then a fill to a full set                      |                                                      |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``credits``            | Stash credits withheld for 1,000 cycles and    | No transfer is sent without a credit, the            |
-|                        | then returned, a hint and an overflowing fill  | back-invalidation leaves after the older stash, and  |
-|                        | in one set meanwhile, credit pulses back to    | traffic resumes                                      |
-|                        | back                                           |                                                      |
-+------------------------+------------------------------------------------+------------------------------------------------------+
-| ``slice0``,            | ``strap_slice_id`` at 0 and at 45, with        | Rebuilt back-invalidation addresses equal the        |
-| ``slice45``            | addresses of that slice                        | evicted lines                                        |
-+------------------------+------------------------------------------------+------------------------------------------------------+
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| Run          | Seed   | Stimulus                                 | Passes when                                  | Result                     |
++==============+========+==========================================+==============================================+============================+
+| ``workload`` | 1      | Every way of every set filled first,     | ``hint_rate_pct`` and ``update_rate_pct``,   | Passes, both rates 99 to   |
+|              |        | then a hint and an update offered every  | the transfers accepted per 100 cycles over   | 100                        |
+|              |        | cycle for 5,000 cycles, addresses        | the last 4,000 cycles, are at least 99. Its  |                            |
+|              |        | uniform over banks and sets, updates     | activity gives the power figure.             |                            |
+|              |        | half fills and half evicts               |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``spread``   | 2      | From the empty filter after reset,       | Every offered hint and update is accepted    | Passes                     |
+|              |        | addresses round-robin over the banks     |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``latency``  | 3      | Hints one at a time, the slice otherwise | ``stash_latency_cycles``, the largest        | Passes, 9 cycles           |
+|              |        | idle                                     | latency seen, is at most 9                   |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``race``     | 4      | Three hints waiting on one entry and a   | Stashes for each line reach the LLC in issue | Passes                     |
+|              |        | fourth one cycle after its acknowledge.  | order, and the hint sees the row before the  |                            |
+|              |        | A hint and a fill on one line in one     | fill                                         |                            |
+|              |        | cycle                                    |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``overflow`` | 5      | Fills that overflow sets until the pool  | Each back-invalidation address equals the    | Passes                     |
+|              |        | is empty, hints to victim lines, an      | evicted line, fills wait while no entry is   |                            |
+|              |        | acknowledge with an unused ID            | free, and ``ACK_STRAY`` counts the stray     |                            |
+|              |        |                                          | acknowledge                                  |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``ecc``      | 6      | Single and double errors through         | ``ECC_UNCORR`` rises by 2 over two reads,    | Fails, listed. The hint    |
+|              |        | ``INJECT``, then a fill to a set whose   | the hint goes to the LLC,                    | goes to a core,            |
+|              |        | enabled ways are all uncorrectable       | ``STATUS.ecc_error`` is set, and the filled  | ``ECC_UNCORR`` reads 1     |
+|              |        |                                          | line is back-invalidated with nothing        | after two reads and        |
+|              |        |                                          | allocated                                    | ``ECC_CORR`` 2 after one   |
+|              |        |                                          |                                              | single error               |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``resets``   | 7, 12  | Each reset alone in mid-traffic and in   | Ports are quiet in reset, an access in the   | Both pass                  |
+|              |        | each cycle of a settings transfer, both  | first cycle after each reset ends behaves as |                            |
+|              |        | together, at the minimum length, from a  | specified, the first hint and fill are taken |                            |
+|              |        | random start state, and a mesh reset     | in the cycle after ready, 8 and 4 credits    |                            |
+|              |        | with back-invalidations outstanding      | are pulsed, and no stale acknowledge frees   |                            |
+|              |        |                                          | an entry                                     |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``regs``     | 8      | All registers, unmapped and read-only    | Reset values read back, and no ERROR         | Passes                     |
+|              |        | addresses, other sizes, ``WAYDIS`` all   | response changes anything                    |                            |
+|              |        | ones, then a fill to a full set          |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``credits``  | 9      | Stash credits withheld for 1,000 cycles  | No transfer is sent without a credit, the    | Passes                     |
+|              |        | and then returned, a hint and an         | back-invalidation leaves after the older     |                            |
+|              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes                   |                            |
+|              |        | credit pulses back to back               |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``mixed``    | 10, 11 | 24 sets filled, then hints and updates   | Rebuilt back-invalidation addresses equal    | Both pass                  |
+|              |        | in 70% of the cycles for 2,000 cycles,   | the evicted lines, and at least one          |                            |
+|              |        | with ``strap_slice_id`` at 0 (seed 10)   | back-invalidation is sent                    |                            |
+|              |        | and at 45 (seed 11) and addresses of     |                                              |                            |
+|              |        | that slice                               |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+
+The results are those of the RTL with ``WAYS`` = 10 in the simulator. The
+``ecc`` run passed at eight ways and fails at ten, and it stays in as a listed
+miss until the cause is found.
 
 11.2 Protocol models
 --------------------
@@ -748,8 +908,10 @@ A model that runs past five minutes is cut down, and the models' README states
 what it leaves out. Each counterexample becomes a testbench test.
 
 Both models pass (message model 3.6 million states in 110 s, pipeline model
-2.5 million states in 67 s, run by ``make model``). Their findings settle the
-following points of this specification.
+2.5 million states in 67 s, run by ``make model``). ``make model-selftest``
+removes mesh rule 4, the sharer-keeping evict and the set-conflict hold one at
+a time, and each variant fails on its own check, as it must. The findings of
+the models settle the following points of this specification.
 
 * An evict must keep the sharer bits. A variant that clears the group bit
   loses a line that another core of the group still holds.
@@ -777,29 +939,37 @@ testbench cover those.
 
 A Python reference model implements the datasheet, sections 7 and 8, one
 operation at a time, and is the reference for the scoreboard. Sign-off and the
-project's own scripts cover the checks of the next table. Coverage and mutants
-are part of sign-off, and CI runs the testbench on each landing, with mutants
-from the first landing whose testbench passes and coverage from RTL freeze.
+project's own scripts cover the checks of the next table, with the status of
+the latest run. Coverage and mutants are part of sign-off, and CI runs the
+testbench on each landing, with mutants from the first landing whose testbench
+passes and coverage from RTL freeze.
 
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Check              | Run by                     | Measures                                                           |
-+====================+============================+====================================================================+
-| Sign-off           | ``signoff`` at each level  | Testbench on RTL and netlists, coverage, mutants, equivalence,     |
-|                    |                            | crossings, timing in both modes at SS and FF with parasitics and   |
-|                    |                            | 5% OCV, port budgets, slew and load, layout, power grid and static |
-|                    |                            | drop, DRC and LVS                                                  |
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Four-state check   | Own script                 | No control output is unknown after reset                           |
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Scan shift         | Own script                 | A pattern shifted through each of the 10 chains comes out intact   |
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Flat timing        | Own script                 | Setup and hold over both levels with extracted parasitics at SS    |
-|                    |                            | and FF, reported per partition instance                            |
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Floorplan targets  | Own script                 | Partition utilization 62%, channels at most 12 um, aspect at most  |
-|                    |                            | 1.2, SLVT at most 32%, insertion at most 645 ps and skew at most   |
-|                    |                            | 120 ps over both levels                                            |
-+--------------------+----------------------------+--------------------------------------------------------------------+
-| Placement targets  | Own script in CI           | Utilization, keep-outs, pin sides, macro orientation, scan chains  |
-|                    |                            | and routing layers against the flow's settings                     |
-+--------------------+----------------------------+--------------------------------------------------------------------+
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Check              | Run by             | Measures                                           | Status                                   |
++====================+====================+====================================================+==========================================+
+| Sign-off           | ``signoff`` at     | Testbench on RTL and netlists, coverage, mutants,  | The partition's whole run on its routed  |
+|                    | each level         | equivalence, crossings, timing in both modes at SS | layout (run filter_part_route_3) misses  |
+|                    |                    | and FF with parasitics and 5% OCV, port budgets,   | setup by 3.0 ps at SS, hold at TT and    |
+|                    |                    | slew and load, layout, power grid and static drop, | FF, and a buffer at one port, listed.    |
+|                    |                    | DRC and LVS                                        | The top has not run, because it is not   |
+|                    |                    |                                                    | routed.                                  |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Four-state check   | Own script         | No control output is unknown after reset           | Passes on the RTL, and fails on a top    |
+|                    |                    |                                                    | with an undriven credit output           |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Scan shift         | Own script         | A pattern shifted through each of the 10 chains    | Not yet written                          |
+|                    |                    | comes out intact                                   |                                          |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Flat timing        | Own script         | Setup and hold over both levels with extracted     | Not yet written, and needs the routed    |
+|                    |                    | parasitics at SS and FF, reported per partition    | top                                      |
+|                    |                    | instance                                           |                                          |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Floorplan targets  | Own script         | Partition utilization 62%, channels at most 12 um, | Utilization, channels and aspect met     |
+|                    |                    | aspect at most 1.2, SLVT at most 32%, insertion at | (section 7). Insertion and skew open     |
+|                    |                    | most 645 ps and skew at most 120 ps over both      | (section 7.5). The flow reads no SLVT    |
+|                    |                    | levels                                             | library.                                 |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
+| Placement targets  | Own script in CI   | Utilization, keep-outs, pin sides, macro           | Top met. The partition records no halo   |
+|                    |                    | orientation, scan chains and routing layers        | on its 18 SRAMs, listed.                 |
+|                    |                    | against the flow's settings                        |                                          |
++--------------------+--------------------+----------------------------------------------------+------------------------------------------+
