@@ -29,3 +29,7 @@ PNR_TOOL_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 # ---------------------------------------------------------------------------
 SIM = $(POPPY) sim
 LEC = $(EQCHECK) --config
+
+# Synthesis again with its stages, reference, netlist copy and proof
+EQUIV          = GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' $(PYTHON) tools/equiv.py
+LEC_TOOL_FILES := tools/equiv.py
