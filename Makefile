@@ -48,11 +48,13 @@ kit_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 # ---------------------------------------------------------------------------
 # Blocks
 # ---------------------------------------------------------------------------
-.PHONY: all check clean
+.PHONY: all check signoff clean
 
-all: filter_part
+all: filter_part filter_part-layout
 
-check: filter_part
+check: filter_part filter_part-route-check filter_part-equiv
+
+signoff: filter_part-signoff
 
 include flow/filter_part/filter_part.mk
 -include flow/stash_slice/stash_slice.mk

@@ -6,3 +6,42 @@ filter_part_place_1,filter_part,detailed placement,8,-4.0,-5.8,-6.5,,,4022.3,279
 filter_part_place_1,filter_part,clock tree and repair,8,1.3,0.0,-22.8,,,4139.7,28393,4325,14
 filter_part_place_2,filter_part,global placement,10,-69.6,-3135.7,-7.4,,,4608.3,32820,5011,18
 filter_part_place_2,filter_part,clock tree and repair,10,-9.4,-33.5,3.3,,,4774.7,34216,5011,18
+filter_part_route_1,filter_part,global route,10,-85.8,-6590.1,-44.0,119,,4774.7,34216,5011,18
+filter_part_route_1,filter_part,global route repair,10,0.3,0.0,-17.8,63,,5292.6,39482,5011,18
+filter_part_route_1,filter_part,detailed route,10,2.5,0.0,-8.9,63,12,5292.6,39482,5011,18
+filter_part_route_2,filter_part,global route,10,-30.1,-550.5,-32.3,0,,4913.5,34910,5011,18
+filter_part_route_2,filter_part,global route repair,10,-12.3,-22.9,-3.4,0,,5238.5,38743,5011,18
+filter_part_route_2,filter_part,detailed route,10,7.3,0.0,-10.6,0,0,5238.5,38743,5011,18
+filter_part_route_2,filter_part,eco,10,1.7,0.0,-5.9,0,0,5342.0,40058,5011,18
+filter_part_route_3,filter_part,clock tree and repair,10,1.5,0.0,8.0,,,5278.7,39321,5011,18
+filter_part_route_3,filter_part,global route (port buffers fixed),10,-88.5,-4593.1,-58.9,0,,5280.4,39342,5011,18
+filter_part_route_3,filter_part,global route repair (port buffers fixed),10,-25.6,-516.4,-6.8,0,,5902.6,46963,5011,18
+filter_part_route_3,filter_part,detailed route (port buffers fixed),10,-23.5,-163.0,-2.4,0,0,5902.6,46963,5011,18
+filter_part_route_3,filter_part,eco (port buffers fixed),10,-20.0,-526.5,0.8,0,0,6010.3,48491,5011,18
+stash_slice_clock_1,stash_slice,clock tree and repair (pick after the route),10,-190.6,-60224.0,8.0,,,9789.3,76114,10387,4
+stash_slice_clock_1,stash_slice,detailed placement (registers aimed at 661 ps),10,-353.9,-156228.1,-5.7,,,9419.9,74348,10392,4
+stash_slice_clock_1,stash_slice,clock tree and repair (registers aimed at 661 ps),10,-52.9,-2273.7,2.7,,,9839.0,77010,10392,4
+stash_slice_clock_1,stash_slice,detailed placement (registers aimed at 600 ps),10,-285.8,-196315.6,-6.3,,,9352.7,73845,10400,4
+stash_slice_clock_1,stash_slice,clock tree and repair (registers aimed at 600 ps),10,2.4,0.0,8.0,,,9697.7,76427,10400,4
+filter_part_route_3,filter_part,global route,10,-88.5,-4593.1,-58.9,0,,5280.4,39342,5011,18
+filter_part_route_3,filter_part,global route repair,10,-27.5,-561.0,-1.6,0,,5795.7,45759,5011,18
+filter_part_route_3,filter_part,detailed route,10,-15.6,-53.8,-2.7,0,0,5795.7,45759,5011,18
+filter_part_route_3,filter_part,eco,10,-2.3,-4.1,1.0,0,0,5981.8,48110,5011,18
+filter_part_route_3,filter_part,sign-off (SS FF TT),10,-3.0,-8.9,-6.1,0,0,5981.8,48110,5011,18
+stash_slice_route_1,stash_slice,global route,10,,,,10413,,9697.7,76427,10400,4
+stash_slice_route_1,stash_slice,global route (band utilization 0.45),10,,,,14209,,10025.4,79267,10400,4
+stash_slice_route_1,stash_slice,global route (line buffer on the south edge; column channel blocked),10,,,,19771,,10294.1,81401,10400,4
+stash_slice_route_1,stash_slice,global route (line buffer on the south edge),10,,,,10313,,9666.6,75453,10400,4
+filter_part_route_4,filter_part,global route,10,-88.8,-4477.7,-58.3,0,,5299.0,39596,5011,18
+filter_part_route_4,filter_part,global route repair,10,-19.9,-1158.6,3.0,0,,5939.5,47139,5011,18
+filter_part_route_4,filter_part,detailed route,10,-12.9,-107.5,3.2,0,0,5939.5,47139,5011,18
+filter_part_route_4,filter_part,eco,10,-3.1,-3.3,3.5,0,0,6074.6,48849,5011,18
+filter_part_route_4,filter_part,sign-off (SS FF TT),10,8.3,0.0,-2.1,0,0,5970.8,48849,5011,18
+filter_part_route_5,filter_part,global route (every port buffered),10,-108.1,-7833.7,-33.0,0,,5301.9,39614,5011,18
+filter_part_route_5,filter_part,global route repair (every port buffered),10,-27.5,-486.5,0.3,0,,5503.5,42474,5011,18
+filter_part_route_5,filter_part,detailed route (every port buffered),10,-14.1,-40.5,-3.2,0,0,5503.5,42474,5011,18
+filter_part_route_5,filter_part,eco (every port buffered),10,-12.2,-35.7,0.6,0,0,5552.6,43209,5011,18
+filter_part_route_5,filter_part,global route,10,-79.4,-7017.2,-32.2,0,,5300.1,39589,5011,18
+filter_part_route_5,filter_part,global route repair,10,-23.7,-758.7,1.1,0,,5490.5,42501,5011,18
+filter_part_route_5,filter_part,detailed route,10,-11.0,-31.4,-2.3,0,0,5490.5,42501,5011,18
+filter_part_route_5,filter_part,eco,10,-2.1,-12.6,0.1,0,0,5545.7,43184,5011,18

@@ -67,6 +67,14 @@ stage  = "layout"
 reason = "the chains are stitched after the first placement, so functional mode is compared with both test controls low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition's clock gates open on scan_en, so scan_mode is a port for the top's scan controls that nothing inside reads"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 [power]

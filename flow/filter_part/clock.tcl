@@ -29,7 +29,7 @@ set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clock_pins $pin
+    lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
     $pin disconnect
   }
 }
@@ -61,24 +61,48 @@ proc driver_centre {net} {
   return {}
 }
 
+# The net that a leaf's tree was built on, found through the tree's buffers.
+# A leaf behind a clock gate ends at the gate's output, never at the port.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaves {}
 foreach net [leaf_nets] {
   set centre [driver_centre $net]
   if {$centre ne ""} {
-    lappend leaves [list $net {*}$centre]
+    lappend leaves [list $net [tree_root $net] {*}$centre]
   }
 }
-foreach pin $sram_clock_pins {
+foreach entry $sram_clock_pins {
+  lassign $entry pin root
   set box [$pin getBBox]
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf net leaf_root x y
+    if {$leaf_root ne $root} {
+      continue
+    }
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "no leaf of the tree on $root for [[$pin getInst] getName]"
   }
   $pin connect $best
 }

@@ -134,7 +134,7 @@ foreach bank [lsort [dict keys $banks]] side_sign {1 -1} {
         $sram setPlacementStatus PLACED
         place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient
       }
-      set column_bottom [[$sram getBBox] yMin]
+      set column_bottom [expr {[[$sram getBBox] yMin] - round($sram_stack_gap * $dbu)}]
     }
     set offset [expr {$offset + $sram_width + ($facing_inward ? $channel_width : 0.0)}]
     incr column

@@ -26,6 +26,10 @@ set sram_master        fakeram_256x64
 set sram_column_depth  3
 set sram_halo          2.0
 set sram_pin_pitch     0.048
+# Stacked SRAMs stand five M4 tracks apart. Abutted, the lowest pin of the
+# upper macro could be reached only beside the lower macro's obstruction,
+# and each such pin left one M4 spacing violation.
+set sram_stack_gap     0.240
 # Bank number and place in the row of an SRAM, from its instance name
 set sram_bank_pattern  {bank[^0-9]*([0-9]+)}
 set sram_index_pattern {sram[^0-9]*([0-9]+)}
@@ -72,3 +76,44 @@ set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Flat timing at the top reads hold inside a partition a few ps worse than
 # the partition alone, so hold repair keeps that much in hand.
 set hold_margin        8
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Sign-off also times the typical corner, where hold at the input registers
+# read worse than at the fast one, so routing repairs at all three.
+set route_corners      {slow fast typical}
+set sram_clock_buffer  BUFx8_ASAP7_75t_R
+set sram_clock_buffer_offset 3.0
+set port_buffer_cell   BUFx2_ASAP7_75t_R
+# A port that meets only buffers or inverters needs no buffer of its own.
+# Buffers on every output took 20 ps of the 155 ps that an output keeps.
+set port_buffer_pattern {^(BUF|HB|INV)}
+set port_buffer_inset  2.0
+# The port budgets count from the register nearest the mean clock arrival,
+# which moves by several ps from global-route estimates to extraction, so
+# hold repair on routes keeps more in hand than at the tree.
+set route_hold_margin  12
+# Capacity held back from the global router on each layer. M2 keeps the
+# most for pin access. With 0.25 above it, about 100 gcell edges in the
+# channels between facing SRAM pin edges went one track over the held-back
+# capacity while every one still had free tracks, and with 0.1 the gcells
+# beside the gaps between stacked SRAMs still did after repair. The detailed
+# router closed both with no violation, so the layers above hold back little.
+set route_layer_adjustments {
+  M2 0.25
+  M3 0.10
+  M4 0.05
+  M5 0.05
+  M6 0.05
+}
+set route_end_iteration 64
+
+# ---------------------------------------------------------------------------
+# Finish and ECO
+# ---------------------------------------------------------------------------
+# Fillers of both flavours, because each gap must match its row's implant
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set eco_corners        {slow fast typical}
+set eco_rounds         3
+set eco_hold_buffer    BUFx2_ASAP7_75t_R

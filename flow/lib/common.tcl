@@ -27,6 +27,19 @@ proc read_cell_views {} {
   }
 }
 
+# Both corners in one session, for repair after global and detailed route.
+# The SRAM view is typical only and serves both corners.
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set variable [string toupper $corner]_LIBS
+    foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
 proc read_timing_views {corner} {
   set variable [string toupper $corner]_LIBS
   foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
@@ -51,6 +64,15 @@ proc read_flow_constraints {sdc_file enable_port} {
   read_sdc $sdc_file
   unset_case_analysis [get_ports $enable_port]
   set_false_path -setup -from [get_ports $enable_port]
+}
+
+# After the tree, the SDC is read again on each new set of parasitics,
+# because its port budgets count from the register that is then nearest the
+# mean clock arrival.
+proc read_routed_constraints {sdc_file enable_port} {
+  set ::clock_tree_built 1
+  read_flow_constraints $sdc_file $enable_port
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------------------
@@ -105,6 +127,21 @@ proc utilization {} {
   expr {([area_of $cells] + [area_of $macros]) / [core_area]}
 }
 
+# Violations in a report of the router's checker, one entry each
+proc drc_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "drc_count: no violation entries read from $report"
+  }
+  return $count
+}
+
 proc slack_ps {side} {
   set slack [sta::worst_slack_cmd $side]
   if {$slack > 1e29} {
@@ -119,7 +156,7 @@ proc tns_ps {} {
 
 # Figures of one stage, as key and value lines for the run table, and the
 # worst paths beside them.
-proc report_stage {stage_dir stage} {
+proc report_stage {stage_dir stage {extra {}}} {
   file mkdir $stage_dir
   lassign [block_insts] cells macros
   set figures [dict create \
@@ -132,6 +169,7 @@ proc report_stage {stage_dir stage} {
     flops        [expr {[llength [all_registers -edge_triggered -cells]] - [llength $macros]}] \
     cell_area_um2 [format %.1f [area_of $cells]] \
     utilization  [format %.3f [utilization]]]
+  set figures [dict merge $figures $extra]
   set channel [open $stage_dir/$stage.figures w]
   dict for {key value} $figures {
     puts $channel [format "%-14s %s" $key $value]

@@ -1,0 +1,165 @@
+# ===========================================================================
+# route.tcl : filter partition global and detailed routing
+# ===========================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_lib/common.tcl
+set stage_dir $build_dir/route
+file mkdir $stage_dir
+
+# ---------------------------------------------------------------------------
+# Clock tree database, every corner
+# ---------------------------------------------------------------------------
+set_thread_count $thread_count
+read_corner_views $route_corners
+read_db $build_dir/clock/clock.odb
+
+read_routed_constraints $func_sdc scan_en
+set_wire_parasitics
+set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_clock_layer-$top_signal_layer
+flow_hook route_start
+
+# ---------------------------------------------------------------------------
+# SRAM clock buffers
+# ---------------------------------------------------------------------------
+# Most flops sit behind clock gates, so the few ungated leaves that the SRAMs
+# join each carry up to three SRAM clock pins of 25 fF across a column. One
+# such leaf gave 117 ps of clock slew at the typical corner, against the
+# 60 ps that sign-off allows, so each SRAM gets a clock buffer of its own
+# beside its pin.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set pin_box [[$inst findITerm $sram_clock_pin] getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  if {abs([$pin_box xMax] - [$macro_box xMax]) < abs([$pin_box xMin] - [$macro_box xMin])} {
+    set x [expr {$x + $sram_clock_buffer_offset}]
+  } else {
+    set x [expr {$x - $sram_clock_buffer_offset}]
+  }
+  insert_buffer -load_pins [get_pins [$inst getName]/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
+    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock_net
+  incr sram_buffers
+}
+puts "SRAM clock buffers: $sram_buffers"
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port whose net has a load other than a buffer or inverter gets a
+# buffer of its own beside its pin. The settings ports went straight into
+# gates, which left their hold repair no place to start, and the net of a
+# scan output also fed logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[string match TIE* $cell]} {
+      set direct 0
+      break
+    }
+    if {[$iterm isInputSignal] && ![regexp $port_buffer_pattern $cell]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+    -location [list $x $port_buffer_inset] -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The route stops on any gcell edge over its held-back capacity, which the
+# congestion report lists one entry each.
+file delete -force $stage_dir/congestion.rpt
+global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+set overflow [drc_count $stage_dir/congestion.rpt]
+if {$overflow > 0} {
+  error "global route: $overflow gcell edges over capacity, see $stage_dir/congestion.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+read_routed_constraints $func_sdc scan_en
+report_stage $stage_dir global_route [dict create overflow $overflow]
+
+global_route -start_incremental
+repair_design
+# Setup repair would take out buffers that it finds idle, the port buffers
+# too, so it keeps every buffer and only sizes them.
+repair_timing -setup -hold -hold_margin $route_hold_margin -skip_buffer_removal
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# The incremental update gives up after three passes, which left two gcell
+# edges one track over, so every net is routed globally once more. Its
+# markers go first, or the new report would hold them.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete -force $stage_dir/congestion_repair.rpt
+global_route -congestion_report_file $stage_dir/congestion_repair.rpt -allow_congestion
+set overflow [drc_count $stage_dir/congestion_repair.rpt]
+if {$overflow > 0} {
+  error "global route after repair: $overflow gcell edges over capacity, see $stage_dir/congestion_repair.rpt"
+}
+
+estimate_parasitics -global_routing
+read_routed_constraints $func_sdc scan_en
+flow_hook global_route_end
+report_stage $stage_dir global_repair [dict create overflow $overflow]
+write_db $stage_dir/global_route.odb
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $top_signal_layer \
+  -output_drc $stage_dir/route.drc.rpt \
+  -droute_end_iter $route_end_iteration \
+  -verbose 1
+
+# The database goes out before extraction, which drops the router's patches.
+save_stage $stage_dir route
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/route.spef
+read_spef $stage_dir/route.spef
+read_routed_constraints $func_sdc scan_en
+report_stage $stage_dir route [dict create overflow $overflow drc_count [drc_count $stage_dir/route.drc.rpt]]
+foreach corner $route_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 > $stage_dir/route.setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 > $stage_dir/route.hold_$corner.rpt
+}
+flow_hook route_end
