@@ -120,10 +120,12 @@ module stash_slice_tb;
   localparam int AHB_SKEW_PS    = 100;
   localparam int AHB_SAMPLE_PS  = 600;
   localparam int RESET_CYCLES   = 8;
+  localparam int SETTLE_CYCLES  = 36;
   localparam int ACK_DELAY      = 48;
   localparam int ORDER_GUARD    = 24;
   localparam int RATE_WINDOW    = 4000;
   localparam int LATENCY_LIMIT  = 9;
+  localparam int LATENCY_ALONE  = 9;
   localparam int RATE_LIMIT     = 99;
   localparam int SET_KEYS       = BANKS * SETS;
   localparam int IN_FLIGHT_HINTS = LINE_SLOTS + STASH_CREDITS + 16;
@@ -141,6 +143,7 @@ module stash_slice_tb;
   localparam logic [WAYS-1:0] ALL_WAYS  = '1;
   localparam logic [WAYS-1:0] WAY0_ONLY = ALL_WAYS & ~WAYS'(1);
   localparam logic [WAYS-1:0] LOW_FOUR  = WAYS'(4'hF);
+  localparam logic [31:0] INJECT_PROBE  = 32'h0012_3456;
 
   // Traffic kinds
   localparam int TRAFFIC_OFF    = 0;
@@ -204,6 +207,10 @@ module stash_slice_tb;
   int            fabric_phase_ps;
   int            slice_number;
   random_source  rng;
+
+  // Two copies of the reference model, equal except while the bench cannot
+  // know which of two settings words the mesh side holds. The copy that
+  // disagrees with the design is retired, then made equal to the other.
   filter_model   model [2];
   bit            alive [2];
 
@@ -286,9 +293,8 @@ module stash_slice_tb;
   int            held_index [logic [ADDR_BITS-1:0]];
   logic [ADDR_BITS-1:0] held_list [BANKS][$];
 
-  // Debug traces
+  // Trace of transfers, printing only
   bit            trace;
-  bit            trace_ahb;
 
   // Statistics
   int            measure_from;
@@ -300,8 +306,11 @@ module stash_slice_tb;
   int            stashes_seen;
   int            binvs_seen;
   int            latency_max;
+  int            latency_off;
   int            race_wait_expected;
   int            race_wait_doubtful;
+  int            stray_expected;
+  int            mesh_reset_edges;
   int            hints_in_flight_max;
   logic [4:0]    last_binv_id;
   logic [ADDR_BITS-1:0] last_binv_addr;
@@ -578,6 +587,9 @@ module stash_slice_tb;
     stash_returns       = 0;
     binv_returns        = 0;
     ready_seen          = 1'b0;
+    race_wait_expected  = 0;
+    race_wait_doubtful  = 0;
+    stray_expected      = 0;
     first_accept_cycle  = -1;
     trigger_ack_id      = -1;
     hint_key_last       = -1;
@@ -819,6 +831,9 @@ module stash_slice_tb;
     // Latency counts from the accepting edge to the edge that raised valid
     if (cycle - 1 - item.accepted > latency_max) begin
       latency_max = cycle - 1 - item.accepted;
+    end
+    if (cycle - 1 - item.accepted != LATENCY_ALONE) begin
+      latency_off++;
     end
 
     // Stashes to one line take effect in order at the core or the LLC
@@ -1093,14 +1108,31 @@ module stash_slice_tb;
     end
   endfunction
 
+  // Data fields too, from the edge at which the synchronous reset acts
+  function automatic void check_outputs_in_reset();
+    if (mesh_reset_edges >= 2 &&
+        {mesh_binv_addr, mesh_binv_sharers, mesh_binv_owner, mesh_binv_id, mesh_stash_target,
+         mesh_stash_llc, mesh_stash_addr, mesh_stash_txn, mesh_stash_data} !== '0) begin
+      fail("mesh output field not low during mesh reset");
+    end
+  endfunction
+
+  always @(negedge rst_mesh_n) begin
+    mesh_reset_edges = 0;
+  end
+
   always @(posedge clk_mesh) begin
     cycle++;
     if (model[0] != null && cycle >= quiet_until) begin
       check_mesh_controls_known();
       if (!rst_mesh_n) begin
+        mesh_reset_edges++;
+        check_outputs_in_reset();
         if (br_hint_ready === 1'b1 || mesh_stash_valid === 1'b1 || mesh_binv_valid === 1'b1 ||
             mesh_upd_credit === 1'b1 || mesh_ack_credit === 1'b1) begin
-          fail("mesh output high during mesh reset");
+          fail($sformatf("mesh output high during mesh reset: ready %b stash %b binv %b upd_credit %b ack_credit %b",
+                         br_hint_ready, mesh_stash_valid, mesh_binv_valid, mesh_upd_credit,
+                         mesh_ack_credit));
         end
         mesh_upd_valid    <= 1'b0;
         mesh_ack_valid    <= 1'b0;
@@ -1175,14 +1207,6 @@ module stash_slice_tb;
     end
   end
 
-  always @(posedge clk_fabric) begin
-    if (trace_ahb) begin
-      $display("AHB %0t sel %b trans %b addr %h write %b size %0d wdata %h | ready %b resp %b rdata %h",
-               $time, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hsize, ahb_hwdata,
-               ahb_hreadyout, ahb_hresp, ahb_hrdata);
-    end
-  end
-
   always @(negedge rst_fabric_n) begin
     fabric_reset_edges = 0;
   end
@@ -1200,7 +1224,13 @@ module stash_slice_tb;
   task automatic ahb_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
     int  waits;
-    bit  error_first;
+    int  allowed;
+    int  error_cycles;
+    bit  torn;
+
+    // Only a word write to WAYDIS may take a wait state, while its data is checked
+    allowed = (write && addr == REG_WAYDIS && size == 3'd2) ? 1 : 0;
+
     fabric_edge();
     ahb_hsel   = 1'b1;
     ahb_htrans = 2'b10;
@@ -1213,26 +1243,39 @@ module stash_slice_tb;
     ahb_hwrite = 1'b0;
     ahb_hwdata = write ? wdata : 32'h0;
     #(AHB_SAMPLE_PS * 1ps);
-    waits       = 0;
-    error_first = 1'b0;
-    while (ahb_hreadyout !== 1'b1 && waits <= 16) begin
-      if (waits == 0 && ahb_hresp === 1'b1) begin
-        error_first = 1'b1;
+
+    // Wait states, then the response
+    waits        = 0;
+    error_cycles = 0;
+    torn         = 1'b0;
+    while (ahb_hreadyout !== 1'b1 && waits + error_cycles <= 16) begin
+      if (ahb_hresp === 1'b1) begin
+        error_cycles++;
+      end else if (error_cycles > 0) begin
+        torn = 1'b1;
+      end else begin
+        waits++;
       end
-      waits++;
       fabric_edge();
       #(AHB_SAMPLE_PS * 1ps);
     end
-    if (waits > 16) begin
+    if (waits + error_cycles > 16) begin
       fail($sformatf("AHB access to %h never completes", addr));
     end
     rdata = ahb_hrdata;
     error = ahb_hresp === 1'b1;
-    if (!error && waits > 0) begin
-      fail($sformatf("AHB access to %h took %0d wait states", addr, waits));
+    if (trace) begin
+      $display("TRACE %0d AHB %s %h size %0d data %h: %s after %0d wait states", cycle,
+               write ? "write" : "read", addr, size, write ? wdata : rdata,
+               error ? "ERROR" : "OKAY", waits);
     end
-    if (error && !(waits == 1 && error_first)) begin
-      fail($sformatf("AHB ERROR to %h is not the two-cycle response", addr));
+    if (!error && (waits != allowed || error_cycles != 0)) begin
+      fail($sformatf("AHB %s of %h took %0d wait states, expected %0d", write ? "write" : "read",
+                     addr, waits + error_cycles, allowed));
+    end
+    if (error && (torn || error_cycles != 1 || waits > allowed)) begin
+      fail($sformatf("AHB ERROR to %h is not the two-cycle response (%0d wait states, %0d ERROR cycles)",
+                     addr, waits, error_cycles));
     end
   endtask
 
@@ -1268,10 +1311,8 @@ module stash_slice_tb;
   endtask
 
   // Counters and settings cross the clocks within 32 fabric cycles
-  int settle_fabric_cycles;
-
   task automatic settle_settings();
-    fabric_cycles(settle_fabric_cycles);
+    fabric_cycles(SETTLE_CYCLES);
   endtask
 
   task automatic set_way_disable(logic [WAYS-1:0] value);
@@ -1360,6 +1401,16 @@ module stash_slice_tb;
     end
   endfunction
 
+  // Make a retired copy of the model equal to the one that agreed
+  function automatic void merge_models();
+    int keep;
+    keep = alive[0] ? 0 : 1;
+    prune_binv();
+    model[1 - keep].copy_from(model[keep]);
+    alive[0] = 1'b1;
+    alive[1] = 1'b1;
+  endfunction
+
   function automatic bit all_done();
     foreach (id_outstanding[i]) begin
       if (id_outstanding[i]) begin
@@ -1438,7 +1489,10 @@ module stash_slice_tb;
     while (!traffic_idle()) begin
       mesh_cycles(1);
     end
-    mesh_cycles(ORDER_GUARD);
+
+    // One busy set serves an operation about every five cycles, so the
+    // last fill can still be in its bank well after the ports are idle.
+    mesh_cycles(ORDER_GUARD + 6 * WAYS);
   endtask
 
   function automatic logic [5:0] owner_in_model(logic [ADDR_BITS-1:0] addr);
@@ -1572,6 +1626,7 @@ module stash_slice_tb;
     end
     drain();
     latency_max = 0;
+    latency_off = 0;
     for (int i = 0; i < 96; i++) begin
       if (i < 64) begin
         serial = send_hint(lines[i]);
@@ -1588,6 +1643,12 @@ module stash_slice_tb;
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("stash latency %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
     end
+
+    // Each hint here travels alone, so each takes exactly the uncontended time
+    if (latency_off > 0) begin
+      fail($sformatf("%0d of 96 hints sent alone took other than %0d cycles (largest %0d)",
+                     latency_off, LATENCY_ALONE, latency_max));
+    end
   endtask
 
   // ===========================================================================
@@ -1595,6 +1656,7 @@ module stash_slice_tb;
   // ===========================================================================
   task automatic test_race();
     logic [ADDR_BITS-1:0] lines [WAYS];
+    logic [ADDR_BITS-1:0] pool_lines [TRACKER_ENTRIES + 2];
     logic [ADDR_BITS-1:0] victim;
     logic [ADDR_BITS-1:0] first_new;
     logic [ADDR_BITS-1:0] second_new;
@@ -1691,6 +1753,37 @@ module stash_slice_tb;
     drain();
     set_way_disable('0);
 
+    // Every tracker entry live, and two more fills that need one. Only way
+    // 0 is enabled, so the second fill to each set takes a victim.
+    set_way_disable(WAY0_ONLY);
+    ack_hold = 1'b1;
+    set = rng.below(SETS);
+    for (int i = 0; i < TRACKER_ENTRIES + 2; i++) begin
+      while (model[0].occupancy(i % BANKS, set) != 0) begin
+        set = (set + 1) % SETS;
+      end
+      pool_lines[i] = new_line(i % BANKS, set);
+      send_update(6'(rng.below(64)), 1'b0, pool_lines[i]);
+      set = (set + 1) % SETS;
+    end
+    wait_quiet();
+    binv_base = binvs_seen;
+    for (int i = 0; i < TRACKER_ENTRIES + 2; i++) begin
+      send_update(6'(rng.below(64)), 1'b0, new_line(i % BANKS, line_set(pool_lines[i])));
+    end
+    mesh_cycles(600);
+    if (binvs_seen != binv_base + TRACKER_ENTRIES) begin
+      fail($sformatf("%0d back-invalidations with every acknowledge held, expected %0d",
+                     binvs_seen - binv_base, TRACKER_ENTRIES));
+    end
+    release_all_acks();
+    ack_hold = 1'b0;
+    drain();
+    if (binvs_seen != binv_base + TRACKER_ENTRIES + 2) begin
+      fail("fills that waited for a tracker entry did not follow");
+    end
+    set_way_disable('0);
+
     // Race counter: the late hint may or may not have met the entry
     read_counter(REG_RACE_WAIT, race_count);
     if (race_count < race_wait_expected || race_count > race_wait_expected + race_wait_doubtful) begin
@@ -1707,6 +1800,7 @@ module stash_slice_tb;
   // ===========================================================================
   task automatic test_overflow();
     logic [ADDR_BITS-1:0] lines [WAYS];
+    int                   set_keys [BANKS];
     logic [ADDR_BITS-1:0] victim;
     logic [31:0]          stray_count;
     int                   bank;
@@ -1747,6 +1841,7 @@ module stash_slice_tb;
       end
     end
     drain();
+    stray_expected = 2;
     read_counter(REG_ACK_STRAY, stray_count);
     if (stray_count != 2) begin
       fail($sformatf("ACK_STRAY is %0d, expected 2", stray_count));
@@ -1780,7 +1875,54 @@ module stash_slice_tb;
     if (binvs_seen != binv_base + 1 || !seen(held_hint)) begin
       fail("held stash or its back-invalidation missing after the credits returned");
     end
+
+    // The same with up to three stashes queued ahead of the held one, and
+    // acknowledges held so that each round takes another tracker entry. With
+    // more ahead, the held hint can meet its race check only after the
+    // entry is written, and then waits and goes to the LLC.
+    ack_hold = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      bank   = rng.below(BANKS);
+      set    = rng.below(SETS);
+      victim = new_line(bank, set);
+      send_update(6'(rng.below(64)), 1'b0, victim);
+      wait_quiet();
+      stash_hold = 1'b1;
+      for (int i = 0; i < STASH_CREDITS + round % 4; i++) begin
+        void'(send_hint(new_line((bank + 1 + i % (BANKS - 1)) % BANKS, rng.below(SETS))));
+      end
+      held_hint = send_hint(victim);
+      wait_quiet();
+      binv_base = binvs_seen;
+      send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
+      mesh_cycles(200);
+      if (binvs_seen != binv_base) begin
+        fail($sformatf("back-invalidation left ahead of an older stash of its line, %0d stashes ahead",
+                       round % 4));
+      end
+      stash_hold = 1'b0;
+      wait_binvs(binv_base + 1);
+      wait_quiet();
+      if (!seen(held_hint)) begin
+        fail("held stash missing after the credits returned");
+      end
+    end
+    release_all_acks();
+    ack_hold = 1'b0;
+    drain();
     set_way_disable('0);
+
+    // Replacement order over twice the ways, in one set of every bank
+    for (int b = 0; b < BANKS; b++) begin
+      fill_set(b, rng.below(SETS), lines);
+      set_keys[b] = full_sets[full_sets.size() - 1];
+    end
+    for (int k = 0; k < 2 * WAYS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send_update(6'(rng.below(64)), 1'b0, new_line(b, set_keys[b] % SETS));
+      end
+    end
+    drain();
   endtask
 
   // ===========================================================================
@@ -1896,17 +2038,47 @@ module stash_slice_tb;
     end
   endtask
 
-  // Start a reset at a random point within the next fabric cycle
+  // Start a reset at a random point within the next fabric cycle. A point
+  // within 20 ps of a mesh rising edge is moved off it, so that the edge
+  // samples the outputs clearly before or after the reset.
   task automatic reset_at_random(bit mesh, bit fabric);
+    int delay_ps;
+    int phase_ps;
     @(posedge clk_fabric);
-    #((rng.below(FABRIC_PS - 40) + 20) * 1ps);
+    delay_ps = rng.below(FABRIC_PS - 80) + 20;
+    phase_ps = (int'($realtime * 1000.0) + delay_ps - (mesh_ps - mesh_ps / 2)) % mesh_ps;
+    if (phase_ps < 20 || phase_ps > mesh_ps - 20) begin
+      delay_ps += 40;
+    end
+    #(delay_ps * 1ps);
     pulse_reset(mesh, fabric);
   endtask
 
   // Access during a mesh reset: ERROR for all but ID and STATUS
-  task automatic access_in_mesh_reset();
+  task automatic access_in_mesh_reset(bit read_id = 1'b0);
     fabric_cycles(4);
-    reg_write(REG_WAYDIS, 32'h01, 1'b1);
+    if (read_id) begin
+      reg_expect(REG_ID, ID_VALUE);
+    end else begin
+      reg_write(REG_WAYDIS, 32'h01, 1'b1);
+    end
+  endtask
+
+  // The fabric side may answer ERROR for up to 3 of its cycles after the
+  // mesh reset ends, so the first write may go either way. The read behind
+  // it is sampled more than 3 cycles after the release and must complete.
+  task automatic access_after_mesh_reset();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    @(posedge rst_mesh_n);
+    ahb_access(1'b1, REG_INJECT, INJECT_PROBE, 3'd2, rdata, error);
+    reg_read(REG_INJECT, value);
+    if (value !== (error ? 32'h0 : INJECT_PROBE)) begin
+      fail($sformatf("INJECT reads %h after a write answered %s in the first cycle after a mesh reset",
+                     value, error ? "ERROR" : "OKAY"));
+    end
+    reg_write(REG_INJECT, 32'h0);
   endtask
 
   // The fabric domain leaves reset two edges after the pin, through its
@@ -1937,9 +2109,17 @@ module stash_slice_tb;
   endtask
 
   task automatic test_resets();
+    logic [ADDR_BITS-1:0] lines [WAYS];
     logic [ADDR_BITS-1:0] line;
-    logic [31:0]          value;
+    logic [ADDR_BITS-1:0] probe_line;
+    logic [WAYS-1:0]      only_a;
+    logic [WAYS-1:0]      only_b;
     int                   serial;
+    int                   bank;
+    int                   set;
+    int                   way_a;
+    int                   way_b;
+    int                   binv_base;
     bit                   expect_core;
     bit                   mesh;
     bit                   fabric;
@@ -1953,6 +2133,7 @@ module stash_slice_tb;
     fork
       reset_at_random(1'b1, 1'b0);
       access_in_mesh_reset();
+      access_after_mesh_reset();
     join
     hint_mode = TRAFFIC_RANDOM;
     send_update(6'd3, 1'b0, new_line(rng.below(BANKS), rng.below(SETS)));
@@ -1992,7 +2173,12 @@ module stash_slice_tb;
             if (fabric) begin
               access_after_fabric_reset();
             end else begin
-              access_in_mesh_reset();
+              access_in_mesh_reset(offset % 2 == 1);
+            end
+          end
+          begin
+            if (!fabric) begin
+              access_after_mesh_reset();
             end
           end
         join
@@ -2017,6 +2203,55 @@ module stash_slice_tb;
         end
       end
     end
+
+    // Fabric reset in each cycle of a transfer, with the mesh copy probed
+    // while the reset is held. The word before the transfer enables only
+    // way a and the transfer only way b, so two fills into a full set name
+    // the word that the mesh side holds. Targets stay off in both, and the
+    // fabric reset word would turn them on.
+    bank = rng.below(BANKS);
+    set  = rng.below(SETS);
+    fill_set(bank, set, lines);
+    way_a  = rng.below(WAYS);
+    way_b  = (way_a + 1 + rng.below(WAYS - 1)) % WAYS;
+    only_a = ALL_WAYS & ~(WAYS'(1) << way_a);
+    only_b = ALL_WAYS & ~(WAYS'(1) << way_b);
+    probe_line = lines[0];
+    foreach (lines[w]) begin
+      if (way_in_model(lines[w]) != way_a && way_in_model(lines[w]) != way_b) begin
+        probe_line = lines[w];
+      end
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      set_target_enable(1'b0);
+      set_way_disable(only_a);
+      binv_base = binvs_seen;
+      reg_write(REG_WAYDIS, 32'(only_b));
+      fabric_cycles(offset);
+      @(posedge clk_fabric);
+      #((rng.below(FABRIC_PS - 40) + 20) * 1ps);
+      rst_fabric_n = 1'b0;
+      model[1].way_disable = only_b;
+
+      fabric_cycles(RESET_CYCLES);
+      void'(send_hint(probe_line));
+      send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
+      send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
+      wait_binvs(binv_base + 2);
+      drain();
+      merge_models();
+
+      // Reset values on both sides after the release
+      rst_fabric_n = 1'b1;
+      @(posedge clk_fabric);
+      reg_expect(REG_WAYDIS, 32'h0);
+      reg_expect(REG_CTRL, 32'h1);
+      settle_settings();
+      for (int m = 0; m < 2; m++) begin
+        model[m].way_disable = '0;
+        model[m].target_en   = 1'b1;
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -2037,8 +2272,6 @@ module stash_slice_tb;
     logic [ADDR_BITS-1:0] lines [WAYS];
     logic [ADDR_BITS-1:0] extra;
     logic [31:0]          value;
-    logic [31:0]          rdata;
-    bit                   error;
     int                   bank;
     int                   set;
     int                   binv_base;
@@ -2092,9 +2325,11 @@ module stash_slice_tb;
     access_expect(1'b1, REG_RACE_WAIT, 32'h5, 3'd2, 1'b1);
     access_expect(1'b1, REG_ACK_STRAY, 32'h5, 3'd2, 1'b1);
 
-    // A write to an unmapped word may answer either way but changes nothing
-    ahb_access(1'b1, 8'h24, 32'hFFFF_FFFF, 3'd2, rdata, error);
-    $display("NOTE write to an unmapped word answered %s", error ? "ERROR" : "OKAY");
+    access_expect(1'b1, 8'h24, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    access_expect(1'b1, 8'h80, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    access_expect(1'b1, 8'hFC, 32'hFFFF_FFFF, 3'd2, 1'b1);
+    access_expect(1'b1, REG_WAYDIS, 32'h0000_0001, 3'd1, 1'b1);
+    access_expect(1'b0, REG_WAYDIS, 32'h0, 3'd0, 1'b1);
 
     // An idle transfer is ignored
     fabric_edge();
@@ -2268,6 +2503,37 @@ module stash_slice_tb;
   endtask
 
   // ===========================================================================
+  // Counters at the end of every run
+  // ===========================================================================
+  task automatic check_counters();
+    logic [31:0] value;
+    read_counter(REG_ECC_UNCORR, value);
+    if (value != model[0].uncorrectable_reads) begin
+      fail($sformatf("ECC_UNCORR is %0d at the end, the model counts %0d", value,
+                     model[0].uncorrectable_reads));
+    end
+    if (test_name != "ecc") begin
+      reg_read(REG_ECC_CORR, value);
+      if (value != 0) begin
+        fail($sformatf("ECC_CORR is %0d at the end of a run without injection", value));
+      end
+    end
+    reg_read(REG_STATUS, value);
+    if (value !== {30'h0, model[0].uncorrectable_reads != 0, 1'b1}) begin
+      fail($sformatf("STATUS is %h at the end", value));
+    end
+    reg_read(REG_RACE_WAIT, value);
+    if (value < race_wait_expected || value > race_wait_expected + race_wait_doubtful) begin
+      fail($sformatf("RACE_WAIT is %0d at the end, expected %0d to %0d", value, race_wait_expected,
+                     race_wait_expected + race_wait_doubtful));
+    end
+    reg_read(REG_ACK_STRAY, value);
+    if (value != stray_expected) begin
+      fail($sformatf("ACK_STRAY is %0d at the end, expected %0d", value, stray_expected));
+    end
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
   task automatic watchdog(int limit_ns);
@@ -2302,13 +2568,9 @@ module stash_slice_tb;
              slice_number, mesh_ps, fabric_phase_ps);
 
     // Bench state
-    trace     = $test$plusargs("trace");
-    if (!$value$plusargs("settle=%d", settle_fabric_cycles)) begin
-      settle_fabric_cycles = 36;
-    end
-    trace_ahb = $test$plusargs("trace_ahb");
+    trace = $test$plusargs("trace");
     for (int m = 0; m < 2; m++) begin
-      model[m] = new(1'(m));
+      model[m] = new();
       model[m].slice = 6'(slice_number);
       alive[m] = 1'b1;
     end
@@ -2376,6 +2638,9 @@ module stash_slice_tb;
 
     // Closing checks
     check_all_tracked();
+    if (rst_mesh_n === 1'b1 && ready_seen) begin
+      check_counters();
+    end
     if (!alive[0] && !alive[1]) begin
       fail("no reference model agrees with the design");
     end

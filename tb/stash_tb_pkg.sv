@@ -88,9 +88,6 @@ package stash_tb_pkg;
   // ===========================================================================
   // Filter reference model
   // ===========================================================================
-  // Whether an evict that hits a way also sets its nru bit is not fixed, so
-  // the bench runs one model of each kind and keeps whichever agrees with the
-  // design.
   class filter_model;
 
     bit [TAG_BITS-1:0] tag     [BANKS][SETS][WAYS];
@@ -100,14 +97,12 @@ package stash_tb_pkg;
     bit                nru     [BANKS][SETS][WAYS];
     bit                broken  [BANKS][SETS][WAYS];
 
-    bit                evict_touches_nru;
     bit                target_en;
     bit [WAYS-1:0]     way_disable;
     bit [5:0]          slice;
     int unsigned       uncorrectable_reads;
 
-    function new(bit evict_touches);
-      evict_touches_nru = evict_touches;
+    function new();
       target_en         = 1'b1;
       way_disable       = '0;
       slice             = '0;
@@ -128,6 +123,26 @@ package stash_tb_pkg;
         end
       end
       uncorrectable_reads = 0;
+    endfunction
+
+    // Element by element, because whole-array copies of this size compile slowly
+    function void copy_from(filter_model other);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            tag[b][s][w]     = other.tag[b][s][w];
+            state[b][s][w]   = other.state[b][s][w];
+            owner[b][s][w]   = other.owner[b][s][w];
+            sharers[b][s][w] = other.sharers[b][s][w];
+            nru[b][s][w]     = other.nru[b][s][w];
+            broken[b][s][w]  = other.broken[b][s][w];
+          end
+        end
+      end
+      target_en           = other.target_en;
+      way_disable         = other.way_disable;
+      slice               = other.slice;
+      uncorrectable_reads = other.uncorrectable_reads;
     endfunction
 
     // Way predicates
@@ -247,18 +262,13 @@ package stash_tb_pkg;
       count_reads(b, s);
       w = find_hit(b, s, line_tag(addr));
 
-      // Evict
+      // Evict, which leaves every nru bit as it was
       if (op) begin
-        if (w >= 0) begin
-          if (state[b][s][w] == ST_SOLE && owner[b][s][w] == core) begin
+        if (w >= 0 && owner[b][s][w] == core) begin
+          if (state[b][s][w] == ST_SOLE) begin
             state[b][s][w] = ST_INVALID;
-          end else if (state[b][s][w] == ST_OWNED && owner[b][s][w] == core) begin
+          end else if (state[b][s][w] == ST_OWNED) begin
             state[b][s][w] = ST_SHARED;
-            if (evict_touches_nru) begin
-              touch(b, s, w);
-            end
-          end else if (evict_touches_nru) begin
-            touch(b, s, w);
           end
         end
         return;
