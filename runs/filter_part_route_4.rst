@@ -11,8 +11,7 @@ Run filter_part_route_4: three corners, sign-off
 
 Repair on global routes and in the ECO runs at SS, FF and TT, because
 sign-off found the worst hold at TT. Output ports driven by anything but a
-buffer get a buffer too (275 port buffers in all, most of them on outputs
-that a register drove through an inverter).
+buffer get a buffer too (275 port buffers in all, most of them on outputs).
 
 2. Figures
 ==========

@@ -49,16 +49,21 @@ sign-off items that decided runs 4 and 5.
 +-------------------------------+----------------------------+----------------------------+
 | Item                          | filter_part_route_4        | filter_part_route_5        |
 +===============================+============================+============================+
-| Setup, worst corner           | met (+8.3 ps)              | met                        |
+| Setup, worst corner           | met (+8.3 ps)              | met (+5.1 ps)              |
 +-------------------------------+----------------------------+----------------------------+
-| Hold at TT                    | -0.3 ps, 1 endpoint        | met                        |
+| Hold, worst corner            | -2.1 ps (FF), 2 endpoints  | met (+0.2 ps)              |
 +-------------------------------+----------------------------+----------------------------+
-| Hold at FF                    | -2.1 ps, 1 endpoint        | met                        |
-+-------------------------------+----------------------------+----------------------------+
-| Clock pin slew at TT          | 116.5 ps, 5 pins           | see below                  |
+| Clock pin slew at TT          | 116.5 ps, 5 pins over 60   | passed                     |
 +-------------------------------+----------------------------+----------------------------+
 | Port buffers                  | passed                     | passed                     |
 +-------------------------------+----------------------------+----------------------------+
+
+Every other check of the run passed as well (19 in all, with lock and
+antenna not applicable), and the run failed only on the open items of
+run 4, which were then removed::
+
+    figures: ... cell_area_um2=5442 wire_length_um=3.4722e+05 period_ns=0.833
+             setup_slack_ns=0.00508 hold_slack_ns=0.000222
 
 The flow's own figures still read setup at -2.1 ps on three outputs. The
 flow times its three corners in one session, where the SDC takes one

@@ -45,3 +45,4 @@ filter_part_route_5,filter_part,global route,10,-79.4,-7017.2,-32.2,0,,5300.1,39
 filter_part_route_5,filter_part,global route repair,10,-23.7,-758.7,1.1,0,,5490.5,42501,5011,18
 filter_part_route_5,filter_part,detailed route,10,-11.0,-31.4,-2.3,0,0,5490.5,42501,5011,18
 filter_part_route_5,filter_part,eco,10,-2.1,-12.6,0.1,0,0,5545.7,43184,5011,18
+filter_part_route_5,filter_part,sign-off (SS FF TT),10,5.1,0.0,0.2,0,0,5442.0,43184,5011,18
