@@ -33,3 +33,6 @@ LEC = $(EQCHECK) --config
 # Synthesis again with its stages, reference, netlist copy and proof
 EQUIV          = GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' $(PYTHON) tools/equiv.py
 LEC_TOOL_FILES := tools/equiv.py
+
+# Four-state simulation of the reset check
+FOUR_STATE_SIM = $(POPPY) sim --threads 2 --build-threads 2 --top stash_slice_tb --seed 1
