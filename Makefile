@@ -52,13 +52,35 @@ kit_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 
 all: filter_part filter_part-layout
 
-check: filter_part filter_part-route-check filter_part-equiv
+check: check-model check-function check-reset check-layout
 
 signoff: filter_part-signoff
 
 include flow/filter_part/filter_part.mk
 -include flow/stash_slice/stash_slice.mk
 -include model/model.mk
+
+# ---------------------------------------------------------------------------
+# Checks of every landing
+# ---------------------------------------------------------------------------
+# The top runs through its clock tree only, because its global route still
+# overflows. Mutants run at the top, whose bench covers both levels.
+.PHONY: check-model check-function check-reset check-layout
+
+check-model:
+	$(PYTHON) -m pytest -q tests
+
+check-function:
+	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/check_filter_part
+	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/check_stash_slice
+
+check-reset:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py
+
+check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-early \
+              stash_slice stash_slice-clock stash_slice-early
 
 clean:
 	rm -rf $(BUILD)/filter_part

@@ -449,6 +449,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files or patterns of macros and blocks (the kit's are added)")
     parser.add_argument("--settings", action="append", default=[], help="the flow's settings files")
     parser.add_argument("--self-test", action="store_true", help="run on the planted bad case and require every miss")
+    parser.add_argument("--pending", help="open items; a row KEY ITEM: REASON lets that miss stand, reported as open")
+    parser.add_argument("--key", help="the key of this check's rows in the open items")
     arguments = parser.parse_args()
     try:
         if arguments.self_test:
@@ -459,8 +461,26 @@ def main():
     except (Unreadable, OSError) as error:
         print(f"ERROR {error}")
         return 2
+    listed = open_items(arguments.pending, arguments.key) if arguments.pending else set()
+    for item in sorted(set(misses) & listed):
+        print(f"OPEN  {item:<28} listed as open under {arguments.key}")
+    misses = [item for item in misses if item not in listed]
     print(f"{len(misses)} misses" if misses else "floorplan targets met")
     return 1 if misses else 0
+
+
+def open_items(path, key):
+    if not key:
+        raise Unreadable("--pending needs --key")
+    items = set()
+    with open(path) as pending:
+        for line in pending:
+            words = line.split(None, 2)
+            if len(words) >= 2 and words[0] == key:
+                if not words[1].endswith(":"):
+                    raise Unreadable(f"open item of {key} without an item name: {line.strip()}")
+                items.add(words[1][:-1])
+    return items
 
 
 if __name__ == "__main__":

@@ -209,3 +209,16 @@ filter_part-signoff: filter_part-layout filter_part-route-check filter_part-equi
 filter_part-signoff-timing: filter_part-layout
 	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,parasitics \
 	  --out $(BUILD)/signoff/filter_part_timing
+
+# ---------------------------------------------------------------------------
+# Floorplan targets and early sign-off of the placed partition
+# ---------------------------------------------------------------------------
+.PHONY: filter_part-floorplan-check filter_part-early
+
+filter_part-floorplan-check: filter_part-place
+	$(PYTHON) scripts/check_floorplan.py partition --def $(FILTER_PART_BUILD)/place/place.def \
+	  --settings $(FILTER_PART_FLOW)/setup.tcl --pending signoff/pending --key floorplan_partition
+
+filter_part-early: filter_part-place
+	$(SIGNOFF) run signoff/filter_part.toml --early $(FILTER_PART_BUILD)/place/place.def \
+	  --out $(BUILD)/signoff_early/filter_part
