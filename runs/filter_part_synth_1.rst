@@ -39,10 +39,9 @@ The first build charged the synthesis tool's estimate of a 155 ps clock tree
 to every output path, because the SDC names the real clock before a tree
 exists. The output budget of 155 ps then looked impossible and the whole
 clock was relaxed, with the latest path at a result register before
-``evict_tag[21]``::
-
-    FLOW-040 23715 cells, 4325 of them registers, area 13070.8; the clock
-    of 833 ps is missed by 92 ps
+``evict_tag[21]``. Synthesis reported 23,715 cells, 4,325 of them
+registers, and the clock of 833 ps missed by 92 ps (its summary line is kept
+with the tool logs, tools/logs/filter_part_synth_1.txt).
 
 Port budgets count from the mean clock arrival at the registers, so the
 synthesis script now sets the clock latency to zero. The following table

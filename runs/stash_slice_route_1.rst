@@ -11,13 +11,10 @@ Run stash_slice_route_1: first global route
 
 The clock tree database of run stash_slice_clock_1 did not route globally.
 The router stopped with 10,413 gcell edges over capacity, and its own
-estimate named the cause:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 11% of the die asks for more than detailed routing can
-   fill, up to 360% near (171.0, 75.2) um. With 72697 tracks over 115% and
-   18432 gcell edges short of free tracks ...
+estimate named the cause: 11% of the die asks for more than detailed
+routing can fill, up to 360% near (171.0, 75.2) um, with 72,697 tracks over
+115% and 18,432 gcell edges short of free tracks. The router's own lines are
+kept with the tool logs (tools/logs/stash_slice_route_1.txt).
 
 The flow stops there, so the top has no routed DEF, no GDS and no sign-off
 run yet.
