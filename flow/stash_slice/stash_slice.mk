@@ -153,7 +153,7 @@ stash_slice-floorplan-check: stash_slice-place
 # ---------------------------------------------------------------------------
 # Early sign-off of the constraints on the placed top
 # ---------------------------------------------------------------------------
-stash_slice-early: stash_slice-place
+stash_slice-early: stash_slice-place filter_part-abstract
 	signoff run signoff/stash_slice.toml --early $(STASH_SLICE_BUILD)/place/place.def \
 	  --out $(BUILD)/signoff_early/stash_slice
 
