@@ -286,6 +286,10 @@ module stash_slice_tb;
   int            line_clear_at [logic [ADDR_BITS-1:0]];
   int unsigned   llc_last_seq [logic [ADDR_BITS-1:0]];
   int            stash_seen_at [int unsigned];
+  int            binv_seen_at [logic [ADDR_BITS-1:0]];
+  bit            target_loose;
+  bit            loose_serial [int unsigned];
+  int            loose_llc;
   bit            lost_line [logic [ADDR_BITS-1:0]];
 
   // Core models
@@ -671,6 +675,9 @@ module stash_slice_tb;
     end else if (acks_line.exists(addr) && line_clear_at.exists(addr) && cycle < line_clear_at[addr]) begin
       race_wait_doubtful++;
     end
+    if (target_loose) begin
+      loose_serial[expect_item.serial] = 1'b1;
+    end
     pending_stash.push_back(expect_item);
     if (trace) begin
       $display("TRACE %0d hint line %h txn %h expect %0d:%0d %0d:%0d waits %0d", cycle, addr,
@@ -811,6 +818,16 @@ module stash_slice_tb;
     end
     match[0] = mesh_stash_llc == item.llc_a && (item.llc_a || mesh_stash_target == item.target_a);
     match[1] = mesh_stash_llc == item.llc_b && (item.llc_b || mesh_stash_target == item.target_b);
+
+    // A hint taken while CTRL.target_en changes may go to the LLC
+    if (loose_serial.exists(item.serial)) begin
+      loose_serial.delete(item.serial);
+      if (mesh_stash_llc && !(match[0] && match[1])) begin
+        loose_llc++;
+        match[0] = 1'b1;
+        match[1] = 1'b1;
+      end
+    end
     if (!(alive[0] && match[0]) && !(alive[1] && match[1])) begin
       fail($sformatf("stash for line %h txn %h: llc %0d target %0d, expected llc %0d target %0d",
                      addr, item.txn, mesh_stash_llc, mesh_stash_target, item.llc_a, item.target_a));
@@ -865,6 +882,7 @@ module stash_slice_tb;
     end
     last_binv_id   = mesh_binv_id;
     last_binv_addr = addr;
+    binv_seen_at[addr] = cycle;
     if (binv_credits_slice == 0) begin
       fail("back-invalidation sent without a credit");
     end else begin
@@ -1808,6 +1826,10 @@ module stash_slice_tb;
     int                   stray_id;
     int                   binv_base;
     int                   held_hint;
+    int                   other_bank;
+    int                   waited;
+    logic [ADDR_BITS-1:0] kept [BANKS];
+    logic [ADDR_BITS-1:0] filler;
 
     start_up();
     ack_delay = ACK_DELAY;
@@ -1910,6 +1932,52 @@ module stash_slice_tb;
     release_all_acks();
     ack_hold = 1'b0;
     drain();
+
+    // A back-invalidation with no older stash of its line must not wait for
+    // a younger stash of another line. The line's own stash takes the last
+    // stash credit, and the back-invalidation waits for a credit of its own
+    // while a younger stash queues behind the spent stash credits.
+    bank       = rng.below(BANKS);
+    set        = rng.below(SETS);
+    other_bank = (bank + 1) % BANKS;
+    victim     = new_line(bank, set);
+    send_update(6'd9, 1'b0, victim);
+    wait_quiet();
+    binv_hold = 1'b1;
+    binv_base = binvs_seen;
+    for (int i = 0; i < BINV_CREDITS; i++) begin
+      filler = new_line(other_bank, rng.below(SETS));
+      send_update(6'(rng.below(64)), 1'b0, filler);
+      wait_quiet(4);
+      send_update(6'(rng.below(64)), 1'b0, new_line(other_bank, line_set(filler)));
+      wait_quiet(4);
+    end
+    wait_binvs(binv_base + BINV_CREDITS);
+    stash_hold = 1'b1;
+    for (int i = 0; i < STASH_CREDITS - 1; i++) begin
+      void'(send_hint(new_line(other_bank, rng.below(SETS))));
+    end
+    wait_quiet();
+    held_hint = send_hint(victim);
+    wait_quiet();
+    if (!seen(held_hint)) begin
+      fail("stash on the last stash credit not issued");
+    end
+    send_update(6'd50, 1'b0, new_line(bank, set));
+    wait_quiet();
+    void'(send_hint(new_line(other_bank, rng.below(SETS))));
+    wait_quiet();
+    binv_hold = 1'b0;
+    waited    = 0;
+    while (!binv_seen_at.exists(victim) && waited < 200) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    if (!binv_seen_at.exists(victim)) begin
+      fail($sformatf("back-invalidation of line %h waited for a younger stash of another line", victim));
+    end
+    stash_hold = 1'b0;
+    drain();
     set_way_disable('0);
 
     // Replacement order over twice the ways, in one set of every bank
@@ -1923,6 +1991,34 @@ module stash_slice_tb;
       end
     end
     drain();
+
+    // Victim when every enabled way has nru set. Ways 1 and 7 stay enabled
+    // and both are recently used, so way 1 is the victim.
+    for (int b = 0; b < BANKS; b++) begin
+      do begin
+        set = rng.below(SETS);
+      end while (model[0].valid(b, set, 0) || model[0].valid(b, set, 1) || model[0].valid(b, set, 7));
+      fill_set(b, set, lines);
+      set_keys[b] = set;
+      kept[b]     = model[0].line_of(b, set, 1);
+      void'(send_hint(kept[b]));
+    end
+    wait_quiet();
+    set_way_disable(ALL_WAYS & ~WAYS'('h82));
+    for (int b = 0; b < BANKS; b++) begin
+      if (!model[0].nru[b][set_keys[b]][1] || !model[0].nru[b][set_keys[b]][7]) begin
+        fail($sformatf("bank %0d set %0d: ways 1 and 7 not both recently used", b, set_keys[b]));
+      end
+      binv_base = binvs_seen;
+      send_update(6'(rng.below(64)), 1'b0, new_line(b, set_keys[b]));
+      wait_binvs(binv_base + 1);
+      if (last_binv_addr != kept[b]) begin
+        fail($sformatf("bank %0d: victim %h with ways 1 and 7 recently used, expected way 1 line %h", b,
+                       last_binv_addr, kept[b]));
+      end
+    end
+    drain();
+    set_way_disable('0);
   endtask
 
   // ===========================================================================
@@ -2270,6 +2366,7 @@ module stash_slice_tb;
 
   task automatic test_regs();
     logic [ADDR_BITS-1:0] lines [WAYS];
+    logic [ADDR_BITS-1:0] spread [BANKS];
     logic [ADDR_BITS-1:0] extra;
     logic [31:0]          value;
     int                   bank;
@@ -2414,6 +2511,33 @@ module stash_slice_tb;
       void'(send_hint(lines[w]));
     end
     drain();
+
+    // With no transfer open, a CTRL write opens one that holds its own
+    // value, even when a second write follows at once. The hints streamed
+    // over both writes must then see target_en at 0 for a while.
+    for (int b = 0; b < BANKS; b++) begin
+      spread[b] = new_line(b, rng.below(SETS));
+      send_update(6'(8 + b), 1'b0, spread[b]);
+    end
+    wait_quiet();
+    for (int trial = 0; trial < 6; trial++) begin
+      settle_settings();
+      fabric_cycles(trial * 5);
+      target_loose = 1'b1;
+      loose_llc    = 0;
+      for (int k = 0; k < 128; k++) begin
+        void'(send_hint(spread[k % BANKS]));
+      end
+      mesh_cycles(16);
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_CTRL, 32'h1);
+      wait_quiet();
+      target_loose = 1'b0;
+      drain();
+      if (loose_llc == 0) begin
+        fail($sformatf("CTRL written to 0 and back to 1 (trial %0d): no hint saw target_en at 0", trial));
+      end
+    end
     read_counter(REG_ACK_STRAY, value);
     if (value != 0) begin
       fail($sformatf("ACK_STRAY is %0d with no stray acknowledge", value));
