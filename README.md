@@ -12,9 +12,16 @@ of 256 sets by 10 ways.
 
 ![Placed top level: four partitions in the north, the band with the line buffer in the south](doc/images/stash_slice_placed.png)
 
-The design is **not signed off**. The partition is routed and passes most
-sign-off checks on its layout; the top level is placed with its clock tree but
-does not route yet. The open items stand in `signoff/pending`, each with its
+The design is **not signed off**, and RTL freeze is not declared. The
+partition is routed and streamed to GDS, and sign-off passes every layout,
+logic and timing check on it (run `filter_part_route_5`); its bench, gate
+simulation, power and IR checks have not finished a whole run. The top level
+is placed with its clock tree and meets setup by placement estimate, but its
+global route overflows on 10,413 gcell edges (run `stash_slice_route_1`), so it
+has no routed layout, GDS or sign-off run. Clock insertion over both levels
+(about 790 ps against 645) and skew (about 250 ps against 120) are open. The
+locked planned cell counts are twice the requirements' estimates, which is
+listed as `limits_cells`. Every open item stands in `signoff/pending` with its
 figure.
 
 ## Targets and results
@@ -24,9 +31,10 @@ measured figure and the run that gave it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition: setup +8.3 ps in sign-off, hold -2.1 ps (one endpoint); top: +2.4 ps setup after the clock tree, placement estimate | `filter_part_route_4`, `stash_slice_clock_1` |
+| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition, routed: setup +5.1 ps and hold +0.2 ps in sign-off (worst of SS, FF, TT); top: setup +2.4 ps after the clock tree, placement estimate | `filter_part_route_5`, `stash_slice_clock_1` |
 | Hint throughput | 99 per 100 cycles | 99 (hints), 100 (updates), full filter | testbench run `workload` |
 | Latency, hint to stash | at most 9 cycles | 9 | testbench run `latency` |
+| Testbench, mutants | 26 of 30, 14 of 20 in control logic | all 12 runs pass; mutants 26 of 30 and 19 of 20 | `bench_1`, sign-off `--only lock,design,bench,mutants` |
 | Partition utilization | 62% | 61.8% at floorplan, 62.6% placed | `filter_part_place_2` |
 | Channels between partitions | at most 12 um | 12 um | `stash_slice_clock_1` |
 | Aspect | at most 1.2 | 1.175 (360.4 x 423.4 um) | `stash_slice_clock_1` |
@@ -43,7 +51,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the reference model's tests, the sign-off command's lock, design and
+It finished in about 30 minutes on 15 cores from an empty build folder. It
+runs the reference model's tests, the sign-off command's lock, design and
 bench checks at both levels, the four-state reset check, the partition's flow
 at full size through detailed routing with its router and equivalence checks,
 the top's flow through the clock tree, the early sign-off of both placed
