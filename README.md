@@ -34,7 +34,7 @@ measured figure and the run that gave it (records in `runs/`).
 | Mesh clock, SS 0.63 V 100 C | 833 ps | Partition, routed: setup +5.1 ps and hold +0.2 ps in sign-off (worst of SS, FF, TT); top: setup +2.4 ps after the clock tree, placement estimate | `filter_part_route_5`, `stash_slice_clock_1` |
 | Hint throughput | 99 per 100 cycles | 99 (hints), 100 (updates), full filter | testbench run `workload` |
 | Latency, hint to stash | at most 9 cycles | 9 | testbench run `latency` |
-| Testbench, mutants | 26 of 30, 14 of 20 in control logic | all 12 runs pass; mutants 28 of 30 and 19 of 20 (survivors: a triple bit error, which the specification leaves undefined, and all 128 line slots in use) | `bench_1`, sign-off `--only lock,design,bench,mutants` |
+| Testbench, mutants | 26 of 30, 14 of 20 in control logic | all 12 runs pass; mutants 29 of 30 and 19 of 20 (survivors: a triple bit error, which the specification leaves undefined, and all 128 line slots in use) | `bench_1`, sign-off `--only lock,design,bench,mutants` |
 | Partition utilization | 62% | 61.8% at floorplan, 62.6% placed | `filter_part_place_2` |
 | Channels between partitions | at most 12 um | 12 um | `stash_slice_clock_1` |
 | Aspect | at most 1.2 | 1.175 (360.4 x 423.4 um) | `stash_slice_clock_1` |
