@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It finished in about 30 minutes on 15 cores from an empty build folder. It
+It finished in about 21 minutes on 15 cores from an empty build folder. It
 runs the reference model's tests, the sign-off command's lock, design and
 bench checks at both levels, the four-state reset check, the partition's flow
 at full size through detailed routing with its router and equivalence checks,
