@@ -46,3 +46,9 @@ filter_part_route_5,filter_part,global route repair,10,-23.7,-758.7,1.1,0,,5490.
 filter_part_route_5,filter_part,detailed route,10,-11.0,-31.4,-2.3,0,0,5490.5,42501,5011,18
 filter_part_route_5,filter_part,eco,10,-2.1,-12.6,0.1,0,0,5545.7,43184,5011,18
 filter_part_route_5,filter_part,sign-off (SS FF TT),10,5.1,0.0,0.2,0,0,5442.0,43184,5011,18
+stash_slice_route_2,stash_slice,global route (channels blocked in placement),10,,,,10645,,9860.4,76752,10400,4
+stash_slice_route_2,stash_slice,global route (and line buffer in the west half),10,,,,3068,,,,10400,4
+stash_slice_route_2,stash_slice,global route (and band utilization 0.50),10,,,,5,,,,10400,4
+stash_slice_route_2,stash_slice,global route,10,-49.0,-966.4,-22.7,0,,9650.3,75418,10400,4
+stash_slice_route_2,stash_slice,global route repair,10,-36.3,-494.6,-5.6,0,,11054.5,91115,10400,4
+stash_slice_route_2,stash_slice,detailed route,10,13.8,0.0,7.4,0,0,11054.5,91115,10400,4

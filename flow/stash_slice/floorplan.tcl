@@ -120,9 +120,9 @@ dict for {index inst} $partitions {
 # ---------------------------------------------------------------------------
 # Line buffer
 # ---------------------------------------------------------------------------
-# From the west: pair 0 low, its channel, pair 0 high, then pair 1 the same
-# way, and the egress logic east of them. The low macro is mirrored, so that
-# both macros of a pair put their pins on the channel between them.
+# From the west: the bridge's intake logic, pair 0 low, its channel, pair 0
+# high, then pair 1 the same way. The low macro is mirrored, so that both
+# macros of a pair put their pins on the channel between them.
 set slots [dict create]
 foreach inst $buffers {
   if {![regexp $buffer_pair_pattern [$inst getName] -> pair] || ![regexp $buffer_half_pattern [$inst getName] -> half]} {
@@ -133,7 +133,7 @@ foreach inst $buffers {
 
 set pair_width   [expr {2 * $buffer_width + $buffer_channel}]
 set pair_gap     [expr {2 * $buffer_halo}]
-set buffer_west  [expr {$core_right - $buffer_east_gap - 2 * $pair_width - $pair_gap}]
+set buffer_west  [expr {$core_left + $buffer_west_gap}]
 set buffer_y     [expr {$core_bottom + (($band_top - $core_bottom) - $buffer_height) / 2}]
 set buffer_y     [expr {floor($buffer_y / $row_height) * $row_height}]
 set halo_dbu     [expr {round($buffer_halo * $dbu)}]

@@ -18,6 +18,30 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_clock
 flow_hook place_start
 
 # ---------------------------------------------------------------------------
+# Channel blockages
+# ---------------------------------------------------------------------------
+# The top-level logic belongs in the band. Left free, the placer drew about
+# 18,000 cells into the channels and side strips after the partition pins,
+# and their wires could leave only along the channels, where the top has no
+# horizontal layer over the partitions (run stash_slice_route_1). Everything
+# above the band is blocked while the existing cells are placed; the
+# blockage goes again before the clock tree, so that clock and repair
+# buffers may still stand in the channels.
+set block [ord::get_db_block]
+set band_top_dbu 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set y [[$inst getBBox] yMin]
+    if {$band_top_dbu == 0 || $y < $band_top_dbu} {
+      set band_top_dbu $y
+    }
+  }
+}
+set core [$block getCoreArea]
+set channel_blockage [odb::dbBlockage_create $block [$core xMin] \
+  [expr {$band_top_dbu - round($partition_halo * [$block getDbUnitsPerMicron])}] [$core xMax] [$core yMax]]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
@@ -50,6 +74,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+odb::dbBlockage_destroy $channel_blockage
 check_placement
 
 # ---------------------------------------------------------------------------

@@ -29,7 +29,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 # congestion report lists one entry each.
 set block [ord::get_db_block]
 file delete -force $stage_dir/congestion.rpt
-global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion \
+  -congestion_iterations $route_congestion_iterations
 set overflow [drc_count $stage_dir/congestion.rpt]
 if {$overflow > 0} {
   error "global route: $overflow gcell edges over capacity, see $stage_dir/congestion.rpt"
@@ -57,7 +58,8 @@ if {$markers ne "NULL"} {
   odb::dbMarkerCategory_destroy $markers
 }
 file delete -force $stage_dir/congestion_repair.rpt
-global_route -congestion_report_file $stage_dir/congestion_repair.rpt -allow_congestion
+global_route -congestion_report_file $stage_dir/congestion_repair.rpt -allow_congestion \
+  -congestion_iterations $route_congestion_iterations
 set overflow [drc_count $stage_dir/congestion_repair.rpt]
 if {$overflow > 0} {
   error "global route after repair: $overflow gcell edges over capacity, see $stage_dir/congestion_repair.rpt"

@@ -35,18 +35,20 @@ set channel_width     12.0
 # make the die taller than max_aspect, strips of equal width on the west and
 # east of the partition block widen the die and the band.
 set band_min_height   60.0
-set band_utilization  0.60
+set band_utilization  0.50
 set max_aspect        1.18
 
-# Line buffer SRAMs stand in the east half of the band. Each pair is a
-# low and a high macro whose pin edges face one shared channel, the low
-# one mirrored.
+# Line buffer SRAMs stand in the west half of the band, where the line
+# arrives. In the east half they left the band two 13 um strips under the
+# partition pins, which every result wire had to share (run
+# stash_slice_route_2). Each pair is a low and a high macro whose pin edges
+# face one shared channel, the low one mirrored.
 set buffer_master     fakeram7_64x256
 set buffer_pair_pattern {gen_pair[^0-9]*([0-9])}
 set buffer_half_pattern {u_(low|high)}
 set buffer_halo       2.0
-set buffer_channel    16.0
-set buffer_east_gap   24.0
+set buffer_channel    20.0
+set buffer_west_gap   24.0
 
 set pin_hor_layers    {M4 M6}
 set pin_ver_layers    {M5 M7}
@@ -125,15 +127,18 @@ set register_headroom 45.0
 # ---------------------------------------------------------------------------
 # Capacity held back from the global router on each layer. M2 keeps the
 # most for pin access, and M7 carries the request and result buses over the
-# south partitions, so it keeps little back.
+# south partitions, so it keeps little back. At the line buffer's pin edges
+# M3 and M4 reach the pins and only M6 crosses the macro's edge, so those
+# three hold back nothing: any more left single edges one track over there.
 set route_layer_adjustments {
   M2 0.25
-  M3 0.10
-  M4 0.05
+  M3 0.00
+  M4 0.00
   M5 0.05
-  M6 0.05
+  M6 0.00
   M7 0.05
 }
+set route_congestion_iterations 100
 set route_end_iteration 64
 
 # ---------------------------------------------------------------------------

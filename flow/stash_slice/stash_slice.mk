@@ -30,7 +30,8 @@ stash_slice_env = $(kit_env) BLOCK_BUILD='$(STASH_SLICE_BUILD)' FUNC_SDC='$(STAS
 
 .PHONY: stash_slice stash_slice-synth stash_slice-floorplan stash_slice-place stash_slice-clock \
         stash_slice-route stash_slice-finish stash_slice-gds stash_slice-routed-picture stash_slice-layout \
-        stash_slice-picture stash_slice-floorplan-check stash_slice-early
+        stash_slice-picture stash_slice-floorplan-check stash_slice-early \
+        stash_slice-route-check stash_slice-equiv stash_slice-signoff
 
 stash_slice: stash_slice-place stash_slice-picture stash_slice-floorplan-check
 
@@ -142,6 +143,39 @@ stash_slice-routed-picture: stash_slice-finish
 	  $(OPENROAD) -no_init -exit flow/lib/routed_picture.tcl
 
 stash_slice-layout: stash_slice-gds stash_slice-routed-picture
+
+# ---------------------------------------------------------------------------
+# Router violations and slack against the open items
+# ---------------------------------------------------------------------------
+stash_slice-route-check: stash_slice-finish
+	$(PYTHON) scripts/check_route.py --design stash_slice --pending signoff/pending \
+	  $(STASH_SLICE_BUILD)/final/final.figures
+
+# ---------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ---------------------------------------------------------------------------
+# The partitions stay black boxes on both sides, as their Liberty views.
+stash_slice-equiv: stash_slice-finish
+	$(STAGE) --name stash_slice-equiv \
+	  --stamp $(STASH_SLICE_BUILD)/equiv.stamp --log $(STASH_SLICE_BUILD)/equiv.log \
+	  --inputs $(STASH_SLICE_RTL) $(STASH_SLICE_SDC) $(STASH_SLICE_BUILD)/synth/stash_slice.v \
+	           $(STASH_SLICE_BUILD)/final/final.v $(STASH_SLICE_MACRO_LIBS) $(SYNTH_TOOL_FILES) $(LEC_TOOL_FILES) \
+	  --outputs $(STASH_SLICE_BUILD)/equiv/result.txt \
+	  -- env SYNTH_TOP=stash_slice SYNTH_FILES='$(STASH_SLICE_RTL)' SYNTH_SDC='$(STASH_SLICE_SDC)' \
+	  SYNTH_LIBS='$(SLOW_LIBS) $(STASH_SLICE_MACRO_LIBS)' \
+	  SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(STASH_SLICE_MACRO_LEFS)' \
+	  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' THREADS='$(THREADS)' \
+	  EQUIV_DIR='$(STASH_SLICE_BUILD)/equiv' EQUIV_NETLIST='$(STASH_SLICE_BUILD)/final/final.v' \
+	  EQUIV_SYNTH_NETLIST='$(STASH_SLICE_BUILD)/synth/stash_slice.v' \
+	  EQUIV_CLOCKS='clk_mesh clk_fabric' EQUIV_CONSTANTS='scan_en=0 scan_mode=0' EQUIV_REMOVE_PORTS='scan_out' \
+	  EQUIV_LIBS='$(SLOW_LIBS) $(STASH_SLICE_MACRO_LIBS)' \
+	  $(EQUIV)
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+stash_slice-signoff: stash_slice-layout stash_slice-route-check stash_slice-equiv
+	$(SIGNOFF) run signoff/stash_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/stash_slice
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed top
