@@ -119,6 +119,10 @@ def main():
         "report_json: out/report.json",
         "log_file: out/eqcheck.log",
     ]
+    # With two clocks the control rule leaves every run undecided. Crossings
+    # between them are judged by sign-off's crossings check instead.
+    if len(clocks) > 1:
+        job.append("control_rule: off")
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
 
     # -----------------------------------------------------------------------
