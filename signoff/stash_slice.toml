@@ -105,4 +105,12 @@ reason = "the chains are stitched after the first placement, so functional mode 
 # Power
 # ---------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
+
+# The SoC's straps feed the slice where they cross its M7 straps, on a
+# 40 um grid.
+# feed points: begin
+# Written by scripts/feed_points.py from the top's final DEF; do not edit.
+sources.VDD = [["M7", 8.080, 10.000], ["M7", 8.080, 50.000], ["M7", 8.080, 90.000], ["M7", 8.080, 130.000], ["M7", 8.080, 170.000], ["M7", 8.080, 210.000], ["M7", 8.080, 250.000], ["M7", 8.080, 290.000], ["M7", 8.080, 330.000], ["M7", 8.080, 370.000], ["M7", 8.080, 410.000], ["M7", 48.080, 10.000], ["M7", 48.080, 50.000], ["M7", 48.080, 90.000], ["M7", 48.080, 130.000], ["M7", 48.080, 170.000], ["M7", 48.080, 210.000], ["M7", 48.080, 250.000], ["M7", 48.080, 290.000], ["M7", 48.080, 330.000], ["M7", 48.080, 370.000], ["M7", 48.080, 410.000], ["M7", 88.080, 10.000], ["M7", 88.080, 50.000], ["M7", 88.080, 90.000], ["M7", 88.080, 130.000], ["M7", 88.080, 170.000], ["M7", 88.080, 210.000], ["M7", 88.080, 250.000], ["M7", 88.080, 290.000], ["M7", 88.080, 330.000], ["M7", 88.080, 370.000], ["M7", 88.080, 410.000], ["M7", 128.080, 10.000], ["M7", 128.080, 50.000], ["M7", 128.080, 90.000], ["M7", 128.080, 130.000], ["M7", 128.080, 170.000], ["M7", 128.080, 210.000], ["M7", 128.080, 250.000], ["M7", 128.080, 290.000], ["M7", 128.080, 330.000], ["M7", 128.080, 370.000], ["M7", 128.080, 410.000], ["M7", 168.080, 10.000], ["M7", 168.080, 50.000], ["M7", 168.080, 90.000], ["M7", 168.080, 130.000], ["M7", 168.080, 170.000], ["M7", 168.080, 210.000], ["M7", 168.080, 250.000], ["M7", 168.080, 290.000], ["M7", 168.080, 330.000], ["M7", 168.080, 370.000], ["M7", 168.080, 410.000], ["M7", 208.080, 10.000], ["M7", 208.080, 50.000], ["M7", 208.080, 90.000], ["M7", 208.080, 130.000], ["M7", 208.080, 170.000], ["M7", 208.080, 210.000], ["M7", 208.080, 250.000], ["M7", 208.080, 290.000], ["M7", 208.080, 330.000], ["M7", 208.080, 370.000], ["M7", 208.080, 410.000], ["M7", 248.080, 10.000], ["M7", 248.080, 50.000], ["M7", 248.080, 90.000], ["M7", 248.080, 130.000], ["M7", 248.080, 170.000], ["M7", 248.080, 210.000], ["M7", 248.080, 250.000], ["M7", 248.080, 290.000], ["M7", 248.080, 330.000], ["M7", 248.080, 370.000], ["M7", 248.080, 410.000], ["M7", 288.080, 10.000], ["M7", 288.080, 50.000], ["M7", 288.080, 90.000], ["M7", 288.080, 130.000], ["M7", 288.080, 170.000], ["M7", 288.080, 210.000], ["M7", 288.080, 250.000], ["M7", 288.080, 290.000], ["M7", 288.080, 330.000], ["M7", 288.080, 370.000], ["M7", 288.080, 410.000], ["M7", 328.080, 10.000], ["M7", 328.080, 50.000], ["M7", 328.080, 90.000], ["M7", 328.080, 130.000], ["M7", 328.080, 170.000], ["M7", 328.080, 210.000], ["M7", 328.080, 250.000], ["M7", 328.080, 290.000], ["M7", 328.080, 330.000], ["M7", 328.080, 370.000], ["M7", 328.080, 410.000], ["M7", 368.080, 10.000], ["M7", 368.080, 50.000], ["M7", 368.080, 90.000], ["M7", 368.080, 130.000], ["M7", 368.080, 170.000], ["M7", 368.080, 210.000], ["M7", 368.080, 250.000], ["M7", 368.080, 290.000], ["M7", 368.080, 330.000], ["M7", 368.080, 370.000], ["M7", 368.080, 410.000]]
+sources.VSS = [["M7", 33.080, 30.000], ["M7", 33.080, 70.000], ["M7", 33.080, 110.000], ["M7", 33.080, 150.000], ["M7", 33.080, 190.000], ["M7", 33.080, 230.000], ["M7", 33.080, 270.000], ["M7", 33.080, 310.000], ["M7", 33.080, 350.000], ["M7", 33.080, 390.000], ["M7", 33.080, 430.000], ["M7", 73.080, 30.000], ["M7", 73.080, 70.000], ["M7", 73.080, 110.000], ["M7", 73.080, 150.000], ["M7", 73.080, 190.000], ["M7", 73.080, 230.000], ["M7", 73.080, 270.000], ["M7", 73.080, 310.000], ["M7", 73.080, 350.000], ["M7", 73.080, 390.000], ["M7", 73.080, 430.000], ["M7", 113.080, 30.000], ["M7", 113.080, 70.000], ["M7", 113.080, 110.000], ["M7", 113.080, 150.000], ["M7", 113.080, 190.000], ["M7", 113.080, 230.000], ["M7", 113.080, 270.000], ["M7", 113.080, 310.000], ["M7", 113.080, 350.000], ["M7", 113.080, 390.000], ["M7", 113.080, 430.000], ["M7", 153.080, 30.000], ["M7", 153.080, 70.000], ["M7", 153.080, 110.000], ["M7", 153.080, 150.000], ["M7", 153.080, 190.000], ["M7", 153.080, 230.000], ["M7", 153.080, 270.000], ["M7", 153.080, 310.000], ["M7", 153.080, 350.000], ["M7", 153.080, 390.000], ["M7", 153.080, 430.000], ["M7", 193.080, 30.000], ["M7", 193.080, 70.000], ["M7", 193.080, 110.000], ["M7", 193.080, 150.000], ["M7", 193.080, 190.000], ["M7", 193.080, 230.000], ["M7", 193.080, 270.000], ["M7", 193.080, 310.000], ["M7", 193.080, 350.000], ["M7", 193.080, 390.000], ["M7", 193.080, 430.000], ["M7", 233.080, 30.000], ["M7", 233.080, 70.000], ["M7", 233.080, 110.000], ["M7", 233.080, 150.000], ["M7", 233.080, 190.000], ["M7", 233.080, 230.000], ["M7", 233.080, 270.000], ["M7", 233.080, 310.000], ["M7", 233.080, 350.000], ["M7", 233.080, 390.000], ["M7", 233.080, 430.000], ["M7", 273.080, 30.000], ["M7", 273.080, 70.000], ["M7", 273.080, 110.000], ["M7", 273.080, 150.000], ["M7", 273.080, 190.000], ["M7", 273.080, 230.000], ["M7", 273.080, 270.000], ["M7", 273.080, 310.000], ["M7", 273.080, 350.000], ["M7", 273.080, 390.000], ["M7", 273.080, 430.000], ["M7", 313.080, 30.000], ["M7", 313.080, 70.000], ["M7", 313.080, 110.000], ["M7", 313.080, 150.000], ["M7", 313.080, 190.000], ["M7", 313.080, 230.000], ["M7", 313.080, 270.000], ["M7", 313.080, 310.000], ["M7", 313.080, 350.000], ["M7", 313.080, 390.000], ["M7", 313.080, 430.000], ["M7", 353.080, 30.000], ["M7", 353.080, 70.000], ["M7", 353.080, 110.000], ["M7", 353.080, 150.000], ["M7", 353.080, 190.000], ["M7", 353.080, 230.000], ["M7", 353.080, 270.000], ["M7", 353.080, 310.000], ["M7", 353.080, 350.000], ["M7", 353.080, 390.000], ["M7", 353.080, 430.000]]
+# feed points: end
