@@ -52,3 +52,17 @@ stash_slice_route_2,stash_slice,global route (and band utilization 0.50),10,,,,5
 stash_slice_route_2,stash_slice,global route,10,-49.0,-966.4,-22.7,0,,9650.3,75418,10400,4
 stash_slice_route_2,stash_slice,global route repair,10,-36.3,-494.6,-5.6,0,,11054.5,91115,10400,4
 stash_slice_route_2,stash_slice,detailed route,10,13.8,0.0,7.4,0,0,11054.5,91115,10400,4
+filter_part_clock_2,filter_part,clock tree and repair (RVT clock cells),10,-5.6,-11.4,-10.5,,,4716.8,33547,5011,18
+filter_part_clock_2,filter_part,clock tree and repair (SRAM buffers ahead of the tree),10,3.3,0.0,8.0,,,4716.8,33260,5011,18
+filter_part_clock_2,filter_part,global route (SRAM buffers ahead of the tree),10,-81.9,-3905.6,-33.1,0,,4736.2,33526,5011,18
+filter_part_clock_2,filter_part,global route repair (SRAM buffers ahead of the tree),10,-3.2,-3.2,-14.4,0,,5239.5,38586,5011,18
+filter_part_clock_2,filter_part,detailed route (SRAM buffers ahead of the tree),10,-0.7,-0.7,-6.0,0,0,5239.5,38586,5011,18
+filter_part_clock_2,filter_part,eco (SRAM buffers ahead of the tree),10,0.3,0.0,0.2,0,0,5320.9,39631,5011,18
+filter_part_clock_2,filter_part,clock tree and repair,10,3.1,0.0,8.3,,,4720.6,33245,5011,18
+filter_part_clock_2,filter_part,global route,10,-80.3,-3843.7,-19.0,0,,4739.9,33510,5011,18
+filter_part_clock_2,filter_part,global route repair,10,-0.0,-0.0,-7.3,0,,5160.7,37797,5011,18
+filter_part_clock_2,filter_part,detailed route,10,2.2,0.0,-5.6,0,0,5160.7,37797,5011,18
+filter_part_clock_2,filter_part,eco,10,-0.1,-0.1,0.6,0,0,5264.4,39120,5011,18
+filter_part_clock_2,filter_part,sign-off (SS FF TT),10,0.9,0.0,-0.4,0,0,,39120,5011,18
+filter_part_clock_2,filter_part,finish (inputs 190 ps; threshold swaps),10,0.1,0.0,2.8,0,0,5296.7,38962,5011,18
+filter_part_clock_2,filter_part,sign-off (SS FF TT; inputs 190 ps; threshold swaps),10,0.8,0.0,1.2,0,0,5296.7,38962,5011,18

@@ -32,18 +32,19 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Of the 833 ps mesh period, the top level takes 653 ps and the partition 180
+# Of the 833 ps mesh period, the partition keeps 190 ps for inputs and 180 ps
+# for outputs, and the top level takes the rest
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.653]
+input_ns  = [0.0, 0.643]
 output_ns = [0.0, 0.653]
 
-# In shift, the partition keeps the same 180 ps of the 10 ns period
+# In shift, the partition keeps the same shares of the 10 ns period
 [[timing.port]]
 name      = "*"
 modes     = ["scan"]
-input_ns  = [0.0, 9.82]
+input_ns  = [0.0, 9.81]
 output_ns = [0.0, 9.82]
 
 # ---------------------------------------------------------------------------

@@ -30,14 +30,16 @@ set_load 4 [all_outputs]
 # ---------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set data_inputs   [all_inputs -no_clocks]
-set partition_share 180
-set top_share     [expr {$mesh_period - $partition_share}]
+# Inputs keep 10 ps more than outputs, because each input path also holds
+# the hold buffers that the fast corner asks for, at 2.5 times their delay.
+set input_share   190
+set output_share  180
 set outside       [at_mean_arrival clk_mesh]
 
-set_input_delay  {*}$outside -max $top_share $data_inputs
-set_input_delay  {*}$outside -min 0          $data_inputs
-set_output_delay {*}$outside -max $top_share [all_outputs]
-set_output_delay {*}$outside -min 0          [all_outputs]
+set_input_delay  {*}$outside -max [expr {$mesh_period - $input_share}]  $data_inputs
+set_input_delay  {*}$outside -min 0                                  $data_inputs
+set_output_delay {*}$outside -max [expr {$mesh_period - $output_share}] [all_outputs]
+set_output_delay {*}$outside -min 0                                  [all_outputs]
 
 # ---------------------------------------------------------------------------
 # On-chip variation

@@ -21,90 +21,30 @@ flow_hook clock_start
 # ---------------------------------------------------------------------------
 # Register tree
 # ---------------------------------------------------------------------------
-# The SRAM clock pins leave the clock net while the tree is built, because
-# the tree builder would give them a macro tree of their own, and they are
-# joined to the nearest leaf of the register tree afterwards.
+# The SRAM clock pins stay on the clock net while the tree is built. This
+# tree builder gives each one its own leaf beside the pin, balanced with the
+# registers, and builds no separate macro tree.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# ---------------------------------------------------------------------------
+# SRAM clock leaves
+# ---------------------------------------------------------------------------
+# Three SRAM clock pins of 25 fF on one leaf gave 117 ps of clock slew at
+# the typical corner, so the stage stops unless every SRAM has its own leaf.
 set block [ord::get_db_block]
-set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clock_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
-}
-
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
-
-proc leaf_nets {} {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] isBlock] == 0} {
-        lappend leaves $net
-        break
-      }
+  set loads 0
+  foreach pin [[[$inst findITerm $sram_clock_pin] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      incr loads
     }
   }
-  return $leaves
-}
-
-proc driver_centre {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [inst_centre [$pin getInst]]
-    }
+  if {$loads != 1} {
+    error "[$inst getName]: its clock leaf drives $loads pins"
   }
-  return {}
-}
-
-# The net that a leaf's tree was built on, found through the tree's buffers.
-# A leaf behind a clock gate ends at the gate's output, never at the port.
-proc tree_root {net} {
-  while {1} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-set leaves {}
-foreach net [leaf_nets] {
-  set centre [driver_centre $net]
-  if {$centre ne ""} {
-    lappend leaves [list $net [tree_root $net] {*}$centre]
-  }
-}
-foreach entry $sram_clock_pins {
-  lassign $entry pin root
-  set box [$pin getBBox]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_root x y
-    if {$leaf_root ne $root} {
-      continue
-    }
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of the tree on $root for [[$pin getInst] getName]"
-  }
-  $pin connect $best
 }
 
 # ---------------------------------------------------------------------------
@@ -124,5 +64,6 @@ check_placement
 estimate_parasitics -placement
 flow_hook clock_end
 report_clock_skew > $stage_dir/clock.skew.rpt
+report_clock_latency > $stage_dir/clock.latency.rpt
 report_stage $stage_dir clock
 save_stage $stage_dir clock

@@ -49,6 +49,11 @@ puts [format "eco: setup %.1f ps, hold %.1f ps before the ECO" \
 if {$setup_slack >= 0 && $hold_slack >= 0} {
   report_stage $stage_dir eco {eco_changes 0}
   file copy -force $source_db $stage_dir/eco.odb
+  if {[file exists $stage_dir/eco_input.spef]} {
+    file copy -force $stage_dir/eco_input.spef $stage_dir/eco.spef
+  } else {
+    file copy -force [lindex [split [lindex $::env(ECO_SPEF) 0] =] 1] $stage_dir/eco.spef
+  }
   exit
 }
 

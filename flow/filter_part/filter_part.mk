@@ -78,10 +78,13 @@ filter_part_view_file = $(FILTER_PART_BUILD)/abstract/$(if $(filter lef,$(1)),fi
 
 filter_part-abstract: $(FILTER_PART_VIEWS:%=filter_part-view-%)
 
-filter_part-view-%: filter_part-clock
+# The views come from the routed and extracted partition, because views of
+# the clock stage gave the top a partition latency that the layout missed.
+filter_part-view-%: filter_part-finish
 	$(STAGE) --name filter_part-view-$* \
 	  --stamp $(FILTER_PART_BUILD)/view-$*.stamp --log $(FILTER_PART_BUILD)/abstract/$*.log \
-	  --inputs $(FILTER_PART_BUILD)/clock/clock.odb $(FILTER_PART_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
+	  --inputs $(FILTER_PART_BUILD)/final/final.odb $(FILTER_PART_BUILD)/final/final.spef \
+	           $(FILTER_PART_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
 	           $(addprefix $(FILTER_PART_FLOW)/,setup.tcl abstract.tcl) \
 	  --outputs $(call filter_part_view_file,$*) \
 	  -- env $(filter_part_env) VIEW=$* $(PNR) $(FILTER_PART_FLOW)/abstract.tcl
@@ -122,7 +125,7 @@ filter_part-eco: filter_part-route
 	  --stamp $(FILTER_PART_BUILD)/eco.stamp --log $(FILTER_PART_BUILD)/eco/eco.log \
 	  --inputs $(FILTER_PART_BUILD)/route/route.odb $(FILTER_PART_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
 	           $(addprefix $(FILTER_PART_FLOW)/,setup.tcl eco.tcl) $(foreach spef,$(ECO_SPEF),$(lastword $(subst =, ,$(spef)))) \
-	  --outputs $(FILTER_PART_BUILD)/eco/eco.odb $(FILTER_PART_BUILD)/eco/eco.figures \
+	  --outputs $(FILTER_PART_BUILD)/eco/eco.odb $(FILTER_PART_BUILD)/eco/eco.spef $(FILTER_PART_BUILD)/eco/eco.figures \
 	  -- env $(filter_part_env) ECO_SPEF='$(ECO_SPEF)' $(PNR) $(FILTER_PART_FLOW)/eco.tcl
 
 # ---------------------------------------------------------------------------
@@ -131,8 +134,8 @@ filter_part-eco: filter_part-route
 filter_part-finish: filter_part-eco
 	$(STAGE) --name filter_part-finish \
 	  --stamp $(FILTER_PART_BUILD)/finish.stamp --log $(FILTER_PART_BUILD)/final/finish.log \
-	  --inputs $(FILTER_PART_BUILD)/eco/eco.odb $(FILTER_PART_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
-	           $(addprefix $(FILTER_PART_FLOW)/,setup.tcl finish.tcl) \
+	  --inputs $(FILTER_PART_BUILD)/eco/eco.odb $(FILTER_PART_BUILD)/eco/eco.spef $(FILTER_PART_SDC) \
+	           $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) $(addprefix $(FILTER_PART_FLOW)/,setup.tcl finish.tcl) \
 	  --outputs $(FILTER_PART_BUILD)/final/final.odb $(FILTER_PART_BUILD)/final/final.def \
 	            $(FILTER_PART_BUILD)/final/final.v $(FILTER_PART_BUILD)/final/final.figures \
 	  -- env $(filter_part_env) $(PNR) $(FILTER_PART_FLOW)/finish.tcl
@@ -204,7 +207,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
 filter_part-signoff: filter_part-layout filter_part-route-check filter_part-equiv
-	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/filter_part
+	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/filter_part
 
 filter_part-signoff-timing: filter_part-layout
 	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,parasitics \

@@ -17,6 +17,44 @@ read_routed_constraints $func_sdc scan_en
 set_wire_parasitics
 
 # ---------------------------------------------------------------------------
+# Threshold swaps on the last hold ends
+# ---------------------------------------------------------------------------
+# Sign-off takes the port budgets' reference register at each corner alone,
+# and read a port's hold up to 4 ps worse than the flow's session with every
+# corner. Each hold end within eco_hold_guard whose setup leaves room gets the
+# last LVT buffer of its path swapped for its RVT twin, which is a few ps
+# slower and needs no new wires. The ECO's parasitics stand for the wires.
+set eco_hold_guard      5
+set eco_swap_setup_room 10
+read_spef $build_dir/eco/eco.spef
+read_routed_constraints $func_sdc scan_en
+set swaps 0
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_guard -group_path_count 200 -endpoint_path_count 1] {
+  set end_pin  [get_property $path_end endpoint]
+  set end_name [get_full_name $end_pin]
+  if {[get_property $end_pin slack_max] < $eco_swap_setup_room} {
+    puts "finish: no threshold swap before $end_name, setup too close"
+    continue
+  }
+  set chosen ""
+  foreach point [get_property $path_end points] {
+    set inst [get_property [get_property $point pin] instance]
+    if {$inst ne "" && [regexp {^BUF\w+_ASAP7_75t_L$} [get_property $inst ref_name]]} {
+      set chosen $inst
+    }
+  }
+  if {$chosen eq ""} {
+    puts "finish: no LVT buffer on the hold path to $end_name"
+    continue
+  }
+  set twin [regsub {_L$} [get_property $chosen ref_name] _R]
+  replace_cell $chosen [get_lib_cells */$twin]
+  puts "finish: [get_full_name $chosen] becomes $twin, before $end_name"
+  incr swaps
+}
+puts "finish: $swaps threshold swaps"
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 # Cell count, area and utilization are those before fill.

@@ -19,42 +19,14 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_clock
 flow_hook route_start
 
 # ---------------------------------------------------------------------------
-# SRAM clock buffers
-# ---------------------------------------------------------------------------
-# Most flops sit behind clock gates, so the few ungated leaves that the SRAMs
-# join each carry up to three SRAM clock pins of 25 fF across a column. One
-# such leaf gave 117 ps of clock slew at the typical corner, against the
-# 60 ps that sign-off allows, so each SRAM gets a clock buffer of its own
-# beside its pin.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set pin_box [[$inst findITerm $sram_clock_pin] getBBox]
-  set macro_box [$inst getBBox]
-  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-  set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-  if {abs([$pin_box xMax] - [$macro_box xMax]) < abs([$pin_box xMin] - [$macro_box xMin])} {
-    set x [expr {$x + $sram_clock_buffer_offset}]
-  } else {
-    set x [expr {$x - $sram_clock_buffer_offset}]
-  }
-  insert_buffer -load_pins [get_pins [$inst getName]/$sram_clock_pin] -buffer_cell $sram_clock_buffer \
-    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock_net
-  incr sram_buffers
-}
-puts "SRAM clock buffers: $sram_buffers"
-
-# ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------
 # Every port whose net has a load other than a buffer or inverter gets a
 # buffer of its own beside its pin. The settings ports went straight into
 # gates, which left their hold repair no place to start, and the net of a
 # scan output also fed logic.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -71,8 +71,13 @@ set min_clock_layer    M4
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 set sram_clock_pin     clk
-set clock_root_buffer  BUFx12f_ASAP7_75t_R
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Clock cells are LVT. With the RVT cells, the same tree reached 316 to
+# 339 ps at SS by placement estimate, against a budget of about 260 ps.
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree may not spend skew on setup, since the skew limit is shared with
+# the top level. The tree built here has none on purpose, bound or not.
+set clock_max_skew     30
 # Flat timing at the top reads hold inside a partition a few ps worse than
 # the partition alone, so hold repair keeps that much in hand.
 set hold_margin        8
@@ -83,8 +88,6 @@ set hold_margin        8
 # Sign-off also times the typical corner, where hold at the input registers
 # read worse than at the fast one, so routing repairs at all three.
 set route_corners      {slow fast typical}
-set sram_clock_buffer  BUFx8_ASAP7_75t_R
-set sram_clock_buffer_offset 3.0
 set port_buffer_cell   BUFx2_ASAP7_75t_R
 # A port that meets only buffers or inverters needs no buffer of its own.
 # Buffers on every output took 20 ps of the 155 ps that an output keeps.
