@@ -129,6 +129,8 @@ module stash_slice_tb;
   localparam int RATE_LIMIT     = 99;
   localparam int SET_KEYS       = BANKS * SETS;
   localparam int IN_FLIGHT_HINTS = LINE_SLOTS + STASH_CREDITS + 16;
+  localparam int SINGLE_BITS    = 12;
+  localparam int STREAM_GAP     = 14;
 
   localparam logic [7:0] REG_ID         = 8'h00;
   localparam logic [7:0] REG_CTRL       = 8'h04;
@@ -150,6 +152,7 @@ module stash_slice_tb;
   localparam int TRAFFIC_RANDOM = 1;
   localparam int TRAFFIC_ROUND  = 2;
   localparam int TRAFFIC_ONE_BANK  = 3;
+  localparam int TRAFFIC_BUNCH     = 4;
 
   // ===========================================================================
   // Scoreboard records
@@ -250,6 +253,12 @@ module stash_slice_tb;
   int            update_stalls;
   int            update_sent_keys [$];
   int            full_sets [$];
+
+  // Traffic bunched on one bank: hints to sets 0 to 3, set 0 hot, and
+  // fills to sets 4 and 5
+  int            bunch_bank;
+  int            bunch_sets [6];
+  logic [ADDR_BITS-1:0] bunch_lines [$];
 
   // Order windows per bank and set
   int            update_busy [SET_KEYS];
@@ -510,7 +519,20 @@ module stash_slice_tb;
   // ===========================================================================
   function automatic bit pick_hint(output logic [ADDR_BITS-1:0] addr);
     int bank;
+    int set;
     for (int attempt = 0; attempt < 16; attempt++) begin
+      if (hint_mode == TRAFFIC_BUNCH) begin
+        set = rng.chance(70) ? bunch_sets[0] : bunch_sets[1 + rng.below(3)];
+        if (set == bunch_sets[0] && bunch_lines.size() > 0 && rng.chance(70)) begin
+          addr = bunch_lines[rng.below(bunch_lines.size())];
+        end else begin
+          addr = line_address(6'(slice_number), bunch_bank, set, TAG_BITS'(rng.next()));
+        end
+        if (hint_allowed(addr)) begin
+          return 1'b1;
+        end
+        continue;
+      end
       if (hint_mode == TRAFFIC_ROUND) begin
         bank = hint_round_bank;
       end else begin
@@ -536,6 +558,15 @@ module stash_slice_tb;
     int bank;
     logic [ADDR_BITS-1:0] addr;
     for (int attempt = 0; attempt < 16; attempt++) begin
+      if (update_mode == TRAFFIC_BUNCH) begin
+        request.addr = new_line(bunch_bank, bunch_sets[4 + rng.below(2)]);
+        request.op   = 1'b0;
+        request.core = 6'(rng.below(64));
+        if (update_allowed(request.addr, request.op)) begin
+          return 1'b1;
+        end
+        continue;
+      end
       if (update_mode == TRAFFIC_ROUND) begin
         bank = update_round_bank;
       end else if (update_mode == TRAFFIC_ONE_BANK) begin
@@ -1830,6 +1861,9 @@ module stash_slice_tb;
     int                   waited;
     logic [ADDR_BITS-1:0] kept [BANKS];
     logic [ADDR_BITS-1:0] filler;
+    logic [ADDR_BITS-1:0] expected;
+    logic [WAYS-1:0]      mask;
+    int                   used [$];
 
     start_up();
     ack_delay = ACK_DELAY;
@@ -2019,6 +2053,60 @@ module stash_slice_tb;
     end
     drain();
     set_way_disable('0);
+
+    // The same over a chain of enable masks in fresh sets. A fill into an
+    // empty set leaves every way but 0 recently used, and each mask enables
+    // only ways that are still so, first the lowest and the highest.
+    for (int b = 0; b < BANKS; b++) begin
+      do begin
+        set = rng.below(SETS);
+      end while (model[0].occupancy(b, set) != 0);
+      fill_set(b, set, lines);
+      set_keys[b] = set;
+    end
+    wait_quiet();
+    for (int step = 0; step < 5; step++) begin
+      used.delete();
+      for (int w = 0; w < WAYS; w++) begin
+        if (model[0].nru[0][set_keys[0]][w]) begin
+          used.push_back(w);
+        end
+      end
+      if (used.size() < 2) begin
+        break;
+      end
+      mask = '0;
+      if (step == 0) begin
+        mask[used[0]]               = 1'b1;
+        mask[used[used.size() - 1]] = 1'b1;
+      end
+      while ($countones(mask) < 2) begin
+        foreach (used[i]) begin
+          mask[used[i]] = mask[used[i]] | rng.chance(40);
+        end
+      end
+      set_way_disable(ALL_WAYS & ~mask);
+      for (int b = 0; b < BANKS; b++) begin
+        expected = '0;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          if (mask[w]) begin
+            expected = model[0].line_of(b, set_keys[b], w);
+            if (!model[0].nru[b][set_keys[b]][w]) begin
+              fail($sformatf("bank %0d set %0d: enabled way %0d not recently used", b, set_keys[b], w));
+            end
+          end
+        end
+        binv_base = binvs_seen;
+        send_update(6'(rng.below(64)), 1'b0, new_line(b, set_keys[b]));
+        wait_binvs(binv_base + 1);
+        if (last_binv_addr != expected) begin
+          fail($sformatf("bank %0d: victim %h with ways %b enabled and recently used, expected %h", b,
+                         last_binv_addr, mask, expected));
+        end
+      end
+      drain();
+    end
+    set_way_disable('0);
   endtask
 
   // ===========================================================================
@@ -2028,16 +2116,167 @@ module stash_slice_tb;
     return {1'b1, 4'b0, 3'(bank), 8'(set), 4'(way), 6'(bit_b), 6'(bit_a)};
   endfunction
 
+  // Refill most ways from a core of another group, some from a third, and
+  // evict a few of them again, so that states, owners and sharers vary
+  task automatic vary_set(int bank, int set);
+    logic [ADDR_BITS-1:0] line;
+    logic [5:0]           first;
+    logic [5:0]           second;
+    logic [5:0]           third;
+    for (int w = 0; w < WAYS; w++) begin
+      if (w % 4 == 1) begin
+        continue;
+      end
+      line   = model[0].line_of(bank, set, w);
+      first  = model[0].owner[bank][set][w];
+      second = {4'(first[5:2] + 1 + rng.below(15)), 2'(rng.below(4))};
+      send_update(second, 1'b0, line);
+      if (w % 3 == 0) begin
+        third = {4'(second[5:2] + 1 + rng.below(14)), 2'(rng.below(4))};
+        send_update(third, 1'b0, line);
+        second = third;
+      end
+      if (w % 5 == 3) begin
+        send_update(second, 1'b1, line);
+      end
+    end
+  endtask
+
+  // Single errors over every way of a set, with a new setting written about
+  // once per settings transfer and hints to the set meanwhile. Every setting
+  // flips one bit and every read corrects the previous flip, so no codeword
+  // holds two flipped bits, and each hint result is the model's whichever
+  // write-backs a setting meets. A setting that a slower crossing overtakes
+  // leaves its bit untested.
+  task automatic single_error_sweep(int bank, int set, output int hints);
+    bit done;
+    int way;
+    int bit_a;
+    int bit_b;
+    done  = 1'b0;
+    way   = 0;
+    hints = 0;
+    fork
+      begin
+        for (int w = 0; w < WAYS; w++) begin
+          for (int j = 0; j <= SINGLE_BITS; j++) begin
+            if (j < SINGLE_BITS) begin
+              bit_a = (4 * j + bank / 2 + w) % DATA_BITS;
+            end else begin
+              bit_a = DATA_BITS + (bank + w) % (CODE_BITS - DATA_BITS);
+            end
+            bit_b = j % 2 == 0 ? bit_a : CODE_BITS + j % 9;
+            reg_write(REG_INJECT, inject_word(bank, set, w, bit_a, bit_b));
+            fabric_cycles(STREAM_GAP);
+          end
+        end
+        set_inject(32'h0);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          void'(send_hint(model[0].line_of(bank, set, way)));
+          way = (way + 1) % WAYS;
+          hints++;
+          mesh_cycles(6);
+        end
+      end
+    join
+  endtask
+
+  // Double errors over every way of a set. Each setting stays for exactly
+  // two write-backs: the first breaks the way, and the second reads it as
+  // uncorrectable and writes its raw bits back flipped again, which repairs
+  // it. Even ways are read by a hint to their own line, odd ways by a fill
+  // that must pass them over.
+  task automatic double_error_sweep(int bank, int set);
+    logic [ADDR_BITS-1:0] line;
+    int                   serial;
+    int                   bit_a;
+    int                   bit_b;
+    int                   binv_base;
+    for (int w = 0; w < WAYS; w++) begin
+      bit_a = rng.below(CODE_BITS);
+      bit_b = (bit_a + 1 + rng.below(CODE_BITS - 1)) % CODE_BITS;
+      set_inject(inject_word(bank, set, w, bit_a, bit_b));
+      serial = send_hint(model[0].line_of(bank, set, (w + WAYS - 1) % WAYS));
+      while (!seen(serial)) begin
+        mesh_cycles(1);
+      end
+
+      // Way w now holds two flipped bits
+      line = model[0].line_of(bank, set, w);
+      lost_line[line] = 1'b1;
+      for (int m = 0; m < 2; m++) begin
+        model[m].broken[bank][set][w] = 1'b1;
+      end
+      if (w % 2 == 0) begin
+        serial = send_hint(line);
+        while (!seen(serial)) begin
+          mesh_cycles(1);
+        end
+      end else begin
+        binv_base = binvs_seen;
+        send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
+        wait_binvs(binv_base + 1);
+      end
+      for (int m = 0; m < 2; m++) begin
+        model[m].broken[bank][set][w] = 1'b0;
+      end
+      lost_line.delete(line);
+    end
+    set_inject(32'h0);
+  endtask
+
+  // Overflowing fills until no line of the sets is left, so that every
+  // way's tag, owner and sharers come out in a back-invalidation
+  task automatic victim_sweep(int sets [BANKS]);
+    logic [ADDR_BITS-1:0] old_lines [BANKS][WAYS];
+    int                   left;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        old_lines[b][w] = model[0].line_of(b, sets[b], w);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < WAYS; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          send_update(6'(rng.below(64)), 1'b0, new_line(b, sets[b]));
+        end
+      end
+      drain();
+      left = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (model[0].present(old_lines[b][w])) begin
+            left++;
+          end
+        end
+      end
+      if (left == 0) begin
+        break;
+      end
+    end
+    if (left != 0) begin
+      fail($sformatf("%0d lines still in their sets after three rounds of fills", left));
+    end
+  endtask
+
   task automatic test_ecc();
     logic [ADDR_BITS-1:0] lines [WAYS];
     logic [ADDR_BITS-1:0] broken_line;
     logic [ADDR_BITS-1:0] fresh;
     logic [31:0]          value;
+    logic [31:0]          corrected_before;
+    int                   sets [BANKS];
     int                   bank;
     int                   set;
     int                   way;
     int                   serial;
     int                   binv_base;
+    int                   hints;
+    int                   stream_hints;
+    bit                   clean;
 
     start_up();
     ack_delay = ACK_DELAY;
@@ -2108,6 +2347,44 @@ module stash_slice_tb;
     end
     drain();
     set_way_disable('0);
+
+    // One fresh set in every bank, with states and sharers varied
+    for (int b = 0; b < BANKS; b++) begin
+      do begin
+        sets[b] = rng.below(SETS);
+        clean   = model[0].occupancy(b, sets[b]) == 0;
+        for (int w = 0; w < WAYS; w++) begin
+          clean = clean && !model[0].broken[b][sets[b]][w];
+        end
+      end while (!clean);
+      fill_set(b, sets[b], lines);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      vary_set(b, sets[b]);
+    end
+    wait_quiet(ORDER_GUARD + 12 * WAYS);
+
+    // Single errors in every way of every bank
+    read_counter(REG_ECC_CORR, corrected_before);
+    stream_hints = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      single_error_sweep(b, sets[b], hints);
+      stream_hints += hints;
+    end
+    drain();
+    read_counter(REG_ECC_CORR, value);
+    $display("NOTE single errors: ECC_CORR rose by %0d over %0d hints", value - corrected_before,
+             stream_hints);
+    if (value == corrected_before || value - corrected_before > stream_hints) begin
+      fail($sformatf("ECC_CORR rose by %0d over %0d hints with single errors", value - corrected_before,
+                     stream_hints));
+    end
+
+    // Double errors in every way of every bank, then every way a victim
+    for (int b = 0; b < BANKS; b++) begin
+      double_error_sweep(b, sets[b]);
+    end
+    victim_sweep(sets);
     read_counter(REG_ECC_UNCORR, value);
     if (value != model[0].uncorrectable_reads) begin
       fail($sformatf("ECC_UNCORR is %0d, the model counts %0d", value, model[0].uncorrectable_reads));
@@ -2550,6 +2827,8 @@ module stash_slice_tb;
   task automatic test_credits();
     logic [ADDR_BITS-1:0] lines [WAYS];
     int                   most_in_flight;
+    int                   set;
+    bit                   fresh;
 
     start_up();
     ack_delay = 2;
@@ -2594,6 +2873,35 @@ module stash_slice_tb;
     mesh_cycles(400);
     traffic_off();
     drain();
+
+    // Hints and fills bunched on six sets of one bank, each bank in turn.
+    // Most hints go to one set, so the bank queue fills with requests that
+    // wait for it, and requests to the other sets pass them.
+    for (int b = 0; b < BANKS; b++) begin
+      bunch_bank = b;
+      for (int k = 0; k < 6; k++) begin
+        do begin
+          set   = rng.below(SETS);
+          fresh = 1'b1;
+          for (int j = 0; j < k; j++) begin
+            fresh = fresh && bunch_sets[j] != set;
+          end
+        end while (!fresh);
+        bunch_sets[k] = set;
+      end
+      bunch_lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        bunch_lines.push_back(new_line(b, bunch_sets[0]));
+        send_update(6'(rng.below(64)), 1'b0, bunch_lines[i]);
+      end
+      wait_quiet(ORDER_GUARD + 6 * 4);
+      traffic_on(100);
+      hint_mode   = TRAFFIC_BUNCH;
+      update_mode = TRAFFIC_BUNCH;
+      mesh_cycles(300);
+      traffic_off();
+      drain();
+    end
   endtask
 
   // ===========================================================================
@@ -2714,8 +3022,8 @@ module stash_slice_tb;
     mesh_side_reset();
 
     // Inputs at rest
-    rst_mesh_n     = 1'b0;
-    rst_fabric_n   = 1'b0;
+    rst_mesh_n     = 1'b1;
+    rst_fabric_n   = 1'b1;
     br_hint_valid  = 1'b0;
     br_hint_header = '0;
     br_hint_line   = '0;
@@ -2734,9 +3042,18 @@ module stash_slice_tb;
     scan_mode      = 1'b0;
     scan_in        = '0;
 
+    // Power-on reset
+    // The resets fall just after time zero, before the clocks start, so that
+    // every register with an asynchronous reset sees the edge, whatever value
+    // it starts from.
+    #1ps;
+    rst_mesh_n     = 1'b0;
+    rst_fabric_n   = 1'b0;
+
     case (test_name)
       "workload": limit_ns = 60000;
       "resets":   limit_ns = 60000;
+      "ecc":      limit_ns = 80000;
       default:    limit_ns = 25000;
     endcase
     fork
