@@ -54,20 +54,22 @@ kit_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 
 all: filter_part filter_part-layout
 
-check: check-model check-function check-reset check-layout
+check: check-model check-function check-reset check-layout check-own
 
-signoff: filter_part-signoff
+signoff: filter_part-signoff stash_slice-signoff signoff-own
 
 include flow/filter_part/filter_part.mk
--include flow/stash_slice/stash_slice.mk
+include flow/stash_slice/stash_slice.mk
+include flow/scan.mk
+include flow/flat.mk
 -include model/model.mk
 
 # ---------------------------------------------------------------------------
 # Checks of every landing
 # ---------------------------------------------------------------------------
-# The top runs through its clock tree only, because its global route still
-# overflows. Mutants run at the top, whose bench covers both levels.
-.PHONY: check-model check-function check-reset check-layout
+# Both levels run through detailed routing and the equivalence proof. Mutants
+# and coverage run at the top, whose bench covers both levels.
+.PHONY: check-model check-function check-reset check-layout check-own
 
 check-model:
 	$(PYTHON) -m pytest -q tests
@@ -75,14 +77,32 @@ check-model:
 check-function:
 	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_filter_part
-	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_stash_slice
 
 check-reset:
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py
 
 check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-early \
-              stash_slice stash_slice-clock stash_slice-early
+              stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
+              stash_slice-picture feed-points-check
+
+# The project's own checks, each shown to fail on a bad input
+check-own: vt-check-selftest clock-check-selftest flat-timing-selftest
+
+# ---------------------------------------------------------------------------
+# Own checks of the signed-off layouts
+# ---------------------------------------------------------------------------
+.PHONY: signoff-own feed-points-check
+
+feed-points-check: stash_slice-finish
+	$(PYTHON) scripts/feed_points.py $(STASH_SLICE_BUILD)/final/final.def signoff/stash_slice.toml
+
+signoff-own: filter_part-floorplan-check stash_slice-floorplan-check feed-points-check check-reset vt-check
+	$(MAKE) scan-shift SCAN_LEVEL=partition
+	$(MAKE) scan-shift SCAN_LEVEL=top
+	$(MAKE) flat-timing
+	$(MAKE) clock-check
 
 clean:
 	rm -rf $(BUILD)/filter_part

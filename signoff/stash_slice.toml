@@ -102,6 +102,33 @@ stage  = "layout"
 reason = "the chains are stitched after the first placement, so functional mode is compared with both test controls low"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["br_hint_header[8]", "br_hint_header[9]", "br_hint_header[10]", "br_hint_header[11]",
+          "br_hint_header[12]", "br_hint_header[13]", "mesh_upd_addr[8]", "mesh_upd_addr[9]",
+          "mesh_upd_addr[10]", "mesh_upd_addr[11]", "mesh_upd_addr[12]", "mesh_upd_addr[13]"]
+reason = "address bits 13:8 select the slice, which every address reaching this slice matches, so the slice neither checks nor stores them (datasheet, address map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["br_hint_header[52]", "br_hint_header[53]", "br_hint_header[54]", "br_hint_header[55]",
+          "br_hint_header[56]", "br_hint_header[57]", "br_hint_header[58]", "br_hint_header[59]",
+          "br_hint_header[60]", "br_hint_header[61]", "br_hint_header[62]", "br_hint_header[63]"]
+reason = "header bits 63:52 are reserved and ignored (datasheet, bridge interface)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and write data bits 30:27 fall in no register field"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_scan_out[9]"]
+reason = "lockup latch where chain 9 passes from the fabric domain's flops to the mesh domain's, so that shift keeps hold across the two trees"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 [power]

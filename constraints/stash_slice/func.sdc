@@ -76,13 +76,17 @@ set_input_delay  {*}$fabric_reference -min 0   $ahb_inputs
 set_output_delay {*}$fabric_reference -max 750 $ahb_outputs
 set_output_delay {*}$fabric_reference -min 0   $ahb_outputs
 
-# South edge, scan chains, which carry no functional data in this mode
-set scan_inputs  [get_ports scan_in*]
+# South edge, scan chains, which carry no functional data in this mode.
+# Chain 9 starts in the fabric domain and ends in the mesh domain, so its
+# input counts from the fabric registers.
+set scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$mesh_reference -max 250 $scan_inputs
-set_input_delay  {*}$mesh_reference -min 0   $scan_inputs
-set_output_delay {*}$mesh_reference -max 250 $scan_outputs
-set_output_delay {*}$mesh_reference -min 0   $scan_outputs
+set_input_delay  {*}$mesh_reference   -max 250 $scan_inputs
+set_input_delay  {*}$mesh_reference   -min 0   $scan_inputs
+set_input_delay  {*}$fabric_reference -max 500 [get_ports {scan_in[9]}]
+set_input_delay  {*}$fabric_reference -min 0   [get_ports {scan_in[9]}]
+set_output_delay {*}$mesh_reference   -max 250 $scan_outputs
+set_output_delay {*}$mesh_reference   -min 0   $scan_outputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous and static inputs

@@ -55,18 +55,27 @@ source /opt/signoff/sdc.tcl
 set mesh_reference   [at_mean_arrival clk_mesh]
 set fabric_reference [at_mean_arrival clk_fabric]
 
-# Mesh domain, with the scan chains, its reset and the slice number
-set mesh_inputs  [get_ports -filter "direction == input" {br_* mesh_* scan_in* strap_* rst_mesh_n}]
+# Mesh domain, with chains 0 to 8 and the slice number
+set mesh_inputs  [get_ports -filter "direction == input" {br_* mesh_* strap_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set mesh_outputs [get_ports -filter "direction == output" {br_* mesh_* scan_out*}]
 set_input_delay  {*}$mesh_reference -max 3000 $mesh_inputs
 set_input_delay  {*}$mesh_reference -min 0    $mesh_inputs
 set_output_delay {*}$mesh_reference -max 3000 $mesh_outputs
 set_output_delay {*}$mesh_reference -min 0    $mesh_outputs
 
-# Fabric domain, with its reset
-set fabric_inputs  [get_ports -filter "direction == input"  {ahb_* rst_fabric_n}]
+# Fabric domain, with chain 9, which starts there
+set fabric_inputs  [get_ports -filter "direction == input"  {ahb_* scan_in[9]}]
 set fabric_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay  {*}$fabric_reference -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric_reference -min 0    $fabric_inputs
 set_output_delay {*}$fabric_reference -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_reference -min 0    $fabric_outputs
+
+# ---------------------------------------------------------------------------
+# Asynchronous inputs
+# ---------------------------------------------------------------------------
+# Both resets are asserted asynchronously and enter only the reset
+# synchronizers, so one shift period bounds them and removal is not checked,
+# as in functional mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_mesh_n rst_fabric_n}]
+set_false_path -hold -from [get_ports {rst_mesh_n rst_fabric_n}]

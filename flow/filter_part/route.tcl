@@ -21,39 +21,11 @@ flow_hook route_start
 # ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------
-# Every port whose net has a load other than a buffer or inverter gets a
-# buffer of its own beside its pin. The settings ports went straight into
-# gates, which left their hold repair no place to start, and the net of a
-# scan output also fed logic.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {[string match TIE* $cell]} {
-      set direct 0
-      break
-    }
-    if {[$iterm isInputSignal] && ![regexp $port_buffer_pattern $cell]} {
-      set direct 1
-    }
-  }
-  if {!$direct} {
-    continue
-  }
-  set pin_box [$bterm getBBox]
-  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
-    -location [list $x $port_buffer_inset] -buffer_name port_buffer -net_name port_net
-  incr port_buffers
-}
+# The settings ports went straight into gates, which left their hold repair
+# no place to start, and the net of a scan output also fed logic.
+set port_buffers [buffer_ports $port_buffer_cell $port_buffer_pattern $port_buffer_inset]
 puts "port buffers: $port_buffers"
+set block [ord::get_db_block]
 detailed_placement
 check_placement
 

@@ -29,15 +29,59 @@ proc read_cell_views {} {
 
 # Both corners in one session, for repair after global and detailed route.
 # The SRAM view is typical only and serves both corners.
+# A hardened block has a view for each corner, named by MACRO_LIBS_CORNER.
 proc read_corner_views {corners} {
   define_corners {*}$corners
   foreach corner $corners {
     set variable [string toupper $corner]_LIBS
-    foreach lib [concat $::env($variable) $::env(MACRO_LIBS)] {
+    set macro_variable MACRO_LIBS_[string toupper $corner]
+    set macro_libs $::env(MACRO_LIBS)
+    if {[info exists ::env($macro_variable)]} {
+      set macro_libs $::env($macro_variable)
+    }
+    foreach lib [concat $::env($variable) $macro_libs] {
       read_liberty -corner $corner $lib
     }
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+# Every port whose net has a load other than a buffer or inverter gets a
+# buffer of its own, inset from its pin.
+proc buffer_ports {buffer_cell skip_pattern inset} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[string match TIE* $cell]} {
+        set direct 0
+        break
+      }
+      if {[$iterm isInputSignal] && ![regexp $skip_pattern $cell]} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+    set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+    set x [expr {min(max($x, [$die xMin] / double($dbu) + $inset), [$die xMax] / double($dbu) - $inset)}]
+    set y [expr {min(max($y, [$die yMin] / double($dbu) + $inset), [$die yMax] / double($dbu) - $inset)}]
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  return $count
 }
 
 proc read_timing_views {corner} {

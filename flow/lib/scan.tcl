@@ -136,6 +136,7 @@ proc remove_undriven_tie {net} {
   }
 }
 
+# Without an output port the chain's end is left for the caller.
 proc stitch_chain {flops input_port output_port} {
   set block [ord::get_db_block]
   set source [[$block findBTerm $input_port] getNet]
@@ -143,7 +144,62 @@ proc stitch_chain {flops input_port output_port} {
     [$inst findITerm SI] connect $source
     set source [[$inst findITerm QN] getNet]
   }
-  connect_chain_output $output_port [lindex $flops end]
+  if {$output_port ne ""} {
+    connect_chain_output $output_port [lindex $flops end]
+  }
+}
+
+# A chain that passes from one clock domain to another does so through a
+# latch that is open while the launching clock is low, so that the later
+# domain's edge can't take the next bit early.
+proc stitch_chain_lockup {first_flops second_flops latch_master clock_port input_port output_port} {
+  set block [ord::get_db_block]
+  stitch_chain $first_flops $input_port ""
+  set last [lindex $first_flops end]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $latch_master] scan_lockup_$output_port]
+  [$latch findITerm D] connect [[$last findITerm QN] getNet]
+  [$latch findITerm CLK] connect [[$block findBTerm $clock_port] getNet]
+  set latch_net [odb::dbNet_create $block scan_lockup_net_$output_port]
+  [$latch findITerm Q] connect $latch_net
+  $latch setLocation {*}[$last getLocation]
+  $latch setPlacementStatus PLACED
+  set source $latch_net
+  foreach inst $second_flops {
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+  connect_chain_output $output_port [lindex $second_flops end]
+  return $latch
+}
+
+# Clock port that reaches a register, traced back through clock gates and
+# buffers.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # The first stage of a synchronizer must not drive a chain output, so such a

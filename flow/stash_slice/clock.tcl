@@ -21,22 +21,16 @@ flow_hook clock_start
 # ---------------------------------------------------------------------------
 # Register tree
 # ---------------------------------------------------------------------------
-# The line buffer's clock pins leave the clock net while the tree is built,
-# because the tree builder would put them on a macro tree of their own. Each
-# joins the nearest leaf of the register tree afterwards. The partition clock
-# pins leave it too, because the tree builder would balance the top's
-# registers against the partitions' longest internal branch, their SRAMs,
-# rather than against their registers.
+# The line buffer's clock pins stay on the net, where the tree builder gives
+# each a leaf of its own balanced with the registers. The partition clock
+# pins leave it while the tree is built, because the tree builder would
+# balance the top's registers against the partitions' longest internal
+# branch, their SRAMs, rather than against their registers.
 set block [ord::get_db_block]
-set buffer_clock_pins {}
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $buffer_master} {
-    set pin [$inst findITerm $buffer_clock_pin]
-    lappend buffer_clock_pins [list $pin [$pin getNet]]
-    $pin disconnect
-  } elseif {$master eq $partition_master} {
+  if {$master eq $partition_master} {
     set pin [$inst findITerm $partition_clock_pin]
     lappend partition_clock_pins $pin
     $pin disconnect
@@ -44,70 +38,6 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# A leaf joins a pin only if its tree grows from the net that the pin left
-proc grows_from {net root} {
-  while {$net ne "NULL"} {
-    if {$net eq $root} {
-      return 1
-    }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net "NULL"
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal]} {
-        set net [$pin getNet]
-      }
-    }
-  }
-  return 0
-}
-
-# Leaves are clock nets that drive register clock pins, by their driver
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set drives_flops 0
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
-    } elseif {[[$pin getMTerm] getName] eq "CLK" && ![[$pin getInst] isBlock]} {
-      set drives_flops 1
-    }
-  }
-  if {$drives_flops && $driver ne ""} {
-    lappend leaves [list $net {*}[inst_centre $driver]]
-  }
-}
-
-foreach entry $buffer_clock_pins {
-  lassign $entry pin root_net
-  set box [$pin getBBox]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    if {![grows_from $net $root_net]} {
-      continue
-    }
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-}
 
 # ---------------------------------------------------------------------------
 # Partition trunk

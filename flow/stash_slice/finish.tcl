@@ -7,11 +7,11 @@ set stage_dir $build_dir/final
 file mkdir $stage_dir
 
 # ---------------------------------------------------------------------------
-# Routed database
+# Database after the ECO
 # ---------------------------------------------------------------------------
 set_thread_count $thread_count
-read_timing_views slow
-read_db $build_dir/route/route.odb
+read_corner_views $eco_corners
+read_db $build_dir/eco/eco.odb
 read_routed_constraints $func_sdc scan_en
 set_wire_parasitics
 
@@ -52,3 +52,7 @@ if {[info exists wiring_faults]} {
 report_stage $stage_dir final $final_figures
 report_clock_skew > $stage_dir/final.skew.rpt
 report_clock_latency -include_internal_latency > $stage_dir/final.latency.rpt
+foreach corner $eco_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 > $stage_dir/final.setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 > $stage_dir/final.hold_$corner.rpt
+}

@@ -49,22 +49,35 @@ global_placement -timing_driven -density $place_density
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-# The partitions carry chains 0 to 7 on their own ports. The top's flops
-# split at the median x into the two chains left, west half first.
+# The partitions carry chains 0 to 7 on their own ports. Chain 8 takes the
+# western half of the top's flops, all in the mesh domain. Chain 9 takes the
+# fabric domain's flops, a lockup latch and then the other mesh flops: the
+# mesh registers are clocked about 370 ps after the fabric ones, which broke
+# hold in shift wherever a chain passed from fabric to mesh by location.
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
-set by_x [lsort -integer -index 0 [lmap inst [scan_flops] { list [lindex [inst_centre $inst] 0] $inst }]]
-set total [llength $by_x]
-set chain_count [llength $top_chains]
-set lengths {}
-foreach chain $top_chains part [lsearch -all $top_chains *] {
-  set first [expr {$part * $total / $chain_count}]
-  set last  [expr {($part + 1) * $total / $chain_count - 1}]
-  set flops [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]
-  set flops [guard_chain_end [chain_order $flops $band] $sync_first_stage]
-  stitch_chain $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
-  lappend lengths [llength $flops]
+set domains [dict create $mesh_clock {} $fabric_clock {}]
+foreach inst [scan_flops] {
+  set root [clock_root $inst]
+  if {![dict exists $domains $root]} {
+    error "scan flop [$inst getName] is clocked from '$root'"
+  }
+  dict lappend domains $root $inst
 }
+set fabric [dict get $domains $fabric_clock]
+set mesh_by_x [lsort -integer -index 0 [lmap inst [dict get $domains $mesh_clock] { list [lindex [inst_centre $inst] 0] $inst }]]
+set west_count [expr {([llength $mesh_by_x] + [llength $fabric]) / 2}]
+set west [lmap entry [lrange $mesh_by_x 0 [expr {$west_count - 1}]] { lindex $entry 1 }]
+set east [lmap entry [lrange $mesh_by_x $west_count end] { lindex $entry 1 }]
+lassign $top_chains west_chain lockup_chain
+
+set west [guard_chain_end [chain_order $west $band] $sync_first_stage]
+stitch_chain $west "scan_in\[$west_chain\]" "scan_out\[$west_chain\]"
+set east [guard_chain_end [chain_order $east $band] $sync_first_stage]
+set fabric [guard_chain_end [chain_order $fabric $band] $sync_first_stage]
+stitch_chain_lockup $fabric $east $lockup_master $fabric_clock \
+  "scan_in\[$lockup_chain\]" "scan_out\[$lockup_chain\]"
+set lengths [list [llength $west] [expr {[llength $fabric] + [llength $east]}]]
 puts "scan chain lengths: $lengths"
 
 # ---------------------------------------------------------------------------

@@ -10,13 +10,23 @@ file mkdir $stage_dir
 # Clock tree database
 # ---------------------------------------------------------------------------
 set_thread_count $thread_count
-read_timing_views slow
+read_corner_views $route_corners
 read_db $build_dir/clock/clock.odb
 read_routed_constraints $func_sdc scan_en
 set_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_clock_layer-$top_signal_layer
 flow_hook route_start
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# The AHB and mesh inputs went straight into gates, where sign-off asks for
+# a buffer or pad between.
+set port_buffers [buffer_ports $port_buffer_cell $port_buffer_pattern $port_buffer_inset]
+puts "port buffers: $port_buffers"
+detailed_placement
+check_placement
 
 # ---------------------------------------------------------------------------
 # Global route

@@ -42,11 +42,12 @@ set max_aspect        1.18
 # arrives. In the east half they left the band two 13 um strips under the
 # partition pins, which every result wire had to share (run
 # stash_slice_route_2). Each pair is a low and a high macro whose pin edges
-# face one shared channel, the low one mirrored.
+# face one shared channel, the low one mirrored. With a 2 um halo, cells
+# crowded the pin edges and left single gcell edges there one track over.
 set buffer_master     fakeram7_64x256
 set buffer_pair_pattern {gen_pair[^0-9]*([0-9])}
 set buffer_half_pattern {u_(low|high)}
-set buffer_halo       2.0
+set buffer_halo       4.0
 set buffer_channel    20.0
 set buffer_west_gap   24.0
 
@@ -81,6 +82,9 @@ set scan_flop_map [dict create \
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L]
 set top_chains        {8 9}
+set mesh_clock        clk_mesh
+set fabric_clock      clk_fabric
+set lockup_master     DLLx1_ASAP7_75t_R
 set scan_band_height  [expr {8 * $row_height}]
 set sync_first_stage  {sync.*stage1}
 
@@ -94,11 +98,14 @@ set min_clock_layer   M4
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The top's own tree takes 40 ps of the 120 ps skew that both levels share.
-set buffer_clock_pin  clk
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_max_skew    40
+# The top's own tree takes 30 ps of the 120 ps skew that both levels share.
+# Clock cells are LVT, as in the partition. With RVT cells and the line
+# buffer's clock pins joined to leaves after the tree, the routed registers
+# spread from 498 to 647 ps at SS, and hold repair at FF then broke setup on
+# the result queues by 90 ps.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew    30
 set clock_wire_layer  M6
 set hold_margin       8
 
@@ -126,12 +133,13 @@ set register_headroom 45.0
 # Routing
 # ---------------------------------------------------------------------------
 # Capacity held back from the global router on each layer. M2 keeps the
-# most for pin access, and M7 carries the request and result buses over the
+# most for pin access (at 0.25 its share was one track short on two gcell
+# edges after repair), and M7 carries the request and result buses over the
 # south partitions, so it keeps little back. At the line buffer's pin edges
 # M3 and M4 reach the pins and only M6 crosses the macro's edge, so those
 # three hold back nothing: any more left single edges one track over there.
 set route_layer_adjustments {
-  M2 0.25
+  M2 0.20
   M3 0.00
   M4 0.00
   M5 0.05
@@ -140,6 +148,17 @@ set route_layer_adjustments {
 }
 set route_congestion_iterations 100
 set route_end_iteration 64
+
+# Sign-off times hold at FF and TT too, where the line buffer's data pins
+# and the bridge's inputs missed after repair at SS alone. Hold repair at
+# all three corners on global routes put up to eight buffers behind the
+# result queues' multiplexers, which cost 54 to 90 ps of setup there, so the
+# route stage repairs at SS and the ECO on extracted wires at all three.
+set route_corners     {slow}
+set eco_corners       {slow fast typical}
+set port_buffer_cell  BUFx2_ASAP7_75t_R
+set port_buffer_pattern {^(BUF|HB|INV)}
+set port_buffer_inset 2.0
 
 # ---------------------------------------------------------------------------
 # Finish

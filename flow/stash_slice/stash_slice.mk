@@ -24,12 +24,16 @@ STASH_SLICE_PART_LIB   := $(STASH_SLICE_PART_VIEWS)/filter_part_slow.lib
 
 STASH_SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(STASH_SLICE_PART_LEF)
 STASH_SLICE_MACRO_LIBS := $(KIT_LIB_DIR)/fakeram7_64x256.lib $(STASH_SLICE_PART_LIB)
+stash_slice_corner_libs = $(KIT_LIB_DIR)/fakeram7_64x256.lib $(STASH_SLICE_PART_VIEWS)/filter_part_$(1).lib
+STASH_SLICE_CORNER_LIBS := $(foreach corner,slow fast typical,$(call stash_slice_corner_libs,$(corner)))
 
 stash_slice_env = $(kit_env) BLOCK_BUILD='$(STASH_SLICE_BUILD)' FUNC_SDC='$(STASH_SLICE_SDC)' \
-  MACRO_LEFS='$(STASH_SLICE_MACRO_LEFS)' MACRO_LIBS='$(STASH_SLICE_MACRO_LIBS)'
+  MACRO_LEFS='$(STASH_SLICE_MACRO_LEFS)' MACRO_LIBS='$(STASH_SLICE_MACRO_LIBS)' \
+  MACRO_LIBS_SLOW='$(call stash_slice_corner_libs,slow)' MACRO_LIBS_FAST='$(call stash_slice_corner_libs,fast)' \
+  MACRO_LIBS_TYPICAL='$(call stash_slice_corner_libs,typical)'
 
 .PHONY: stash_slice stash_slice-synth stash_slice-floorplan stash_slice-place stash_slice-clock \
-        stash_slice-route stash_slice-finish stash_slice-gds stash_slice-routed-picture stash_slice-layout \
+        stash_slice-route stash_slice-eco stash_slice-finish stash_slice-gds stash_slice-routed-picture stash_slice-layout \
         stash_slice-picture stash_slice-floorplan-check stash_slice-early \
         stash_slice-route-check stash_slice-equiv stash_slice-signoff
 
@@ -88,22 +92,35 @@ stash_slice-clock: stash_slice-place
 # ---------------------------------------------------------------------------
 # Global and detailed route
 # ---------------------------------------------------------------------------
-stash_slice-route: stash_slice-clock
+stash_slice-route: stash_slice-clock $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-fast filter_part-view-typical)
 	$(STAGE) --name stash_slice-route \
 	  --stamp $(STASH_SLICE_BUILD)/route.stamp --log $(STASH_SLICE_BUILD)/route/route.log \
-	  --inputs $(STASH_SLICE_BUILD)/clock/clock.odb $(STASH_SLICE_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
+	  --inputs $(STASH_SLICE_BUILD)/clock/clock.odb $(STASH_SLICE_SDC) $(STASH_SLICE_CORNER_LIBS) \
+	           $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
 	           $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl route.tcl) \
 	  --outputs $(STASH_SLICE_BUILD)/route/route.odb $(STASH_SLICE_BUILD)/route/route.def \
 	            $(STASH_SLICE_BUILD)/route/route.v $(STASH_SLICE_BUILD)/route/route.figures \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/route.tcl
 
 # ---------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ---------------------------------------------------------------------------
+stash_slice-eco: stash_slice-route
+	$(STAGE) --name stash_slice-eco \
+	  --stamp $(STASH_SLICE_BUILD)/eco.stamp --log $(STASH_SLICE_BUILD)/eco/eco.log \
+	  --inputs $(STASH_SLICE_BUILD)/route/route.odb $(STASH_SLICE_SDC) $(STASH_SLICE_CORNER_LIBS) \
+	           $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl eco.tcl) \
+	  --outputs $(STASH_SLICE_BUILD)/eco/eco.odb $(STASH_SLICE_BUILD)/eco/eco.figures \
+	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/eco.tcl
+
+# ---------------------------------------------------------------------------
 # Fill, final checks and final views
 # ---------------------------------------------------------------------------
-stash_slice-finish: stash_slice-route
+stash_slice-finish: stash_slice-eco
 	$(STAGE) --name stash_slice-finish \
 	  --stamp $(STASH_SLICE_BUILD)/finish.stamp --log $(STASH_SLICE_BUILD)/final/finish.log \
-	  --inputs $(STASH_SLICE_BUILD)/route/route.odb $(STASH_SLICE_SDC) $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
+	  --inputs $(STASH_SLICE_BUILD)/eco/eco.odb $(STASH_SLICE_SDC) $(STASH_SLICE_CORNER_LIBS) \
+	           $(FLOW_LIB_FILES) $(PNR_TOOL_FILES) \
 	           $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl finish.tcl) \
 	  --outputs $(STASH_SLICE_BUILD)/final/final.odb $(STASH_SLICE_BUILD)/final/final.def \
 	            $(STASH_SLICE_BUILD)/final/final.v $(STASH_SLICE_BUILD)/final/final.figures \
@@ -174,8 +191,8 @@ stash_slice-equiv: stash_slice-finish
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-stash_slice-signoff: stash_slice-layout stash_slice-route-check stash_slice-equiv
-	$(SIGNOFF) run signoff/stash_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/stash_slice
+stash_slice-signoff: stash_slice-layout stash_slice-route-check stash_slice-equiv filter_part-signoff
+	$(SIGNOFF) run signoff/stash_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/stash_slice
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed top
