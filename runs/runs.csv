@@ -66,3 +66,9 @@ filter_part_clock_2,filter_part,eco,10,-0.1,-0.1,0.6,0,0,5264.4,39120,5011,18
 filter_part_clock_2,filter_part,sign-off (SS FF TT),10,0.9,0.0,-0.4,0,0,,39120,5011,18
 filter_part_clock_2,filter_part,finish (inputs 190 ps; threshold swaps),10,0.1,0.0,2.8,0,0,5296.7,38962,5011,18
 filter_part_clock_2,filter_part,sign-off (SS FF TT; inputs 190 ps; threshold swaps),10,0.8,0.0,1.2,0,0,5296.7,38962,5011,18
+stash_slice_route_3,stash_slice,detailed route (RVT tree; hold at three corners on global routes),10,-90.5,-10669.5,-1.1,0,0,,91072,10400,4
+stash_slice_route_3,stash_slice,detailed route (LVT tree; hold at three corners on global routes),10,-53.7,-3849.5,7.4,0,0,,89129,10400,4
+stash_slice_route_3,stash_slice,global route,10,-52.6,-426.6,-8.2,0,,9501.2,74648,10400,4
+stash_slice_route_3,stash_slice,global route repair,10,-5.7,-24.8,22.9,0,,10818.9,87867,10400,4
+stash_slice_route_3,stash_slice,detailed route,10,-4.2,-4.8,23.3,0,0,10818.9,87867,10400,4
+stash_slice_route_3,stash_slice,eco,10,2.7,0.0,8.0,0,0,10895.2,88855,10400,4
