@@ -36,3 +36,7 @@ LEC_TOOL_FILES := tools/equiv.py
 
 # Four-state simulation of the reset check
 FOUR_STATE_SIM = $(POPPY) sim --threads 2 --build-threads 2 --top stash_slice_tb --seed 1
+
+# Scan shift of a netlist. Timing checks are off because the only delays are
+# the flops' clock to output, annotated from the testbench's SDF.
+SCAN_SIM = $(POPPY) sim --threads 2 --build-threads 2 --top scan_shift_tb -notimingchecks --timescale 1ns/1ps
