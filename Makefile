@@ -87,8 +87,10 @@ check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-ch
               stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
               stash_slice-picture feed-points-check
 
-# The project's own checks, each shown to fail on a bad input
-check-own: vt-check-selftest clock-check-selftest flat-timing-selftest
+# The project's own checks, each shown to fail on a bad input. The top's
+# scan shift takes about an hour and runs with the sign-off only.
+check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
+	$(MAKE) scan-shift SCAN_LEVEL=partition
 
 # ---------------------------------------------------------------------------
 # Own checks of the signed-off layouts

@@ -38,7 +38,7 @@ The first review gave the findings of the next table.
 |        | ``mesh_stash_target`` became unknown.      |           |                                          |                                |                              |
 |        | Leaving scan mode did the same.            |           |                                          |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-2   | A way with a double error was re-encoded   | serious   | Uncorrectable ways are written back raw, | ``ecc``: double error in a     | fails, listed (run ``ecc``)  |
+| DR-2   | A way with a double error was re-encoded   | serious   | Uncorrectable ways are written back raw, | ``ecc``: double error in a     | passes (run ``ecc``)         |
 |        | at write-back, so the next read found a    |           | take part in no hit or victim choice,    | tag, two reads of the set,     |                              |
 |        | clean codeword. The way then tracked a tag |           | are counted on every read and set a      | ``ECC_UNCORR`` up by 2, hint   |                              |
 |        | that no core holds, the real line went     |           | sticky status bit.                       | to the LLC, status bit set.    |                              |
@@ -65,21 +65,22 @@ The first review gave the findings of the next table.
 |        | stash still in the line buffer read stage  |           | from the tracker check on.               | withheld. Scoreboard checks    |                              |
 |        | or on the mesh.                            |           |                                          | that held lines are tracked.   |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-6   | The request hop carried the bank hash and  | serious   | The bank hash moves ahead of the intake  | Flat timing at SS of all       | register to register at the  |
-|        | the 450 to 540 um route to the far         |           | register (478 ps free on the west, 388   | ``req_`` and ``rsp_`` paths at | top, +2.4 ps at SS on        |
-|        | partition in one cycle, about 525 to 567   |           | ps on the east). The hop is register to  | all four instances.            | placement estimates (run     |
-|        | ps with OCV against 475 ps, while the      |           | register, about 650 ps on the top side   |                                | stash_slice_clock_1), flat   |
-|        | ports were also said to be registered on   |           | and 180 ps on the partition side.        |                                | timing planned               |
-|        | both sides.                                |           | Results are registered at the top on     |                                |                              |
-|        |                                            |           | arrival, and the pick among the banks    |                                |                              |
+| DR-6   | The request hop carried the bank hash and  | serious   | The bank hash moves ahead of the intake  | The top's timing after its     | met in the routed top at all |
+|        | the 450 to 540 um route to the far         |           | register (478 ps free on the west, 388   | ECO, and flat timing at SS of  | four instances, setup +2.7   |
+|        | partition in one cycle, about 525 to 567   |           | ps on the east). The hop is register to  | all ``req_`` and ``rsp_``      | ps and hold +8.0 ps worst of |
+|        | ps with OCV against 475 ps, while the      |           | register. The partition keeps 190 ps     | paths at all four instances.   | SS, FF and TT after the ECO  |
+|        | ports were also said to be registered on   |           | for its inputs and 180 ps for its        |                                | (run stash_slice_route_3).   |
+|        | both sides.                                |           | outputs, and the top side the rest.      |                                | Sign-off slack and flat      |
+|        |                                            |           | Results are registered at the top on     |                                | timing with the sign-off     |
+|        |                                            |           | arrival, and the pick among the banks    |                                | runs                         |
 |        |                                            |           | has a cycle of its own.                  |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-7   | The clock budget gave 330 ps to the far    | serious   | 300 ps at the top and 300 ps in the      | Insertion and skew check over  | open, with the partition     |
-|        | partition pin and 250 ps inside it, where  |           | partition, derated at SS, with the       | both levels after the first    | SRAMs at about 790 ps from   |
-|        | a partition of this size needs about 300   |           | outline shrunk. SRAM clock pins on the   | clock tree, at SS and FF.      | the corner pin and skew      |
-|        | ps inside, so with derates the total       |           | register tree, trunk on M6 and M7.       |                                | about 250 ps over both       |
-|        | passed 645 ps. SRAMs on a macro tree of    |           |                                          |                                | levels (run                  |
-|        | their own spread 165 ps, over the 120 ps   |           |                                          |                                | stash_slice_clock_1)         |
+| DR-7   | The clock budget gave 330 ps to the far    | serious   | 300 ps at the top and 300 ps in the      | Clock check over both levels   | partition's own tree 212 to  |
+|        | partition pin and 250 ps inside it, where  |           | partition, derated at SS, with the       | on the routed layouts, at SS   | 240 ps at SS, routed (run    |
+|        | a partition of this size needs about 300   |           | outline shrunk. SRAM clock pins on the   | and FF.                        | filter_part_clock_2). Over   |
+|        | ps inside, so with derates the total       |           | register tree, trunk on M6 and M7.       |                                | both levels measured by the  |
+|        | passed 645 ps. SRAMs on a macro tree of    |           |                                          |                                | clock check with the         |
+|        | their own spread 165 ps, over the 120 ps   |           |                                          |                                | sign-off runs                |
 |        | skew limit.                                |           |                                          |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
 | DR-8   | Settings crossing as held words were lost  | moderate  | Each reset is synchronized into the      | ``resets``: each reset alone   | passes (runs ``resets``)     |
@@ -106,24 +107,25 @@ The first review gave the findings of the next table.
 |        | loop were never loaded at the measured     |           | (R2-5).                                  | 99 with a full filter.         |                              |
 |        | rate.                                      |           |                                          |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-12  | The 400 x 460 um outline gave 194 um       | moderate  | Partitions of about 166 um and a die of  | Floorplan check in CI:         | partition utilization 0.62   |
-|        | partitions at about 45 to 51% utilization  |           | about 344 x 404 um, recomputed from      | partition utilization 62%,     | at floorplan (run            |
+| DR-12  | The 400 x 460 um outline gave 194 um       | moderate  | Partitions of about 166 um and a die of  | Floorplan check in CI:         | partition utilization 62% at |
+|        | partitions at about 45 to 51% utilization  |           | about 344 x 404 um, recomputed from      | partition utilization 62%,     | floorplan (run               |
 |        | instead of 62%, and lengthened all routes  |           | trial synthesis. SRAM columns of at most | channels at most 12 um, aspect | filter_part_place_2), die    |
-|        | and clock branches.                        |           | three.                                   | at most 1.2.                   | 360.4 x 423.4 um with aspect |
+|        | and clock branches.                        |           | three.                                   | at most 1.2.                   | 376.7 x 442.8 um with aspect |
 |        |                                            |           |                                          |                                | 1.175 and 12 um channels     |
-|        |                                            |           |                                          |                                | (run stash_slice_clock_1),   |
-|        |                                            |           |                                          |                                | outline not frozen           |
+|        |                                            |           |                                          |                                | (run stash_slice_route_3),   |
+|        |                                            |           |                                          |                                | outline fixed at RTL freeze  |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-13  | Timing checked at the far instance named   | moderate  | Setup at all four instances, hold at the | Flat timing, reported per      | planned                      |
-|        | the wrong instance for the update, result  |           | nearest. Hint requests at the west end   | instance at both corners.      |                              |
-|        | and eviction ports, and hold is worst at   |           | and update requests at the east end of   |                                |                              |
+| DR-13  | Timing checked at the far instance named   | moderate  | Setup at all four instances, hold at the | Flat timing, reported per      | flat timing script in place, |
+|        | the wrong instance for the update, result  |           | nearest. Hint requests at the west end   | instance at both corners.      | results with the sign-off    |
+|        | and eviction ports, and hold is worst at   |           | and update requests at the east end of   |                                | runs                         |
 |        | the nearest instance.                      |           | the partition's south edge.              |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| DR-14  | The top grid used M8 and M9, above the     | moderate  | Each grid stays within its own layers,   | Sign-off drop check at both    | planned                      |
-|        | top's M7 limit, and an even 1.5/1.5% drop  |           | with supply pins on M6 and M7. The split | levels.                        |                              |
-|        | split gave the partition far more than it  |           | is 1.0% in the partition and 2.0% at the |                                |                              |
-|        | needs.                                     |           | top, with the top's feed points on a 40  |                                |                              |
-|        |                                            |           | um grid.                                 |                                |                              |
+| DR-14  | The top grid used M8 and M9, above the     | moderate  | Each grid stays within its own layers,   | Sign-off drop check at both    | each grid within its own     |
+|        | top's M7 limit, and an even 1.5/1.5% drop  |           | with supply pins on M6 and M7. The split | levels, with the top fed at    | layers, the top's feed       |
+|        | split gave the partition far more than it  |           | is 1.0% in the partition and 2.0% at the | the SoC's strap crossings.     | points on the SoC's 40 um    |
+|        | needs.                                     |           | top, with the top's feed points on a 40  |                                | grid, written from the final |
+|        |                                            |           | um grid.                                 |                                | DEF. Static drop with the    |
+|        |                                            |           |                                          |                                | sign-off runs                |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
 | DR-15  | Choosing ``WAYS`` nearest 62,000 cells     | moderate  | SRAMs a bank = ceil(56 x ``WAYS`` / 64), | Trial-synthesis record with    | recorded (run                |
 |        | could pick 9 or 10 ways without saying     |           | stated with the sizing rule.             | cells and macro count for the  | filter_part_synth_1)         |
@@ -178,7 +180,7 @@ table.
 |        | arrivals often find all four taken, and    |           |                                          |                                |                              |
 |        | the waiting fill blocks its bank.          |           |                                          |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
-| R2-6   | A fill to a set in which no enabled way is | moderate  | Nothing is allocated, and the filled     | ``ecc``.                       | fails, listed (run ``ecc``)  |
+| R2-6   | A fill to a set in which no enabled way is | moderate  | Nothing is allocated, and the filled     | ``ecc``.                       | passes (run ``ecc``)         |
 |        | usable has neither a free way nor a        |           | line itself is back-invalidated through  |                                |                              |
 |        | victim, and had no outcome.                |           | the tracker.                             |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+

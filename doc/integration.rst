@@ -102,12 +102,12 @@ reset after scan mode is left and before any functional traffic.
 4.1 Outline and pins
 --------------------
 
-The present outline is 360.4 um wide and 423.4 um tall, derived from the
-measured cell area in "Whitney-SF stash slice: specification", section 7.2.
-It is fixed at RTL freeze, which has not been declared, and the top's LEF,
-written once the top routes, is then the reference. The four partitions lie
-in the north and the top-level logic in a band along the south edge. The pins
-are placed by interface, as the next table shows.
+The outline is 376.704 um wide and 442.800 um tall, derived from the measured
+cell area in "Whitney-SF stash slice: specification", section 7.2. It is
+fixed, since RTL freeze is declared. The slice's LEF view is not written yet,
+so the top's final DEF (section 6) is the reference for the outline and pins.
+The four partitions lie in the north and the top-level logic in a band along
+the south edge. The pins are placed by interface, as the next table shows.
 
 +-------------------+--------------------------------+------------------------------------------------------+
 | Edge              | Interface                      | Ports                                                |
@@ -129,8 +129,7 @@ The ``clk_mesh`` pin is at the southwest corner, where the mesh clock spine
 drops, and the SoC must drive it from the spine there. Most flip-flops and
 all partition SRAMs lie north and east of it. The slice's tree is built for
 at most 645 ps of insertion from that pin, with 120 ps of skew over both
-levels. The present tree does not meet these limits yet (specification,
-section 7.5).
+levels (specification, section 7.5).
 
 4.3 Routing layers
 ------------------
@@ -154,9 +153,13 @@ only on M8 and above.
 
 The slice's supply pins are its M7 straps, which cover the whole die. The SoC
 must feed them from its own straps on M8 and above, crossing them on a 40 um
-grid. The slice's static drop is checked with feed points at those crossings,
-and it uses 2.0% of the 3% drop limit at the top and 1.0% in the partitions.
-The drop in the SoC's grid above M7 is not part of that limit.
+grid counted from the slice's lower left corner. The slice's static drop is
+checked with feed points at those crossings, VDD at x = 40k + 10 um and
+y = 40j + 10 um and VSS at x = 40k + 30 um and y = 40j + 30 um, each on the
+nearest M7 strap of its net, so the check holds only for an SoC grid that
+crosses the slice at these points. Of the 3% drop limit, the top is allowed
+2.0% and the partitions 1.0%. The drop in the SoC's grid above M7 is not part
+of that limit.
 
 5. Timing budgets
 =================
@@ -173,24 +176,25 @@ The SoC side of each interface gets the share of the period in the next table.
 | South (``ahb_``)   | ``clk_fabric`` | 750 ps of 1666 ps  | Mean clock arrival at the slice's port registers |
 +--------------------+----------------+--------------------+--------------------------------------------------+
 
-The slice's Liberty views give the timing of each port from its clock pin,
-with the clock tree included. The minimum delay outside is 0 on all ports.
+The slice's Liberty views, which are not written yet (section 6), are to give
+the timing of each port from its clock pin, with the clock tree included. The
+minimum delay outside is 0 on all ports.
 
 6. Hand-off views
 =================
 
-The Makefile has no hand-off target yet. The views of the next table can be
-built today, each by its own target, and all of them belong to the partition.
+The Makefile has no single hand-off target, and each view is built by its own
+target. The partition's views are given in the next table.
 
 +------------------------+--------------------------------+------------------------------------------+------------------------+
 | View                   | Target                         | Files under ``build/filter_part/``       | Made from              |
 +========================+================================+==========================================+========================+
-| Partition LEF          | ``make filter_part-abstract``  | ``abstract/filter_part.lef``             | Database after the     |
-|                        |                                |                                          | clock tree             |
+| Partition LEF          | ``make filter_part-abstract``  | ``abstract/filter_part.lef``             | Routed and extracted   |
+|                        |                                |                                          | database               |
 +------------------------+--------------------------------+------------------------------------------+------------------------+
-| Partition Liberty at   | ``make filter_part-abstract``  | ``abstract/filter_part_slow.lib``,       | Database after the     |
-| SS, FF and TT          |                                | ``abstract/filter_part_fast.lib``,       | clock tree             |
-|                        |                                | ``abstract/filter_part_typical.lib``     |                        |
+| Partition Liberty at   | ``make filter_part-abstract``  | ``abstract/filter_part_slow.lib``,       | Routed and extracted   |
+| SS, FF and TT          |                                | ``abstract/filter_part_fast.lib``,       | database, one corner a |
+|                        |                                | ``abstract/filter_part_typical.lib``     | session                |
 +------------------------+--------------------------------+------------------------------------------+------------------------+
 | Partition DEF, netlist | ``make filter_part-finish``    | ``final/final.def``, ``final/final.v``,  | Routed database after  |
 | and parasitics         |                                | ``final/final.spef``                     | the ECO                |
@@ -199,9 +203,23 @@ built today, each by its own target, and all of them belong to the partition.
 |                        |                                |                                          | kit's cells merged     |
 +------------------------+--------------------------------+------------------------------------------+------------------------+
 
-The partition's LEF and Liberty views are abstracts of the partition with its
-clock tree, not of the routed partition. The constraints of each mode are kept
-with the sources. The views of the slice itself come after the top routes
-(specification, section 7.10). These are the slice GDS with the partitions
-merged, its LEF, Liberty at both corners, netlist and parasitics, the port
-budgets, the pin order on each edge, and flat timing at both corners.
+The partition's Liberty views are written from the functional constraints
+without their driving cell, because the top gives its own drivers. The
+target ``filter_part-abstract`` depends on ``filter_part-finish``. The
+constraints of each mode are kept with the sources. The slice's own views are
+given in the next table.
+
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| View                   | Target                         | Files under ``build/stash_slice/``       | Made from              |
++========================+================================+==========================================+========================+
+| Slice DEF, netlist and | ``make stash_slice-finish``    | ``final/final.def``, ``final/final.v``,  | Routed database after  |
+| parasitics             |                                | ``final/final.spef``                     | the ECO                |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+| Slice GDS              | ``make stash_slice-gds``       | ``final/final.gds``                      | Final DEF with the     |
+|                        |                                |                                          | kit's cells and the    |
+|                        |                                |                                          | partition GDS merged   |
++------------------------+--------------------------------+------------------------------------------+------------------------+
+
+The slice's LEF and Liberty views, its port budgets and the pin order on
+each edge have no target yet. Flat timing over both levels at SS and FF
+comes from the project's own script (``make flat-timing``).

@@ -45,9 +45,17 @@ nothing was added to reach a size.
 | Line buffer SRAMs        | 4              | 4              | stash_slice_clock_1  |
 +--------------------------+----------------+----------------+----------------------+
 
+After layout and before fill, the partition holds 38,962 cells (5,296.7 um2,
+5,011 flip-flops, 18 SRAMs, run filter_part_clock_2) and the top 88,855 cells
+(10,895 um2, 10,400 flip-flops, 4 SRAMs, run stash_slice_route_3).
+
 Everything that is seen at the ports and registers is specified in
 "Whitney-SF stash slice: interface datasheet", which is binding and is called
 the datasheet below.
+
+RTL freeze is declared at commit f5f8cdc, the last that changed ``rtl/``. A
+later change to the RTL needs a reason from a report, a review or a failing
+test.
 
 2. Units and pipeline
 =====================
@@ -273,6 +281,20 @@ are timed with the margins of the next table.
 +--------------------+------------------------------------------+
 | Fast corner        | FF                                       |
 +--------------------+------------------------------------------+
+| Typical corner     | TT                                       |
++--------------------+------------------------------------------+
+
+Sign-off and the layout's timing ECO check setup and hold at all three
+corners.
+
+Scan shift uses ten chains. Chains 0 to 7 run through the partitions, two in
+each, on the partitions' own scan ports. Chains 8 and 9 belong to the top and
+hold 5,198 flip-flops each. Chain 9 holds the fabric domain's flip-flops
+first, then a lockup latch (``DLLx1``) that is open while ``clk_fabric`` is
+low, then mesh flip-flops. The input delay of ``scan_in[9]`` is counted from
+the fabric registers in the constraints of both modes. Chains that crossed
+from one domain to the other by location failed shift hold by up to 474 ps
+before the latch was added (run stash_slice_route_3).
 
 Settings cross from the fabric clock to the mesh clock as one held word, moved
 by a four-phase request and acknowledge handshake. The held-data register is
@@ -369,8 +391,10 @@ the ten-way partition, as the next table shows.
 +----------------------+--------------------------------------------+------------------+
 
 The smaller cell area and the larger SRAM area nearly cancel, so the partition
-keeps the size of the plan. The outline is fixed at RTL freeze, which has not
-been declared.
+keeps the size of the plan. The floorplan repeats this working on each new
+netlist. The present partition die is 168.26 x 168.48 um, at a utilization of
+0.62 at floorplan and 0.649 after repair (run filter_part_clock_2). The
+outline is fixed, since RTL freeze is declared.
 
 7.2 Die outline
 ---------------
@@ -399,55 +423,73 @@ table, with a band 60 um tall.
 
 The top synthesized to 51,751 cells against the planned 32,000, so the band
 must be taller than planned. The floorplan sizes the band for the top's cells
-and the line buffer with its halos at 60% utilization, and widens the die by
-strips on the west and east edges until the aspect is within its limit. The
-next table gives the outline of the present top (run stash_slice_clock_1).
+and the line buffer with 4 um halos at a utilization of 0.50, and widens the
+die by equal strips on the west and east edges until the aspect is within
+1.18. The next table gives the outline of the present top (run
+stash_slice_route_3).
 
-+----------------------+--------------------------------------------------+------------------+
-| Item                 | Working                                          | Value            |
-+======================+==================================================+==================+
-| Partition block      | 2 x 168.1 + 12 wide, 2 x 168.2 + 12 tall         | 348.2 x 348.4 um |
-+----------------------+--------------------------------------------------+------------------+
-| Core width           | 348.2 + 2 x 5 (side strips)                      | 358.2 um         |
-+----------------------+--------------------------------------------------+------------------+
-| Top cells            | 51,751 cells, scan flops swapped in              | 8,019 um2        |
-+----------------------+--------------------------------------------------+------------------+
-| Line buffer macros   | 4 x 37.25 x 50.8 um, with 2 um halos             | 7,569 um2        |
-+----------------------+--------------------------------------------------+------------------+
-| South band           | (8,019 + 7,569) / (0.60 x 358.2), in whole rows  | 72.8 um          |
-+----------------------+--------------------------------------------------+------------------+
-| Die                  | Core and a 1.08 um margin on each side           | 360.4 x 423.4 um |
-+----------------------+--------------------------------------------------+------------------+
-| Aspect               | 423.4 / 360.4 (limit 1.2)                        | 1.175            |
-+----------------------+--------------------------------------------------+------------------+
++----------------------+--------------------------------------------------+----------------------+
+| Item                 | Working                                          | Value                |
++======================+==================================================+======================+
+| Partition block      | 2 x 168.26 + 12 wide, 2 x 168.48 + 12 tall       | 348.5 x 349.0 um     |
++----------------------+--------------------------------------------------+----------------------+
+| Core width           | 348.5 + 2 x 13.0 (side strips), in whole sites   | 374.5 um             |
++----------------------+--------------------------------------------------+----------------------+
+| Line buffer macros   | 4 x 41.25 x 54.8 um, with 4 um halos             | 9,042 um2            |
++----------------------+--------------------------------------------------+----------------------+
+| South band           | (top cells + 9,042) / (0.50 x 374.5), with the   | 91.68 um             |
+|                      | core in whole rows                               |                      |
++----------------------+--------------------------------------------------+----------------------+
+| Die                  | Core and a 1.08 um margin on each side           | 376.704 x 442.800 um |
++----------------------+--------------------------------------------------+----------------------+
+| Die area             | 376.704 x 442.800                                | 166,805 um2          |
++----------------------+--------------------------------------------------+----------------------+
+| Aspect               | 442.8 / 376.7 (limit 1.2)                        | 1.175                |
++----------------------+--------------------------------------------------+----------------------+
 
-The side strips are 5 um wide. Without them the die would be 350.4 um wide,
-with an aspect of 1.21. The outline is not frozen, because RTL freeze has not
-been declared.
+The band utilization and the line buffer halo were set so that the top
+routes (section 7.10). The outline is fixed, since RTL freeze is declared.
 
 7.3 Split between the levels
 ----------------------------
 
 The partition ports are registered on both sides of the boundary, so each
-crossing is one register-to-register path. Of the 833 ps period, about 650 ps
-go to the top side and 180 ps to the partition side. The split is uneven
-because the top side carries the route. The far partition's pins are 450 to
-540 um from the top's registers, and that route with its repeaters, the launch
-register and the derates takes most of the cycle. The partition side is only a
-pin buffer and a short wire to the port register next to the pin.
+crossing is one register-to-register path. The partition keeps 190 ps of the
+period for its inputs and 180 ps for its outputs, and the top side gets the
+rest. The split is uneven because the top side carries the route. The far
+partition's pins are 450 to 540 um from the top's registers, and that route
+with its repeaters, the launch register and the derates takes most of the
+cycle. The partition side is only a pin buffer and a short wire to the port
+register next to the pin.
 
-In the partition's constraints the 650 ps are the input delay of the ``req_``
-ports and the output delay of the ``rsp_`` and ``evict_`` ports. That leaves
-833 - 650 - 25 = 158 ps inside the partition after setup uncertainty. The bank
-hash is computed ahead of the intake register, so the hop carries no logic.
-Setup is checked at all four instances, and hold at the nearest one, where the
-route is shortest.
+In the partition's constraints the top side is the outside delay of each
+port, counted from the mean clock arrival, as the next table shows. Shift
+keeps the same shares of its 10 ns period.
+
++----------------------------------+-----------------+-------------------------+-----------------------+
+| Partition ports                  | Partition share | Outside delay in func   | Outside delay in scan |
++==================================+=================+=========================+=======================+
+| Every data input (``req_``,      | 190 ps          | 643 ps                  | 9.81 ns               |
+| ``cfg_`` and the others)         |                 |                         |                       |
++----------------------------------+-----------------+-------------------------+-----------------------+
+| Every output (``rsp_``,          | 180 ps          | 653 ps                  | 9.82 ns               |
+| ``evict_`` and the others)       |                 |                         |                       |
++----------------------------------+-----------------+-------------------------+-----------------------+
+
+After the 25 ps setup uncertainty, 165 ps are left inside the partition for
+an input and 155 ps for an output. Inputs keep 10 ps more, because an input
+path must also hold the hold buffers that FF asks for, and these are about
+2.5 times slower at SS (run filter_part_clock_2). The bank hash is computed
+ahead of the intake register, so the hop carries no logic. Setup is checked
+at all four instances, and hold at the nearest one, where the route is
+shortest.
 
 On the way back, the top writes each result into the queue of its bank as it
 arrives from the partition pins, and the pick among the banks has a cycle of
-its own (section 2.2). After the top's clock tree, the worst setup slack of the
-top, hops included, is +2.4 ps at SS on placement estimates (run
-stash_slice_clock_1). Flat timing over both levels has not been run.
+its own (section 2.2). The routed top, hops included, meets setup by 2.7 ps
+and hold by 8.0 ps at the worst of SS, FF and TT after its timing ECO on
+extracted wires (run stash_slice_route_3). Flat timing over both levels is
+measured by the project's own script (section 11.3).
 
 7.4 Port budgets
 ----------------
@@ -499,30 +541,30 @@ top's own registers are aimed at the partitions' mean internal insertion
 (section 9.3). SRAM clock pins hang on the register tree, because a separate
 macro tree spreads the SRAM arrivals beyond what the 120 ps skew limit allows.
 
-The split is not met yet. The next table gives the arrivals at SS after the
-top's clock tree and repair (run stash_slice_clock_1), with wires estimated
-from placement and the partition's internal insertion taken from its timing
-view.
+The shortest trunk to the northeast pin, 523 um long, costs about 300 ps at
+SS, so the trunk cannot be made much faster and the partition's own tree is
+held to about 260 ps at its longest branch. The next table gives the present
+arrivals at SS.
 
-+----------------------------------------------------+------------------------+----------------------+
-| Segment                                            | Budget                 | After the top's tree |
-+====================================================+========================+======================+
-| Corner pin to the partition clock pins             | 300 ps                 | 339 to 385 ps        |
-+----------------------------------------------------+------------------------+----------------------+
-| Partition clock pin to its registers and SRAMs     | 300 ps                 | 163 to 410 ps        |
-+----------------------------------------------------+------------------------+----------------------+
-| Corner pin to the partition SRAMs                  | 600 ps (limit 645 ps)  | about 790 ps         |
-+----------------------------------------------------+------------------------+----------------------+
-| Corner pin to the top's registers and line buffer  | 645 ps limit           | 608 to 646 ps        |
-+----------------------------------------------------+------------------------+----------------------+
-| Skew over both levels                              | 120 ps limit           | about 250 ps         |
-+----------------------------------------------------+------------------------+----------------------+
++------------------------------------------------+--------------------------+--------------------------+------------------------------+
+| Segment                                        | Budget                   | Present                  | Source                       |
++================================================+==========================+==========================+==============================+
+| Corner pin to the partition clock pins         | 300 ps                   | about 331 to 336 ps      | Top's clock stage, estimated |
+|                                                |                          |                          | wires                        |
++------------------------------------------------+--------------------------+--------------------------+------------------------------+
+| Partition clock pin to its registers and SRAMs | 300 ps                   | 212.1 to 239.5 ps        | Routed partition (run        |
+|                                                |                          |                          | filter_part_clock_2)         |
++------------------------------------------------+--------------------------+--------------------------+------------------------------+
+| Corner pin to the top's registers, mean        | Partition pin arrival    | 550 ps, against an aim   | Top's clock stage, estimated |
+|                                                | plus the partition's     | of 547 ps                | wires                        |
+|                                                | mean insertion           |                          |                              |
++------------------------------------------------+--------------------------+--------------------------+------------------------------+
 
-Insertion and skew are open. The trunk cannot be made much faster, because the
-shortest trunk to the northeast pin, 523 um long, costs about 300 ps. The
-partition's own tree must bring its longest branch to about 260 ps and its
-spread to about 80 ps. These figures rest on estimated wires and on a
-partition view written from its clock stage, so they are estimates.
+The trunk is over its share by about 35 ps and the partition's tree under its
+own by about 60 ps. The routed partition spreads 27.4 ps at SS and spans
+123.1 to 140.0 ps at FF and 155.0 to 174.7 ps at TT. Insertion and skew over
+both levels are measured on the routed layouts by the project's clock script
+(section 11.3).
 
 7.6 Static IR drop
 ------------------
@@ -546,8 +588,12 @@ The top takes the larger share because its M7 straps carry the current of all
 four partitions and of the band to the feed points, while each partition's
 grid carries only its own current across at most 166 um. The partition's
 supply pins are its M6 straps. The top's supply pins are its M7 straps, and
-its drop check takes the feed points at their crossings with the SoC's straps,
-on a 40 um grid.
+its drop check feeds them where the SoC's straps cross them, on a 40 um grid
+counted from the die's lower left corner. A VDD point stands on the VDD strap
+nearest each column at x = 40k + 10 um, at y = 40j + 10 um, and a VSS point on
+the VSS strap nearest x = 40k + 30 um, at y = 40j + 30 um. The project's feed
+point script takes the straps from the top's final DEF and writes the points
+into the top's sign-off configuration.
 
 7.7 Threshold voltage
 ---------------------
@@ -626,35 +672,42 @@ way.
 7.10 Top-level routing
 ----------------------
 
-The first global route of the top (run stash_slice_route_1) overflows on
-10,413 gcell edges, almost all of them horizontal. The partitions take M1 to
-M6, so only M7, which is vertical, is free over them, and every horizontal
-top-level wire must use the band or the 12 um channels. The placer puts about
-6,600 cells in the channel between the columns and 11,400 in the channel
-between the rows, and their wires can leave only along the channel. The
-overflow falls into the regions of the next table.
+The partitions route on M1 to M6 and the top on M1 to M7. Only M7, which is
+vertical, is free over the partitions, so every horizontal top-level wire
+must use the band or the 12 um channels.
 
-+----------------------------------------------+----------------------+
-| Region                                       | Edges over capacity  |
-+==============================================+======================+
-| Band, x = 150 to 250 um                      | 6,383                |
-+----------------------------------------------+----------------------+
-| Over the partitions beside the channel       | 2,330                |
-| between the columns (x = 140 to 240 um)      |                      |
-+----------------------------------------------+----------------------+
-| Channel between the partition rows           | 1,426                |
-+----------------------------------------------+----------------------+
-| Channel between the partition columns        | 274                  |
-+----------------------------------------------+----------------------+
+The first global route of the top (run stash_slice_route_1) overflowed on
+10,413 gcell edges. The line buffer then stood in the east half of the band,
+where the logic that serves all four partitions (the request broadcast, the
+result registers and the eight-bank pick) is placed, near the mouth of the
+channel between the south partitions. It left two 13 um strips above and
+below it, and every over-full edge lay in them (run stash_slice_route_2). The
+changes of the next table removed the overflow, each added to the ones above
+it and judged at global route.
 
-This is the known risk of top-level wiring, and it is open. The worst spot is
-the mouth of the channel between the south partitions, where the wires to the
-facing ends of their pin rows meet the wires that cross the band. A taller
-band and a line buffer moved to the band's south edge did not reduce the
-overflow. The next attempts are to spread each partition's hint and update
-pins over its whole south edge, to move the line buffer pairs further from the
-channel mouth, and to fence the channels against all cells but repeaters. The
-top has no routed layout until the overflow is removed.
++--------------------------------------------------------------+----------------------+
+| Change                                                       | Edges over capacity  |
++==============================================================+======================+
+| None (run stash_slice_route_1)                               | 10,413               |
++--------------------------------------------------------------+----------------------+
+| Everything above the band blocked while the top's cells are  | 10,645               |
+| placed                                                       |                      |
++--------------------------------------------------------------+----------------------+
+| Line buffer in the west half of the band                     | 3,068                |
++--------------------------------------------------------------+----------------------+
+| Band sized at a utilization of 0.50 instead of 0.60          | 5                    |
++--------------------------------------------------------------+----------------------+
+| 20 um channels inside the line buffer pairs, and no capacity | 0                    |
+| held back on M3, M4 and M6                                   |                      |
++--------------------------------------------------------------+----------------------+
+
+The blockage is lifted before the clock tree (section 9.1). After repair the
+router still left one or two gcell edges one track over at the line buffer's
+pin edges, so run stash_slice_route_3 widened the line buffer halo from 2 to
+4 um. It also lowered the capacity that M2 holds back from 0.25 to 0.20,
+since 0.25 and 0.15 each left two edges over after repair. The top now has no
+overflow at global route and no violation after detailed route, and neither
+has the partition.
 
 8. Address map
 ==============
@@ -688,11 +741,16 @@ partition only vertically. The four partitions sit in a 2 by 2 block in the
 north with 12 um channels between them. The top-level logic fills the band
 along the south edge, the full width of the die.
 
-The 512-bit line enters on the west edge, crosses the band eastward to the line
-buffer in the band's east half, and leaves on the east edge with the stash.
-Requests go up from the band to each partition's south edge. The north
-partitions are reached over the south ones on M7, with repeaters in the
-horizontal channel. The pins are placed by interface, as the next table shows.
+The 512-bit line enters on the west edge and is written into the line buffer
+in the band's west half, where it arrives. It is read from there when the
+stash is issued, and crosses the band eastward to leave on the east edge. The
+line buffer's four macros stand in two pairs, and the two macros of a pair
+face each other with their pin edges across a 20 um channel. Requests go up
+from the band to each partition's south edge. The north partitions are
+reached over the south ones on M7, with repeaters in the horizontal channel.
+While the top's cells are placed, everything above the band is blocked, so
+that only clock and repair buffers stand in the channels and side strips.
+The pins are placed by interface, as the next table shows.
 
 +-------------------+------------------------------------------------+------------------------------------+
 | Edge              | Ports                                          | Position                           |
@@ -722,13 +780,20 @@ clock pin in the middle.
 
 The partition clock pins hang on a trunk of large repeaters on M6 and M7,
 which runs from the corner pin along the band and up the channel between the
-partition columns. The south pair is matched to the north pair. The top's
-flip-flops and the line buffer SRAMs hang on a register tree of their own,
-which is aimed at the partition pin arrival plus the mean of the partition's
-shortest and longest internal insertion, or at 600 ps where that is earlier.
+partition columns. The south pair is matched to the north pair by two delay
+buffers. The top's flip-flops and the line buffer SRAMs hang on a register
+tree of their own, built in LVT cells with a skew bound of 30 ps. Its mean
+arrival is aimed at the partition pin arrival plus the mean of the
+partition's shortest and longest internal insertion, or at 600 ps where that
+is earlier. The line buffer clock pins stay on the clock net while the tree
+is built.
+
 Inside the partition the tree starts at the clock pin in the middle of the
-south edge, and each SRAM clock pin is on the nearest leaf of the ungated
-register tree.
+south edge and is built in LVT cells with a skew bound of 30 ps. The SRAM
+clock pins stay on the clock net while the tree is built, so that each SRAM
+gets a leaf of its own, balanced with the registers. When the SRAMs were
+joined to the nearest net after the tree and the cells were RVT, the routed
+partition spanned 218 to 368 ps at SS (run filter_part_route_5).
 
 9.4 Power grid
 --------------
@@ -736,8 +801,8 @@ register tree.
 The grid of each level stays within its own routing layers. The partition grid uses
 M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps.
 The top uses the same rails and straps in the band and the channels, and adds
-M7 straps over the whole die as its supply pins. M8 and above are left to the
-SoC.
+M7 straps over the whole die as its supply pins, fed at the points of section
+7.6. M8 and above are left to the SoC.
 
 10. Ordering rules
 ==================
@@ -852,15 +917,16 @@ each with a seed of its own.
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``overflow`` | 5      | Fills that overflow sets until the pool  | Each back-invalidation address equals the    | Passes                     |
 |              |        | is empty, hints to victim lines, an      | evicted line, fills wait while no entry is   |                            |
-|              |        | acknowledge with an unused ID            | free, and ``ACK_STRAY`` counts the stray     |                            |
-|              |        |                                          | acknowledge                                  |                            |
+|              |        | acknowledge with an unused ID, and walks | free, and ``ACK_STRAY`` counts the stray     |                            |
+|              |        | of the way-disable mask                  | acknowledge                                  |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
-| ``ecc``      | 6      | Single and double errors through         | ``ECC_UNCORR`` rises by 2 over two reads,    | Fails, listed. The hint    |
-|              |        | ``INJECT``, then a fill to a set whose   | the hint goes to the LLC,                    | goes to a core,            |
-|              |        | enabled ways are all uncorrectable       | ``STATUS.ecc_error`` is set, and the filled  | ``ECC_UNCORR`` reads 1     |
-|              |        |                                          | line is back-invalidated with nothing        | after two reads and        |
-|              |        |                                          | allocated                                    | ``ECC_CORR`` 2 after one   |
-|              |        |                                          |                                              | single error               |
+| ``ecc``      | 6      | Single-bit errors in every way of every  | ``ECC_UNCORR`` rises by 2 over two reads,    | Passes                     |
+|              |        | bank over all data bits and double-bit   | the hint goes to the LLC,                    |                            |
+|              |        | errors in every way through ``INJECT``,  | ``STATUS.ecc_error`` is set, and the filled  |                            |
+|              |        | each way read back through a             | line is back-invalidated with nothing        |                            |
+|              |        | back-invalidation, then a fill to a set  | allocated                                    |                            |
+|              |        | whose enabled ways are all               |                                              |                            |
+|              |        | uncorrectable                            |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``resets``   | 7, 12  | Each reset alone in mid-traffic and in   | Ports are quiet in reset, an access in the   | Both pass                  |
 |              |        | each cycle of a settings transfer, both  | first cycle after each reset ends behaves as |                            |
@@ -876,7 +942,8 @@ each with a seed of its own.
 | ``credits``  | 9      | Stash credits withheld for 1,000 cycles  | No transfer is sent without a credit, the    | Passes                     |
 |              |        | and then returned, a hint and an         | back-invalidation leaves after the older     |                            |
 |              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes                   |                            |
-|              |        | credit pulses back to back               |                                              |                            |
+|              |        | credit pulses back to back, and hints    |                                              |                            |
+|              |        | bunched on a few sets                    |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``mixed``    | 10, 11 | 24 sets filled, then hints and updates   | Rebuilt back-invalidation addresses equal    | Both pass                  |
 |              |        | in 70% of the cycles for 2,000 cycles,   | the evicted lines, and at least one          |                            |
@@ -885,9 +952,11 @@ each with a seed of its own.
 |              |        | that slice                               |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 
-The results are those of the RTL with ``WAYS`` = 10 in the simulator. The
-``ecc`` run passed at eight ways and fails at ten, and it stays in as a listed
-miss until the cause is found.
+The results are those of the RTL with ``WAYS`` = 10 in the simulator (run
+bench_1, with the checks added since). The twelve runs together take about
+10 to 13 s of simulation. At power-on the testbench drives both resets high
+at time zero and low 1 ps later, so that every asynchronously reset register
+sees the edge from any start value.
 
 11.2 Protocol models
 --------------------
@@ -939,37 +1008,69 @@ testbench cover those.
 
 A Python reference model implements the datasheet, sections 7 and 8, one
 operation at a time, and is the reference for the scoreboard. Sign-off and the
-project's own scripts cover the checks of the next table, with the status of
-the latest run. Coverage and mutants are part of sign-off, and CI runs the
-testbench on each landing, with mutants from the first landing whose testbench
-passes and coverage from RTL freeze.
+project's own scripts cover the checks of the next table. CI runs the
+testbench of both levels and the top's mutants and coverage on each landing.
 
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Check              | Run by             | Measures                                           | Status                                   |
-+====================+====================+====================================================+==========================================+
-| Sign-off           | ``signoff`` at     | Testbench on RTL and netlists, coverage, mutants,  | The partition's whole run on its routed  |
-|                    | each level         | equivalence, crossings, timing in both modes at SS | layout (run filter_part_route_3) misses  |
-|                    |                    | and FF with parasitics and 5% OCV, port budgets,   | setup by 3.0 ps at SS, hold at TT and    |
-|                    |                    | slew and load, layout, power grid and static drop, | FF, and a buffer at one port, listed.    |
-|                    |                    | DRC and LVS                                        | The top has not run, because it is not   |
-|                    |                    |                                                    | routed.                                  |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Four-state check   | Own script         | No control output is unknown after reset           | Passes on the RTL, and fails on a top    |
-|                    |                    |                                                    | with an undriven credit output           |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Scan shift         | Own script         | A pattern shifted through each of the 10 chains    | Not yet written                          |
-|                    |                    | comes out intact                                   |                                          |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Flat timing        | Own script         | Setup and hold over both levels with extracted     | Not yet written, and needs the routed    |
-|                    |                    | parasitics at SS and FF, reported per partition    | top                                      |
-|                    |                    | instance                                           |                                          |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Floorplan targets  | Own script         | Partition utilization 62%, channels at most 12 um, | Utilization, channels and aspect met     |
-|                    |                    | aspect at most 1.2, SLVT at most 32%, insertion at | (section 7). Insertion and skew open     |
-|                    |                    | most 645 ps and skew at most 120 ps over both      | (section 7.5). The flow reads no SLVT    |
-|                    |                    | levels                                             | library.                                 |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
-| Placement targets  | Own script in CI   | Utilization, keep-outs, pin sides, macro           | Top met. The partition records no halo   |
-|                    |                    | orientation, scan chains and routing layers        | on its 18 SRAMs, listed.                 |
-|                    |                    | against the flow's settings                        |                                          |
-+--------------------+--------------------+----------------------------------------------------+------------------------------------------+
++--------------------+--------------------+------------------------------------------------------------+
+| Check              | Run by             | Measures                                                   |
++====================+====================+============================================================+
+| Sign-off           | ``signoff`` at     | Testbench on RTL and netlists, coverage, mutants,          |
+|                    | each level         | equivalence, crossings, timing in both modes at SS, FF and |
+|                    |                    | TT with parasitics and 5% OCV, port budgets, slew and      |
+|                    |                    | load, layout, power grid and static drop, DRC and LVS      |
++--------------------+--------------------+------------------------------------------------------------+
+| Four-state check   | Own script         | No control output is unknown after reset                   |
++--------------------+--------------------+------------------------------------------------------------+
+| Scan shift         | Own script         | A pattern shifted through each chain of the final netlist  |
+|                    |                    | comes out intact, at each level (10 chains at the top)     |
++--------------------+--------------------+------------------------------------------------------------+
+| Flat timing        | Own script         | Setup and hold over both levels with extracted parasitics  |
+|                    |                    | at SS and FF in both modes, reported per partition         |
+|                    |                    | instance                                                   |
++--------------------+--------------------+------------------------------------------------------------+
+| Clock              | Own script         | Insertion from the corner pin at most 645 ps and skew at   |
+|                    |                    | most 120 ps over both levels, and the tree's slew, at SS   |
+|                    |                    | and FF in both modes                                       |
++--------------------+--------------------+------------------------------------------------------------+
+| Threshold voltage  | Own script         | SLVT at most 32% of the cells at each level                |
++--------------------+--------------------+------------------------------------------------------------+
+| Floorplan targets  | Own script in CI   | Partition utilization 62%, channels at most 12 um, aspect  |
+|                    |                    | at most 1.2, keep-outs, pin sides, macro orientation, scan |
+|                    |                    | chains and routing layers against the flow's settings      |
++--------------------+--------------------+------------------------------------------------------------+
+
+The four-state check passes on the RTL and fails on a top with an undriven
+credit output. The floorplan targets are met at the top (section 7). The
+partition records no halo on its 18 SRAMs, which is listed as a known miss.
+The flow reads no SLVT library. CI runs the threshold, clock and flat timing
+scripts on a bad input, on which each must fail.
+
+11.4 Mutants and coverage
+-------------------------
+
+The sign-off mutants check gave the figures of the next table. Its bar is 26
+of 30 mutants, and 14 of the 20 in control logic.
+
++------------+----------------+------------------+--------------------------------+
+| Level      | Caught         | In control logic | Survivors                      |
++============+================+==================+================================+
+| Partition  | 28 of 30       | 17 of 20         | 1, 15, and control 93, 96, 99  |
++------------+----------------+------------------+--------------------------------+
+| Top        | 28 of 30       | 19 of 20         | 12, 23, and control 92         |
++------------+----------------+------------------+--------------------------------+
+
+Mutant 1 of the partition and mutant 12 of the top flip three bits, whose
+syndrome names no bit, and the datasheet defines single and double errors
+only. Mutant 15 of the partition was proved equivalent on ``bank_queue`` with
+matched state. Mutant 23 of the top holds the test pin of a row clock gate at
+1, and mutant 92 shows only when all 128 line slots are in use.
+
+The sign-off coverage check reaches 982 of 985 lines (99.7%) and 348 of 349
+branches (99.7%), against 90% of each. The only gap is the default item of
+the send state machine of ``settings_cdc`` ("Whitney-SF stash slice: RTL code
+coverage", section 3).
+
+12. Verification results
+========================
+
+The whole sign-off runs of both levels are recorded in runs/signoff.csv.

@@ -10,39 +10,50 @@ buffer, the race tracker, the mesh interfaces and the AHB-Lite registers, and
 four copies of the hardened partition `filter_part`, each with two filter banks
 of 256 sets by 10 ways.
 
-![Placed top level: four partitions in the north, the band with the line buffer in the south](doc/images/stash_slice_placed.png)
+![Routed top level: four partitions in the north, the band with the line buffer in the south](doc/images/stash_slice_routed.png)
 
-The design is **not signed off**, and RTL freeze is not declared. The
-partition is routed and streamed to GDS, and sign-off passes every layout,
-logic and timing check on it (run `filter_part_route_5`); its bench, gate
-simulation, power and IR checks have not finished a whole run. The top level
-is placed with its clock tree and meets setup by placement estimate, but its
-global route overflows on 10,413 gcell edges (run `stash_slice_route_1`), so it
-has no routed layout, GDS or sign-off run. Clock insertion over both levels
-(about 790 ps against 645) and skew (about 250 ps against 120) are open. The
-locked planned cell counts are twice the requirements' estimates, which is
-listed as `limits_cells`. Every open item stands in `signoff/pending` with its
-figure.
+## Status
+
+RTL freeze is declared at commit f5f8cdc, the last that changed `rtl/`. A
+later change to the RTL needs a reason from a report, a review or a failing
+test.
+
+Both levels are routed with no global route overflow and no router
+violation, and streamed to GDS, the top with the partition GDS merged. The
+die is 376.704 x 442.800 um. The partition meets setup by 0.8 ps and hold by
+1.2 ps in sign-off's slack check at the worst of SS, FF and TT (run
+`filter_part_clock_2`). The routed top meets setup by 2.7 ps and hold by
+8.0 ps in the flow after its timing ECO at the same corners (run
+`stash_slice_route_3`). The routed netlists of both levels prove equal to
+their RTL, the top's with the partitions as black boxes. The locked planned
+cell counts are twice the requirements' estimates, which is listed as
+`limits_cells`. Known misses stand in `signoff/pending` with their figures.
+
+### Sign-off
+
+The whole sign-off runs of both levels are recorded in runs/signoff.csv.
 
 ## Targets and results
 
 The following table gives each target of the requirements against the latest
-measured figure and the run that gave it (records in `runs/`).
+measured figure and the run that gave it (records in `runs/`). Figures over
+both levels come from the sign-off runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition, routed: setup +5.1 ps and hold +0.2 ps in sign-off (worst of SS, FF, TT); top: setup +2.4 ps after the clock tree, placement estimate | `filter_part_route_5`, `stash_slice_clock_1` |
+| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition: setup +0.8 ps and hold +1.2 ps in sign-off's slack check (worst of SS, FF, TT). Top: setup +2.7 ps and hold +8.0 ps in the flow after the ECO (worst of SS, FF, TT) | `filter_part_clock_2`, `stash_slice_route_3` |
 | Hint throughput | 99 per 100 cycles | 99 (hints), 100 (updates), full filter | testbench run `workload` |
 | Latency, hint to stash | at most 9 cycles | 9 | testbench run `latency` |
-| Testbench, mutants | 26 of 30, 14 of 20 in control logic | all 12 runs pass; mutants 29 of 30 and 19 of 20 (survivors: a triple bit error, which the specification leaves undefined, and all 128 line slots in use) | `bench_1`, sign-off `--only lock,design,bench,mutants` |
-| Partition utilization | 62% | 61.8% at floorplan, 62.6% placed | `filter_part_place_2` |
-| Channels between partitions | at most 12 um | 12 um | `stash_slice_clock_1` |
-| Aspect | at most 1.2 | 1.175 (360.4 x 423.4 um) | `stash_slice_clock_1` |
-| Clock insertion from the corner pin | at most 645 ps | about 790 ps at the partition SRAMs (open) | `stash_slice_clock_1` |
-| Clock skew over both levels | at most 120 ps | about 250 ps (open) | `stash_slice_clock_1` |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `filter_part_synth_1` |
-| Static IR drop | 1% partition, 2% top | not run | |
-| Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways), 51,751 top, synthesized | `filter_part_synth_1` |
+| Testbench, mutants | 26 of 30, 14 of 20 in control logic | All 12 runs pass. Mutants caught: partition 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | `bench_1`, sign-off mutants check |
+| Coverage | 90% of lines and of branches | 982 of 985 lines, 348 of 349 branches (99.7%) | sign-off coverage check |
+| Partition utilization | 62% | 62% at floorplan, 64.9% after repair | `filter_part_clock_2` |
+| Channels between partitions | at most 12 um | 12 um | `stash_slice_route_3` |
+| Aspect | at most 1.2 | 1.175 (376.7 x 442.8 um) | `stash_slice_route_3` |
+| Clock insertion from the corner pin | at most 645 ps | Partition's own tree 212 to 240 ps at SS, routed. Over both levels, see Sign-off | `filter_part_clock_2` |
+| Clock skew over both levels | at most 120 ps | Partition's own spread 27.4 ps at SS, routed. Over both levels, see Sign-off | `filter_part_clock_2` |
+| SLVT share | at most 32% | 0% (the flow reads RVT and LVT only) | `filter_part_synth_1` |
+| Static IR drop | 1% partition, 2% top | See Sign-off | |
+| Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 88,855 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_3` |
 | SRAMs | 60 planned | 76 (9 a bank at 10 ways, 4 line buffer) | `filter_part_synth_1` |
 
 ## Building and testing
@@ -51,13 +62,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It finished in about 21 minutes on 15 cores from an empty build folder. It
-runs the reference model's tests, the sign-off command's lock, design and
-bench checks at both levels, the four-state reset check, the partition's flow
-at full size through detailed routing with its router and equivalence checks,
-the top's flow through the clock tree, the early sign-off of both placed
-layouts, and the floorplan checks. `make signoff` runs the whole sign-off of
-the partition. `make model` runs the two protocol models, outside CI.
+It runs the reference model's tests, the sign-off command's lock, design and
+bench checks at both levels with the top's mutants and coverage, the
+four-state reset check, the flows of both levels through the finish with
+their router and equivalence checks, the floorplan checks, the early
+sign-off of both placed layouts, the feed point check, and the self-tests of
+the project's own checks. Its run time has not been measured since the top's
+route joined it. `make signoff` runs the whole sign-off of both levels and
+the project's own checks of the final layouts (scan shift, flat timing,
+clock insertion and skew, SLVT share). `make model` runs the two protocol
+models, outside CI.
 
 The build needs the installed `signoff` command, the sign-off of this project,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -72,5 +86,6 @@ and the synthesis, layout, simulation and equivalence tools named in
   verification
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/integration.rst`: what the SoC integration must provide and receive
+- `doc/coverage.rst`: line and branch coverage of the RTL
 - `model/README.rst`: the protocol models and what they found
 - `runs/`: the run table and a record of each run that decided something
