@@ -72,3 +72,4 @@ stash_slice_route_3,stash_slice,global route,10,-52.6,-426.6,-8.2,0,,9501.2,7464
 stash_slice_route_3,stash_slice,global route repair,10,-5.7,-24.8,22.9,0,,10818.9,87867,10400,4
 stash_slice_route_3,stash_slice,detailed route,10,-4.2,-4.8,23.3,0,0,10818.9,87867,10400,4
 stash_slice_route_3,stash_slice,eco,10,2.7,0.0,8.0,0,0,10895.2,88855,10400,4
+filter_part_signoff_1,filter_part,sign-off (whole run; SIGNOFF PASS),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
