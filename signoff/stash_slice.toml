@@ -125,7 +125,7 @@ reason = "NONSEQ and SEQ transfers are handled alike, and write data bits 30:27 
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_scan_out[9]"]
+names  = ["scan_lockup_9"]
 reason = "lockup latch where chain 9 passes from the fabric domain's flops to the mesh domain's, so that shift keeps hold across the two trees"
 
 # ---------------------------------------------------------------------------

@@ -11,10 +11,12 @@ module stash_slice_tb;
   // ===========================================================================
   // Design ports
   // ===========================================================================
-  logic                  clk_mesh;
-  logic                  clk_fabric;
-  logic                  rst_mesh_n;
-  logic                  rst_fabric_n;
+  // Start values hold from time zero, whatever the simulator fills in, so
+  // that no clock edge and no test mode comes before the power-on reset
+  logic                  clk_mesh     = 1'b0;
+  logic                  clk_fabric   = 1'b0;
+  logic                  rst_mesh_n   = 1'b1;
+  logic                  rst_fabric_n = 1'b1;
 
   logic                  br_hint_valid;
   logic                  br_hint_ready;
@@ -58,8 +60,8 @@ module stash_slice_tb;
   logic                  ahb_hresp;
 
   logic [5:0]            strap_slice_id;
-  logic                  scan_en;
-  logic                  scan_mode;
+  logic                  scan_en = 1'b0;
+  logic                  scan_mode = 1'b0;
   logic [9:0]            scan_in;
   logic [9:0]            scan_out;
 
@@ -3022,6 +3024,8 @@ module stash_slice_tb;
     mesh_side_reset();
 
     // Inputs at rest
+    clk_mesh       = 1'b0;
+    clk_fabric     = 1'b0;
     rst_mesh_n     = 1'b1;
     rst_fabric_n   = 1'b1;
     br_hint_valid  = 1'b0;
@@ -3043,9 +3047,10 @@ module stash_slice_tb;
     scan_in        = '0;
 
     // Power-on reset
-    // The resets fall just after time zero, before the clocks start, so that
-    // every register with an asynchronous reset sees the edge, whatever value
-    // it starts from.
+    // The clocks rest low and the resets fall just after time zero, before
+    // the clocks start, so that every register with an asynchronous reset
+    // sees the edge and no clock edge comes before it, whatever value each
+    // starts from.
     #1ps;
     rst_mesh_n     = 1'b0;
     rst_fabric_n   = 1'b0;

@@ -79,3 +79,13 @@ set_output_delay {*}$fabric_reference -min 0    $fabric_outputs
 # as in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_mesh_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_mesh_n rst_fabric_n}]
+
+# ---------------------------------------------------------------------------
+# Synchronizer inputs
+# ---------------------------------------------------------------------------
+# In shift every scan flop takes its scan input, so what reaches the data pin
+# of a synchronizer's first stage from the other domain is never captured.
+# The two trees differ by about 370 ps, so these data pins are not timed for
+# hold here; the chains between the domains pass through the lockup latch
+# and stay timed.
+set_false_path -hold -to [get_pins *stage1*/D]

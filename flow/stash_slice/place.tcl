@@ -75,8 +75,13 @@ set west [guard_chain_end [chain_order $west $band] $sync_first_stage]
 stitch_chain $west "scan_in\[$west_chain\]" "scan_out\[$west_chain\]"
 set east [guard_chain_end [chain_order $east $band] $sync_first_stage]
 set fabric [guard_chain_end [chain_order $fabric $band] $sync_first_stage]
-stitch_chain_lockup $fabric $east $lockup_master $fabric_clock \
-  "scan_in\[$lockup_chain\]" "scan_out\[$lockup_chain\]"
+set lockup [stitch_chain_lockup $fabric $east $lockup_master $fabric_clock \
+  "scan_in\[$lockup_chain\]" "scan_out\[$lockup_chain\]"]
+
+# Names without brackets, which the netlist would escape, so that the
+# extracted parasitics still match them
+$lockup rename scan_lockup_$lockup_chain
+[[$lockup findITerm Q] getNet] rename scan_lockup_net_$lockup_chain
 set lengths [list [llength $west] [expr {[llength $fabric] + [llength $east]}]]
 puts "scan chain lengths: $lengths"
 

@@ -55,7 +55,7 @@ report_stage $stage_dir global_route [dict create overflow $overflow]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 check_placement
 global_route -end_incremental
