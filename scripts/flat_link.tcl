@@ -48,6 +48,16 @@ proc drives_a_load {pin} {
   return [expr {$loads > 0}]
 }
 
+# An input port that no cell reads has no wires, and needs no parasitics
+proc unread_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0}]
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set section ""
 set unannotated 0
@@ -61,8 +71,13 @@ foreach line [split $annotation "\n"] {
     set pin [get_pins -quiet $name]
     if {$section eq "partial"} {
       incr partial
+    } elseif {$pin eq "" && [unread_port $name]} {
+      continue
     } elseif {$pin eq "" || [drives_a_load $pin]} {
       incr unannotated
+      if {$unannotated <= 40} {
+        puts "unannotated driver: $name"
+      }
     }
   } elseif {![regexp {^(  \S+)?$} $line]} {
     error "parasitic annotation report not understood: $line"

@@ -15,6 +15,11 @@ class SpefError(Exception):
     pass
 
 
+# Partition inputs that nothing inside reads, as its sign-off configuration
+# allows them
+UNREAD_PORTS = {"scan_mode"}
+
+
 def read_spef(path, keep):
     """Header units, the name map and the nets for which keep(conns, names) holds."""
     header = {}
@@ -51,8 +56,13 @@ def read_spef(path, keep):
 
             # A coupling capacitor is grounded at this net's own node, as the
             # timer does when it reads parasitics without coupling.
+            # Either node of the line may be this net's, whichever comes first.
             elif net is not None and section == "*CAP" and len(words) == 4:
-                net["caps"].append((words[1], float(words[3])))
+                own = [node for node in words[1:3]
+                       if node.startswith(net["name"] + ":") or node in (conn[1] for conn in net["conns"])]
+                if not own:
+                    raise SpefError(f"{path}:{number}: neither node of the coupling is on net {net['name']}")
+                net["caps"].append((own[0], float(words[3])))
             elif net is not None and section == "*RES" and len(words) == 4:
                 net["res"].append((words[1], words[2], words[3]))
             elif net is not None or section not in ("*PORTS", None):
@@ -122,7 +132,11 @@ def stitch(top_path, part_path, instances, output):
                 instance, port = pin.split(":", 1)
                 junction = f"{net_name}:{NODE_BLOCK * junctions}"
                 rename[conn[1]] = junction
+                # A port that nothing inside reads (scan_mode) has no net in the
+                # partition's parasitics, and its pin ends the top's wire.
                 inner = port_nets.get(port)
+                if inner is None and port in UNREAD_PORTS:
+                    continue
                 if inner is None:
                     raise SpefError(f"the partition's parasitics have no net on port {port}")
                 total += inner["total"]
