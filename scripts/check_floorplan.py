@@ -50,6 +50,8 @@ KIT_LEFS = ["$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
             "$FLOW_HOME/platforms/asap7/lef/fakeram*.lef"]
 LAYER_ORDER = [f"M{number}" for number in range(1, 10)]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+# Lockup latch between the clock domains of one chain
+LOCKUP = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
 
 
 class Unreadable(Exception):
@@ -259,8 +261,10 @@ def check_top_blocks(result, layout, sizes, macros):
     result.check("partitions/north", max(box[3] for box in boxes) >= die[3] - 10.0, f"partition block from {band_top:.2f} um to the north edge")
     buffers = [box_of(part, sizes) for part in macros.values() if part["master"] != LEVELS["top"]["partition"]]
     middle = (die[0] + die[2]) / 2
-    stray = [box for box in buffers if box[3] > band_top or (box[0] + box[2]) / 2 < middle]
-    result.check("line_buffer/band", bool(buffers) and not stray, f"{len(buffers)} SRAMs, {len(stray)} outside the band's east half")
+    stray = [box for box in buffers if box[3] > band_top]
+    centre = sum((box[0] + box[2]) / 2 for box in buffers) / len(buffers) if buffers else middle
+    result.check("line_buffer/band", bool(buffers) and not stray and centre < middle,
+                 f"{len(buffers)} SRAMs, {len(stray)} outside the band, centred at x = {centre:.1f} um (west half below {middle:.1f} um)")
     return band_top
 
 
@@ -373,6 +377,8 @@ def check_chains(result, layout, level):
                     found.append((instance, pin))
                 elif PASS_THROUGH.match(master) and pin == "A" and (instance, "Y") in net_of:
                     stack.append(net_of[instance, "Y"])
+                elif LOCKUP.match(master) and pin == "D" and (instance, "Q") in net_of:
+                    stack.append(net_of[instance, "Q"])
         return found
 
     on_chain, lengths, broken = set(), [], []

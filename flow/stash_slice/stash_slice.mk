@@ -199,7 +199,7 @@ stash_slice-signoff: stash_slice-layout stash_slice-route-check stash_slice-equi
 # ---------------------------------------------------------------------------
 stash_slice-floorplan-check: stash_slice-place
 	$(PYTHON) scripts/check_floorplan.py top --def $(STASH_SLICE_BUILD)/place/place.def \
-	  --lef $(STASH_SLICE_PART_LEF) --settings $(STASH_SLICE_FLOW)/setup.tcl
+	  --lef $(STASH_SLICE_PART_LEF) --settings $(STASH_SLICE_FLOW)/setup.tcl --pending signoff/pending --key floorplan_top
 
 # ---------------------------------------------------------------------------
 # Early sign-off of the constraints on the placed top

@@ -10,7 +10,7 @@ COMPONENTS 9 ;
     - u_part1 filter_part + FIXED ( 61080 60000 ) N + HALO 1000 1000 1000 1000 ;
     - u_part2 filter_part + FIXED ( 1080 101080 ) FN + HALO 1000 1000 1000 1000 ;
     - u_part3 filter_part + FIXED ( 61080 101080 ) N ;
-    - u_line_buffer.gen_pair\[0\].u_low.u_macro fakeram7_64x256 + FIXED ( 10000 5000 ) S + HALO 2000 2000 2000 2000 ;
+    - u_line_buffer.gen_pair\[0\].u_low.u_macro fakeram7_64x256 + FIXED ( 60000 5000 ) S + HALO 2000 2000 2000 2000 ;
     - u_scan_flop SDFHx1_ASAP7_75t_R + PLACED ( 30000 30000 ) N ;
     - u_plain_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 40000 30000 ) N ;
     - u_close_buffer BUFx2_ASAP7_75t_R + PLACED ( 5000 59190 ) N ;
