@@ -54,7 +54,7 @@ proc unread_port {name} {
   if {$port eq ""} {
     return 0
   }
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet $name]
   return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0}]
 }
 
