@@ -74,3 +74,4 @@ stash_slice_route_3,stash_slice,detailed route,10,-4.2,-4.8,23.3,0,0,10818.9,878
 stash_slice_route_3,stash_slice,eco,10,2.7,0.0,8.0,0,0,10895.2,88855,10400,4
 filter_part_signoff_1,filter_part,sign-off (whole run; SIGNOFF PASS),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
 flat_1,both,flat timing SS FF func scan (clock: insertion 574.9 ps SS, skew 34.6 ps SS and 54.8 ps FF),10,6.7,0.0,7.7,0,0,,,,
+stash_slice_signoff_1,stash_slice,sign-off (whole run; gatesim electrical ir fail),10,,,,0,,,,10400,4

@@ -49,10 +49,10 @@ both levels come from the sign-off runs.
 | Partition utilization | 62% | 62% at floorplan, 64.9% after repair | `filter_part_clock_2` |
 | Channels between partitions | at most 12 um | 12 um | `stash_slice_route_3` |
 | Aspect | at most 1.2 | 1.175 (376.7 x 442.8 um) | `stash_slice_route_3` |
-| Clock insertion from the corner pin | at most 645 ps | Partition's own tree 212 to 240 ps at SS, routed. Over both levels, see Sign-off | `filter_part_clock_2` |
-| Clock skew over both levels | at most 120 ps | Partition's own spread 27.4 ps at SS, routed. Over both levels, see Sign-off | `filter_part_clock_2` |
+| Clock insertion from the corner pin | at most 645 ps | 540.3 to 574.9 ps at SS and 312.9 to 367.6 ps at FF over both levels, every register and SRAM clock pin (partition's own tree 212 to 240 ps at SS) | `flat_1` |
+| Clock skew over both levels | at most 120 ps | 34.6 ps at SS, 54.8 ps at FF | `flat_1` |
 | SLVT share | at most 32% | 0% (the flow reads RVT and LVT only) | `filter_part_synth_1` |
-| Static IR drop | 1% partition, 2% top | See Sign-off | |
+| Static IR drop | 1% partition, 2% top | Partition 0.62% (VDD) and 0.63% (VSS) at its pins; top 13.1% and 14.0% from the SoC feed points (open) | `filter_part_signoff_1`, `stash_slice_signoff_1` |
 | Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 88,855 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_3` |
 | SRAMs | 60 planned | 76 (9 a bank at 10 ways, 4 line buffer) | `filter_part_synth_1` |
 
@@ -66,9 +66,10 @@ It runs the reference model's tests, the sign-off command's lock, design and
 bench checks at both levels with the top's mutants and coverage, the
 four-state reset check, the flows of both levels through the finish with
 their router and equivalence checks, the floorplan checks, the early
-sign-off of both placed layouts, the feed point check, and the self-tests of
-the project's own checks. Its run time has not been measured since the top's
-route joined it. `make signoff` runs the whole sign-off of both levels and
+sign-off of both placed layouts, the feed point check, the self-tests of the
+project's own checks, the SLVT share and the partition's scan shift. It
+finished in 31 minutes on 15 cores from an empty build folder with an empty
+HOME (commit 1f81e18). `make signoff` runs the whole sign-off of both levels and
 the project's own checks of the final layouts (scan shift, flat timing,
 clock insertion and skew, SLVT share). `make model` runs the two protocol
 models, outside CI.
