@@ -1073,4 +1073,14 @@ coverage", section 3).
 12. Verification results
 ========================
 
-The whole sign-off runs of both levels are recorded in runs/signoff.csv.
+The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
+with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``
+(run ``filter_part_signoff_1``). The top is not signed off. Its whole run
+passes slack at every corner and mode, equivalence, LVS, bench, mutants,
+coverage, crossings, power and the layout checks that had reported, and
+fails gate-level simulation at time zero, four slew pins and one port
+buffer, and the static drop (13.1% against 2%); all three stand in
+``signoff/pending`` (run ``stash_slice_signoff_1``). Flat timing over both
+levels meets setup and hold at SS and FF in both modes, and insertion and
+skew over both levels are within their limits (run ``flat_1``). The scan shift
+simulation passes on every chain of both routed levels.
