@@ -345,6 +345,12 @@ module stash_slice_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
+  // The design's own assertions judge it from its first reset on. Before
+  // that its registers hold their power-up values, and the partitions'
+  // registered reset is one of them, so the assertions stay off until both
+  // resets have been held for their minimum length.
+  initial $assertoff;
+
   task automatic mesh_clock();
     int high_ps;
     high_ps = mesh_ps / 2;
@@ -1523,6 +1529,7 @@ module stash_slice_tb;
     rst_mesh_n   = 1'b0;
     rst_fabric_n = 1'b0;
     #(20 * FABRIC_PS * 1ps);
+    $asserton;
     #((rng.below(FABRIC_PS)) * 1ps);
     rst_fabric_n = 1'b1;
     #((rng.below(2 * FABRIC_PS)) * 1ps);
