@@ -151,13 +151,13 @@ only on M8 and above.
 4.4 Power
 ---------
 
-The slice's supply pins are its M7 straps, which cover the whole die. The SoC
-must feed them from its own straps on M8 and above, crossing them on a 40 um
-grid counted from the slice's lower left corner. The slice's static drop is
-checked with feed points at those crossings, VDD at x = 40k + 10 um and
-y = 40j + 10 um and VSS at x = 40k + 30 um and y = 40j + 30 um, each on the
-nearest M7 strap of its net, so the check holds only for an SoC grid that
-crosses the slice at these points. Of the 3% drop limit, the top is allowed
+The slice's supply pins are its M7 straps, which cover the whole die, a VDD
+and a VSS strap in every 5 um. The SoC must feed them from its own M8
+straps, which run east to west 40 um apart, counted from the slice's lower
+left corner: VDD at y = 40j + 10 um and VSS at y = 40j + 30 um, each joined
+by vias to every M7 strap of its net that it crosses. The slice's static
+drop is checked with feed points at those crossings, so the check holds
+only for an SoC grid that crosses the slice on these rows. Of the 3% drop limit, the top is allowed
 2.0% and the partitions 1.0%. The drop in the SoC's grid above M7 is not part
 of that limit.
 

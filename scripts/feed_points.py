@@ -4,10 +4,11 @@
 # ===========================================================================
 """Write or check the top's supply feed points for sign-off's drop check.
 
-The SoC's straps above the slice cross its M7 straps on a 40 um grid. A
-VDD point stands on the VDD strap nearest each grid column at x = 40k + 10,
-at y = 40j + 10, and a VSS point on the VSS strap nearest x = 40k + 30, at
-y = 40j + 30.
+The SoC's M8 straps run east to west above the slice, 40 um apart: VDD at
+y = 40j + 10 and VSS at y = 40j + 30, counted from the die's lower left
+corner. Each joins every M7 strap of its net that it crosses, so a feed
+point stands on every VDD M7 strap at y = 40j + 10 and on every VSS M7
+strap at y = 40j + 30.
 """
 import argparse
 import re
@@ -57,15 +58,12 @@ def feed_points(die_box, straps):
     x_low, y_low, x_high, y_high = die_box
     for name, offset in OFFSETS.items():
         chosen = []
-        column = x_low + offset
-        while column < x_high:
-            x, bottom, top = min(straps[name], key=lambda strap: abs(strap[0] - column))
+        for x, bottom, top in straps[name]:
             row = y_low + offset
             while row < y_high:
                 if bottom <= row <= top:
                     chosen.append((x, row))
                 row += PITCH
-            column += PITCH
         points[name] = sorted(set(chosen))
     return points
 
