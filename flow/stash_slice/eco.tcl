@@ -30,14 +30,17 @@ read_routed_constraints $func_sdc scan_en
 # ---------------------------------------------------------------------------
 # Nothing to mend
 # ---------------------------------------------------------------------------
-# The routed database passes through unchanged when setup and hold are met
-# at every corner.
+# The routed database passes through unchanged when setup, hold, slew and
+# load are met at every corner.
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-puts [format "eco: setup %.1f ps, hold %.1f ps before the ECO" \
-  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses before the ECO" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] [electrical_misses]]
 
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && [electrical_misses] == 0} {
   report_stage $stage_dir eco {eco_changes 0}
   file copy -force $source_db $stage_dir/eco.odb
   exit
@@ -72,6 +75,7 @@ proc inst_places {} {
 # routed, so a further round follows while anything fails.
 set eco_rounds      3
 set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_slew_margin 10
 set changes 0
 set drc_total 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -84,6 +88,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set places_before [inst_places]
 
   global_route -start_incremental
+  # Slew is judged on the routed wires here for the first time: the route
+  # stage's repair saw global-route estimates, and a few long nets came out
+  # up to 22 ps over the slow corner's 320 ps (run stash_slice_signoff_1).
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal
 
   # Hold repair can leave a few ends short in every round (RSZ-0064), such as
@@ -149,9 +157,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_spef $stage_dir/eco.spef
   read_spef $stage_dir/eco.spef
   read_routed_constraints $func_sdc scan_en
-  puts [format "eco round %d: setup %.1f ps, hold %.1f ps" $round \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [electrical_misses]]
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [electrical_misses] == 0} {
     break
   }
 }

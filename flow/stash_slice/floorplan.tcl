@@ -106,11 +106,15 @@ puts [format "outline: die %.3f x %.3f um (aspect %.3f), band %.2f um, side stri
 # Partition p stands in column p % 2 and row p / 2, all at one orientation,
 # so that one build serves every instance. Each keeps a halo free of cells
 # for the pins along its south edge.
+# The east column's step is rounded down to the site grid, so that the
+# channel between the columns stays within its width (a step rounded up
+# left 12.02 um).
 set halo_dbu [expr {round($partition_halo * $dbu)}]
+set column_step [expr {floor(($partition_width + $channel_width) / $site_width + 1e-6) * $site_width}]
 dict for {index inst} $partitions {
   set column [expr {$index % 2}]
   set row    [expr {$index / 2}]
-  set x [expr {$block_left + $column * ($partition_width + $channel_width)}]
+  set x [expr {$block_left + $column * $column_step}]
   set y [expr {$band_top + $row * ($partition_height + $channel_width)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $partition_orient
   $inst setPlacementStatus FIRM

@@ -25,6 +25,61 @@ flow_hook route_start
 # a buffer or pad between.
 set port_buffers [buffer_ports $port_buffer_cell $port_buffer_pattern $port_buffer_inset]
 puts "port buffers: $port_buffers"
+
+# An output driven by logic rather than a buffer (ahb_hreadyout by an AO21,
+# which the top's logic also reads, and the last flop of chain 8) moves to a
+# net of its own behind a new buffer, while the logic keeps the old net, so
+# that nothing but that buffer meets the port.
+proc buffer_logic_outputs {buffer_cell skip_pattern inset} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set edge  [expr {round($inset * $dbu)}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && ![regexp $skip_pattern $cell] && ![string match TIE* $cell]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set name     [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $port_net
+      }
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$die xMin] + $edge), [$die xMax] - $edge)}]
+    set y [expr {min(max($y, [$die yMin] + $edge), [$die yMax] - $edge)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "output buffer: [$bterm getName] behind [$buffer getName]"
+    incr count
+  }
+  return $count
+}
+set output_buffers [buffer_logic_outputs $port_buffer_cell $port_buffer_pattern $port_buffer_inset]
+if {$output_buffers == 0} {
+  puts "output buffers: none driven by logic"
+}
+global_connect
 detailed_placement
 check_placement
 

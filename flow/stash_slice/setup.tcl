@@ -65,9 +65,13 @@ set top_signal_layer  M7
 # Power grid
 # ---------------------------------------------------------------------------
 # M7 straps cover the whole die and land on the partitions' M6 supply pins.
-# The SoC's straps above cross them on a 40 um grid.
+# The SoC's M8 straps above cross them every 40 um. A pair every 5 um (22%
+# of M7) keeps the drop from the feed rows to the partitions' far pins
+# within the top's share: at one pair every 10 um the project's drop script
+# gave 3.08% at the north partitions' north edge, 27 um beyond the last VDD
+# row (run stash_slice_ir_1). The top's signals use about 4% of M7.
 set strap_m7_width    0.544
-set strap_m7_pitch    10.0
+set strap_m7_pitch    5.0
 set strap_m7_offset   2.0
 set soc_grid_pitch    40.0
 
