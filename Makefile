@@ -85,7 +85,7 @@ check-reset:
 
 check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-early \
               stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
-              stash_slice-picture feed-points-check
+              stash_slice-picture feed-points-check top-drop top-drop-selftest
 
 # The project's own checks, each shown to fail on a bad input. The top's
 # scan shift takes about an hour and runs with the sign-off only.
@@ -95,12 +95,27 @@ check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
 # ---------------------------------------------------------------------------
 # Own checks of the signed-off layouts
 # ---------------------------------------------------------------------------
-.PHONY: signoff-own feed-points-check
+.PHONY: signoff-own feed-points-check top-drop top-drop-selftest
 
 feed-points-check: stash_slice-finish
 	$(PYTHON) scripts/feed_points.py $(STASH_SLICE_BUILD)/final/final.def signoff/stash_slice.toml
 
-signoff-own: filter_part-floorplan-check stash_slice-floorplan-check feed-points-check check-reset vt-check
+# The top's drop from the feed points to the partitions' supply pins, with
+# each partition's current spread along its pins; the self-test keeps only
+# the lowest feed row and must fail on the drop.
+TOP_DROP = $(PYTHON) scripts/top_drop.py --def $(STASH_SLICE_BUILD)/final/final.def \
+  --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef --power runs/signoff.csv \
+  --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) --limits signoff/stash_slice.limits.toml
+
+top-drop: stash_slice-finish
+	$(TOP_DROP)
+
+top-drop-selftest: stash_slice-finish
+	$(TOP_DROP) --feed-rows 1 > $(BUILD)/top_drop_selftest.log; test $$? -eq 1
+	grep -q '^FAIL VDD u_part' $(BUILD)/top_drop_selftest.log
+	@echo "top-drop self-test: one feed row fails, as it must"
+
+signoff-own: filter_part-floorplan-check stash_slice-floorplan-check feed-points-check top-drop check-reset vt-check
 	$(MAKE) scan-shift SCAN_LEVEL=partition
 	$(MAKE) scan-shift SCAN_LEVEL=top
 	$(MAKE) flat-timing

@@ -587,13 +587,26 @@ assumes.
 The top takes the larger share because its M7 straps carry the current of all
 four partitions and of the band to the feed points, while each partition's
 grid carries only its own current across at most 166 um. The partition's
-supply pins are its M6 straps. The top's supply pins are its M7 straps, and
-its drop check feeds them where the SoC's straps cross them, on a 40 um grid
-counted from the die's lower left corner. A VDD point stands on the VDD strap
-nearest each column at x = 40k + 10 um, at y = 40j + 10 um, and a VSS point on
-the VSS strap nearest x = 40k + 30 um, at y = 40j + 30 um. The project's feed
-point script takes the straps from the top's final DEF and writes the points
-into the top's sign-off configuration.
+supply pins are its M6 straps. The top's supply pins are its M7 straps, a
+VDD and a VSS strap of 0.544 um in every 5 um. The SoC's M8 straps run east
+to west above them, 40 um apart and counted from the die's lower left
+corner: VDD at y = 40j + 10 um and VSS at y = 40j + 30 um, each joined to
+every M7 strap of its net that it crosses. The drop check feeds the top at
+those crossings, 825 points on each net. The project's feed point script
+takes the straps from the top's final DEF and writes the points into the
+top's sign-off configuration.
+
+Sign-off's drop check ties a hardened partition's current to the middle of
+each of its supply pins, where the partition's cells draw it along the
+whole pin, so its figure at the partitions is not the top's drop (listed in
+the open items with its figures). The project's drop script
+(``scripts/top_drop.py``, ``make top-drop``) stands in for the partitions'
+part: it solves the top's M7 straps, the V6 arrays and the partitions' M6
+pins from the final DEF and the partition's abstract, with each partition's
+sign-off power spread evenly along its pins, and fails above the top's
+share. With one strap pair every 10 um it gave 3.08% at the north
+partitions' north edge, 27 um beyond the last VDD row; with a pair every
+5 um, 1.54% (run stash_slice_ir_1).
 
 7.7 Threshold voltage
 ---------------------
@@ -956,7 +969,11 @@ The results are those of the RTL with ``WAYS`` = 10 in the simulator (run
 bench_1, with the checks added since). The twelve runs together take about
 10 to 13 s of simulation. At power-on the testbench drives both resets high
 at time zero and low 1 ps later, so that every asynchronously reset register
-sees the edge from any start value.
+sees the edge from any start value. The RTL's own assertions are off until
+both resets have been low for 20 fabric cycles: before its first reset a
+partition's registered reset is itself a power-up value, and the gate-level
+runs of the top from random and all-ones starts fired the partitions'
+assertions at the first clock edge (run stash_slice_gatesim_1).
 
 11.2 Protocol models
 --------------------
