@@ -27,8 +27,8 @@ set port_buffers [buffer_ports $port_buffer_cell $port_buffer_pattern $port_buff
 puts "port buffers: $port_buffers"
 
 # An output driven by logic rather than a buffer (ahb_hreadyout by an AO21,
-# which the top's logic also reads, and the last flop of chain 8) moves to a
-# net of its own behind a new buffer, while the logic keeps the old net, so
+# which the top's logic also reads, and the last flop of chain 8) gets a new
+# buffer in front of its port, and the logic moves to a net of its own, so
 # that nothing but that buffer meets the port.
 proc buffer_logic_outputs {buffer_cell skip_pattern inset} {
   set block [ord::get_db_block]
@@ -51,16 +51,20 @@ proc buffer_logic_outputs {buffer_cell skip_pattern inset} {
     if {!$logic} {
       continue
     }
-    set name     [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port keeps its net and name; the driver and the logic's loads
+    # move to a new net, which the buffer reads.
+    set name      [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set logic_net [odb::dbNet_create $block port_logic_$name]
+    set buffer    [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $net
+        $iterm connect $logic_net
       } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $port_net
+        $iterm connect $net
       }
     }
     set pin_box [$bterm getBBox]
