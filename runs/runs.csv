@@ -75,3 +75,7 @@ stash_slice_route_3,stash_slice,eco,10,2.7,0.0,8.0,0,0,10895.2,88855,10400,4
 filter_part_signoff_1,filter_part,sign-off (whole run; SIGNOFF PASS),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
 flat_1,both,flat timing SS FF func scan (clock: insertion 574.9 ps SS, skew 34.6 ps SS and 54.8 ps FF),10,6.7,0.0,7.7,0,0,,,,
 stash_slice_signoff_1,stash_slice,sign-off (whole run; gatesim electrical ir fail),10,,,,0,,,,10400,4
+stash_slice_route_4,stash_slice,global route,10,-29.1,-410.5,-4.5,0,,9488.2,74681,10400,4
+stash_slice_route_4,stash_slice,global route repair,10,-2.9,-14.0,11.2,0,,10947.6,89575,10400,4
+stash_slice_route_4,stash_slice,detailed route,10,8.2,0.0,12.8,0,0,10947.6,89575,10400,4
+stash_slice_route_4,stash_slice,eco,10,7.5,0.0,7.9,0,0,11081.4,91311,10400,4
