@@ -1092,12 +1092,15 @@ coverage", section 3).
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``
-(run ``filter_part_signoff_1``). The top is not signed off. Its whole run
-passes slack at every corner and mode, equivalence, LVS, bench, mutants,
-coverage, crossings, power and the layout checks that had reported, and
-fails gate-level simulation at time zero, four slew pins and one port
-buffer, and the static drop (13.1% against 2%); all three stand in
-``signoff/pending`` (run ``stash_slice_signoff_1``). Flat timing over both
+(run ``filter_part_signoff_1``). The top is not signed off, and no whole
+run of its sign-off has ended yet. The first (run ``stash_slice_signoff_1``)
+failed gate-level simulation at time zero, four slew pins, one port buffer
+and the static drop (13.1% against 2%). The layout of run
+``stash_slice_route_4`` answers each (runs ``stash_slice_gatesim_1`` and
+``stash_slice_ir_1``), and its whole run (``stash_slice_signoff_2``) had not
+ended when this was written. The drop check's figure at the partitions
+stands in ``signoff/pending`` as a tool fault, with the project's drop
+script in its place (section 7.6). Flat timing over both
 levels meets setup and hold at SS and FF in both modes, and insertion and
 skew over both levels are within their limits (run ``flat_1``). The scan shift
 simulation passes on every chain of both routed levels.
