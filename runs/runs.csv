@@ -79,3 +79,4 @@ stash_slice_route_4,stash_slice,global route,10,-29.1,-410.5,-4.5,0,,9488.2,7468
 stash_slice_route_4,stash_slice,global route repair,10,-2.9,-14.0,11.2,0,,10947.6,89575,10400,4
 stash_slice_route_4,stash_slice,detailed route,10,8.2,0.0,12.8,0,0,10947.6,89575,10400,4
 stash_slice_route_4,stash_slice,eco,10,7.5,0.0,7.9,0,0,11081.4,91311,10400,4
+stash_slice_signoff_2,stash_slice,sign-off (whole run; not ended at the record: 13 checks passed),10,,,,0,,,,10400,4

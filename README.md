@@ -88,8 +88,8 @@ their router and equivalence checks, the floorplan checks, the early
 sign-off of both placed layouts, the feed point check, the project's drop
 script on the routed top and its self-test, the self-tests of the
 project's own checks, the SLVT share and the partition's scan shift. It
-finished in 31 minutes on 15 cores from an empty build folder with an empty
-HOME (commit 1f81e18). `make signoff` runs the whole sign-off of both levels and
+finished in 37 minutes on 15 cores, beside a sign-off run of 10 cores, from
+an empty build folder with an empty HOME (commit 6e40e56). `make signoff` runs the whole sign-off of both levels and
 the project's own checks of the final layouts (scan shift, flat timing,
 clock insertion and skew, SLVT share, the top's drop). `make model` runs the two protocol
 models, outside CI.
