@@ -30,18 +30,73 @@ read_routed_constraints $func_sdc scan_en
 # ---------------------------------------------------------------------------
 # Nothing to mend
 # ---------------------------------------------------------------------------
-# The routed database passes through unchanged when setup, hold, slew and
-# load are met at every corner.
+# Sign-off wants a buffer between each port and the logic. Repair at global
+# route remapped an XOR onto the input br_hint_header[0] (run
+# stash_slice_signoff_3), so the ECO finds each port net that a cell other
+# than a buffer drives or reads, and counts it as a miss.
+proc port_logic_pins {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![regexp $pattern $cell] && ![string match TIE* $cell]} {
+        lappend found [list [$bterm getName] [$net getName] \
+          "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$iterm isOutputSignal]]
+      }
+    }
+  }
+  return $found
+}
+
+# A port net driven by logic gets a buffer after its driver first; then the
+# logic that reads a port net gets a buffer of its own before its pins, one
+# for each port.
+proc buffer_port_logic {pattern buffer_cell} {
+  set count 0
+  foreach item [port_logic_pins $pattern] {
+    lassign $item port net_name pin is_driver
+    if {$is_driver} {
+      insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell \
+        -buffer_name port_drive -net_name port_drive_net
+      puts "eco: buffer after the driver $pin of port $port"
+      incr count
+    }
+  }
+  set loads [dict create]
+  foreach item [port_logic_pins $pattern] {
+    lassign $item port net_name pin is_driver
+    if {!$is_driver} {
+      dict lappend loads $port $pin
+    }
+  }
+  dict for {port pins} $loads {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer_cell \
+      -buffer_name port_load -net_name port_load_net
+    puts "eco: buffer before [join $pins {, }] on port $port"
+    incr count
+  }
+  return $count
+}
+
 proc electrical_misses {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
+
+# The routed database passes through unchanged when setup, hold, slew and
+# load are met at every corner and no port meets logic.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses before the ECO" \
-  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] [electrical_misses]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew or load misses, %d port pins on logic before the ECO" \
+  [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] [electrical_misses] \
+  [llength [port_logic_pins $port_buffer_pattern]]]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && [electrical_misses] == 0} {
-  report_stage $stage_dir eco {eco_changes 0}
+if {$setup_slack >= 0 && $hold_slack >= 0 && [electrical_misses] == 0 &&
+    [llength [port_logic_pins $port_buffer_pattern]] == 0} {
+  report_stage $stage_dir eco {eco_changes 0 port_logic 0}
   file copy -force $source_db $stage_dir/eco.odb
   exit
 }
@@ -103,6 +158,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       -buffer_name eco_hold -net_name eco_hold_net
     puts "eco round $round: hold buffer before $end_pin"
   }
+  # Ports last, so that no repair of this round puts logic back on them
+  buffer_port_logic $port_buffer_pattern $port_buffer_cell
   detailed_placement
   check_placement
 
@@ -157,10 +214,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_spef $stage_dir/eco.spef
   read_spef $stage_dir/eco.spef
   read_routed_constraints $func_sdc scan_en
-  puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses" $round \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [electrical_misses]]
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [electrical_misses] == 0} {
+  set port_misses [llength [port_logic_pins $port_buffer_pattern]]
+  puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d slew or load misses, %d port pins on logic" \
+    $round [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [electrical_misses] $port_misses]
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [electrical_misses] == 0 &&
+      $port_misses == 0} {
     break
   }
 }
@@ -172,4 +231,5 @@ flow_hook eco_end
 report_stage $stage_dir eco [dict create \
   eco_rounds  [expr {min($round, $eco_rounds)}] \
   eco_changes $changes \
+  port_logic  [llength [port_logic_pins $port_buffer_pattern]] \
   drc_count   $drc_total]
