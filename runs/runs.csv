@@ -80,3 +80,5 @@ stash_slice_route_4,stash_slice,global route repair,10,-2.9,-14.0,11.2,0,,10947.
 stash_slice_route_4,stash_slice,detailed route,10,8.2,0.0,12.8,0,0,10947.6,89575,10400,4
 stash_slice_route_4,stash_slice,eco,10,7.5,0.0,7.9,0,0,11081.4,91311,10400,4
 stash_slice_signoff_2,stash_slice,sign-off (whole run; not ended at the record: 13 checks passed),10,,,,0,,,,10400,4
+stash_slice_route_5,stash_slice,eco,10,7.5,0.0,7.7,0,0,11081.7,91316,10400,4
+flat_2,both,flat timing SS FF func scan (clock: insertion 587.7 ps SS, skew 52.8 ps SS and 41.4 ps FF; scan shift 10 chains pass),10,10.6,0.0,6.8,0,0,,,,
