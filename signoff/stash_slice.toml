@@ -3,7 +3,10 @@
 # ===========================================================================
 include = "signoff/stash_slice.limits.toml"
 design  = "design.json"
-patience = 3.0
+# The functional-mode audit at SS times each of the 1,390 ports in two
+# passes, and had not finished after 180 minutes at patience 3 (run
+# stash_slice_signoff_3, about 4.5 hours estimated from its progress).
+patience = 8.0
 
 # The layout stage whose DEF is judged: final, or an earlier one by -D
 [vars]
