@@ -1092,15 +1092,25 @@ coverage", section 3).
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``
-(run ``filter_part_signoff_1``). The top is not signed off, and no whole
-run of its sign-off has ended yet. The first (run ``stash_slice_signoff_1``)
-failed gate-level simulation at time zero, four slew pins, one port buffer
-and the static drop (13.1% against 2%). The layout of run
-``stash_slice_route_4`` answers each (runs ``stash_slice_gatesim_1`` and
-``stash_slice_ir_1``), and its whole run (``stash_slice_signoff_2``) had not
-ended when this was written. The drop check's figure at the partitions
+(run ``filter_part_signoff_1``). The top is not signed off. Its first
+whole run to end (run ``stash_slice_signoff_3``, on the layout of run
+``stash_slice_route_4``) ends in SIGNOFF FAIL with 23 checks passed: slack
+at every corner and mode (setup +9.58 ps, hold +7.13 ps), gate-level
+simulation, LVS, DRC, routing, power and the rest. Four checks (clocks,
+sdc, constrained, exceptions) stopped on a time-out: the functional-mode
+audit at SS, which they share, times each of the 1,390 ports in two passes
+and had not finished after 180 minutes. The configuration now gives the
+command more time, and the four stand in ``signoff/pending`` until a whole
+run ends with them; the early sign-off of the placed top passes sdc,
+constrained and exceptions in CI. One port (``br_hint_header[0]``) met
+logic without a buffer; the final layout (run ``stash_slice_route_5``)
+buffers it, and the electrical check passes there (13 of 13). A whole run
+on the final layout (``stash_slice_signoff_4``) was ended by the machine's
+out-of-memory killer after 71 minutes; the checks it had reported passed,
+bar the drop and the electrical check, which failed only because its open
+row no longer matched a miss (the row is now removed). The drop check's figure at the partitions (3.86% and 3.05%)
 stands in ``signoff/pending`` as a tool fault, with the project's drop
-script in its place (section 7.6). Flat timing over both
-levels meets setup and hold at SS and FF in both modes, and insertion and
-skew over both levels are within their limits (run ``flat_1``). The scan shift
-simulation passes on every chain of both routed levels.
+script in its place (section 7.6). Flat timing over both levels meets setup
+and hold at SS and FF in both modes, and insertion and skew over both
+levels are within their limits (run ``flat_2``, on the final layout). The
+scan shift simulation passes on every chain of both routed levels.

@@ -82,3 +82,5 @@ stash_slice_route_4,stash_slice,eco,10,7.5,0.0,7.9,0,0,11081.4,91311,10400,4
 stash_slice_signoff_2,stash_slice,sign-off (whole run; not ended at the record: 13 checks passed),10,,,,0,,,,10400,4
 stash_slice_route_5,stash_slice,eco,10,7.5,0.0,7.7,0,0,11081.7,91316,10400,4
 flat_2,both,flat timing SS FF func scan (clock: insertion 587.7 ps SS, skew 52.8 ps SS and 41.4 ps FF; scan shift 10 chains pass),10,10.6,0.0,6.8,0,0,,,,
+stash_slice_signoff_3,stash_slice,sign-off (whole run ended; FAIL: clocks sdc constrained exceptions timed out; open: ir electrical),10,9.6,0.0,7.1,0,0,10747.7,,10400,4
+stash_slice_signoff_4,stash_slice,sign-off (stopped by out-of-memory after 71 min; electrical 13 of 13 by --only run on route_5),10,,,,0,,,,10400,4

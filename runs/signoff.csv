@@ -14,3 +14,15 @@ filter_part,setup_slack_ns,0.000838
 filter_part,synth_cells,26571
 filter_part,timed_endpoints,23170
 filter_part,wire_length_um,328076
+stash_slice,bench_hint_rate_pct,99
+stash_slice,bench_stash_latency_cycles,9
+stash_slice,bench_update_rate_pct,100
+stash_slice,cell_area_um2,10747.7
+stash_slice,core_area_um2,165039
+stash_slice,die_area_um2,166805
+stash_slice,hold_slack_ns,0.007133
+stash_slice,period_ns,0.833
+stash_slice,power_mw,545.427
+stash_slice,setup_slack_ns,0.009581
+stash_slice,synth_cells,52258
+stash_slice,wire_length_um,1.08851e+06

@@ -69,3 +69,7 @@ Cell area 11,081.7 um2 (11,081.4 in run stash_slice_route_4), utilization
 79.2%. The finish stage reports the same setup and hold, no router
 violation and no wiring fault. The layout picture
 ``doc/images/stash_slice_routed.png`` is of this run.
+
+The project's drop script (``make top-drop``) on this layout passes at
+1.537% (VDD, at the north partitions' north edge) and 0.732% (VSS), as on
+the layout of run stash_slice_route_4.

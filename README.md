@@ -23,8 +23,9 @@ violation, and streamed to GDS, the top with the partition GDS merged. The
 die is 376.704 x 442.800 um. The partition meets setup by 0.8 ps and hold by
 1.2 ps in sign-off's slack check at the worst of SS, FF and TT (run
 `filter_part_clock_2`). The routed top meets setup by 7.5 ps and hold by
-7.9 ps in the flow after its timing ECO at the same corners (run
-`stash_slice_route_4`). The routed netlists of both levels prove equal to
+7.7 ps in the flow after its timing ECO at the same corners (run
+`stash_slice_route_5`), and sign-off's slack check passes at every corner
+and mode. The routed netlists of both levels prove equal to
 their RTL, the top's with the partitions as black boxes. The locked planned
 cell counts are twice the requirements' estimates, which is listed as
 `limits_cells`. Known misses stand in `signoff/pending` with their figures.
@@ -33,24 +34,34 @@ cell counts are twice the requirements' estimates, which is listed as
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 with 27 checks passed, and its figures are recorded in `runs/signoff.csv`
-(run `filter_part_signoff_1`). The top is not signed off: no whole run of
-its sign-off has ended yet. The first (run `stash_slice_signoff_1`, on the
-layout of run `stash_slice_route_3`) failed gate-level simulation at time
-zero, four slew pins, one port buffer and the static drop (13.1% against
-2%). The layout of run `stash_slice_route_4` answers each: the bench starts
-the design's assertions after the first reset (gate-level 24 of 24, run
-`stash_slice_gatesim_1`), the ECO repairs slew on the routed wires, logic
-outputs get their own buffer, and the M7 straps stand twice as dense. Its
-whole run (`stash_slice_signoff_2`) had not ended when this was written; the
-checks that had reported are in its record. Sign-off's drop check ties a
-hardened partition's current to the middle of each of its pins, which is
-listed as a tool fault (`stash_slice:ir`, 4.0% and 5.9% on the earlier
-layout); the project's drop script stands in for the partitions' part and
-gives 1.54% (VDD) and 0.73% (VSS) against 2% (run `stash_slice_ir_1`).
-Flat timing over both levels meets setup and hold at SS and FF in both
-modes, and insertion and skew over both levels are within their limits (run
-`flat_1`, on the earlier top layout). The scan shift simulation passes on
-every chain of both routed levels (the top's on the earlier layout).
+(run `filter_part_signoff_1`). The top is not signed off. Its first
+whole run to end (`stash_slice_signoff_3`, on the layout of run
+`stash_slice_route_4`) gives SIGNOFF FAIL with 23 checks passed, among them
+slack at every corner and mode (setup +9.58 ps, hold +7.13 ps), gate-level
+simulation, LVS, DRC, routing and power (545.4 mW); its figures are in
+`runs/signoff.csv`. What it left:
+
+- clocks, sdc, constrained and exceptions stopped on a time-out: the
+  functional-mode audit at SS, which they share, had not finished after
+  180 minutes. The configuration now allows more (patience 8), and the
+  four stand in `signoff/pending` until a whole run ends with them. The
+  early sign-off of the placed top passes sdc, constrained and exceptions
+  in CI.
+- One input, `br_hint_header[0]`, met logic without a buffer. The ECO now
+  buffers logic on port nets (run `stash_slice_route_5`, the final layout),
+  where the electrical check passes 13 of 13.
+- Sign-off's drop check ties a hardened partition's current to the middle
+  of each of its pins, which is listed as a tool fault (`stash_slice:ir`,
+  3.86% and 3.05% against 2%); the project's drop script stands in for the
+  partitions' part and gives 1.54% (VDD) and 0.73% (VSS) on the final
+  layout (runs `stash_slice_ir_1`, `stash_slice_route_5`).
+
+A whole run on the final layout (`stash_slice_signoff_4`) was ended by the
+machine's out-of-memory killer after 71 minutes; the checks it had reported
+are in its record. Flat timing over both levels meets setup and hold at SS
+and FF in both modes, insertion and skew over both levels are within their
+limits, and the scan shift simulation passes on every chain of both routed
+levels (run `flat_2`, on the final layout).
 
 ## Targets and results
 
@@ -60,19 +71,19 @@ both levels come from the sign-off runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition: setup +0.8 ps and hold +1.2 ps in sign-off's slack check (worst of SS, FF, TT). Top: setup +7.5 ps and hold +7.9 ps in the flow after the ECO (worst of SS, FF, TT) | `filter_part_clock_2`, `stash_slice_route_4` |
+| Mesh clock, SS 0.63 V 100 C | 833 ps | Partition: setup +0.8 ps and hold +1.2 ps in sign-off's slack check (worst of SS, FF, TT). Top: setup +7.5 ps and hold +7.7 ps in the flow after the ECO (worst of SS, FF, TT); sign-off's slack check passes 42 of 42 (every corner and mode). Flat over both levels: setup +10.64 ps (SS), hold +6.77 ps (FF) | `filter_part_clock_2`, `stash_slice_route_5`, `stash_slice_signoff_4`, `flat_2` |
 | Hint throughput | 99 per 100 cycles | 99 (hints), 100 (updates), full filter | testbench run `workload` |
 | Latency, hint to stash | at most 9 cycles | 9 | testbench run `latency` |
 | Testbench, mutants | 26 of 30, 14 of 20 in control logic | All 12 runs pass. Mutants caught: partition 28 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | `bench_1`, sign-off mutants check |
 | Coverage | 90% of lines and of branches | 982 of 985 lines, 348 of 349 branches (99.7%) | sign-off coverage check |
 | Partition utilization | 62% | 62% at floorplan, 64.9% after repair | `filter_part_clock_2` |
-| Channels between partitions | at most 12 um | 11.98 um between the columns, 12.00 um between the rows | `stash_slice_route_4` |
-| Aspect | at most 1.2 | 1.175 (376.7 x 442.8 um) | `stash_slice_route_4` |
-| Clock insertion from the corner pin | at most 645 ps | 540.3 to 574.9 ps at SS and 312.9 to 367.6 ps at FF over both levels, every register and SRAM clock pin (partition's own tree 212 to 240 ps at SS) | `flat_1` |
-| Clock skew over both levels | at most 120 ps | 34.6 ps at SS, 54.8 ps at FF | `flat_1` |
+| Channels between partitions | at most 12 um | 11.98 um between the columns, 12.00 um between the rows | `stash_slice_route_4` (floorplan of `stash_slice_route_5`) |
+| Aspect | at most 1.2 | 1.175 (376.7 x 442.8 um) | `stash_slice_route_4` (floorplan of `stash_slice_route_5`) |
+| Clock insertion from the corner pin | at most 645 ps | 534.9 to 587.7 ps at SS and 322.0 to 363.4 ps at FF over both levels, every register and SRAM clock pin (partition's own tree 212 to 240 ps at SS) | `flat_2` |
+| Clock skew over both levels | at most 120 ps | 52.8 ps at SS, 41.4 ps at FF | `flat_2` |
 | SLVT share | at most 32% | 0% (the flow reads RVT and LVT only) | `filter_part_synth_1` |
-| Static IR drop | 1% partition, 2% top | Partition 0.62% (VDD) and 0.63% (VSS) at its pins. Top, partitions' part by the project's drop script: 1.54% (VDD) and 0.73% (VSS); sign-off's check reads 4.0% and 5.9% on the earlier layout, with each partition's current tied to the middle of its pins (open, tool fault) | `filter_part_signoff_1`, `stash_slice_ir_1` |
-| Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 91,311 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_4` |
+| Static IR drop | 1% partition, 2% top | Partition 0.62% (VDD) and 0.63% (VSS) at its pins. Top, partitions' part by the project's drop script: 1.54% (VDD) and 0.73% (VSS) on the final layout; sign-off's check reads 3.86% (VDD) and 3.05% (VSS), with each partition's current tied to the middle of its pins (open, tool fault) | `filter_part_signoff_1`, `stash_slice_ir_1`, `stash_slice_route_5`, `stash_slice_signoff_4` |
+| Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 91,316 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_5` |
 | SRAMs | 60 planned | 76 (9 a bank at 10 ways, 4 line buffer) | `filter_part_synth_1` |
 
 ## Building and testing
@@ -88,8 +99,8 @@ their router and equivalence checks, the floorplan checks, the early
 sign-off of both placed layouts, the feed point check, the project's drop
 script on the routed top and its self-test, the self-tests of the
 project's own checks, the SLVT share and the partition's scan shift. It
-finished in 37 minutes on 15 cores, beside a sign-off run of 10 cores, from
-an empty build folder with an empty HOME (commit 6e40e56). `make signoff` runs the whole sign-off of both levels and
+finished in 36 minutes on 15 cores, beside two sign-off runs, from
+an empty build folder with an empty HOME (commit 45846b7). `make signoff` runs the whole sign-off of both levels and
 the project's own checks of the final layouts (scan shift, flat timing,
 clock insertion and skew, SLVT share, the top's drop). `make model` runs the two protocol
 models, outside CI.
