@@ -1104,7 +1104,8 @@ command more time, and the four stand in ``signoff/pending`` until a whole
 run ends with them; the early sign-off of the placed top passes sdc,
 constrained and exceptions in CI. One port (``br_hint_header[0]``) met
 logic without a buffer; the final layout (run ``stash_slice_route_5``)
-buffers it, and the electrical check passes there (13 of 13). A whole run
+buffers it, and the electrical (13 of 13) and routing (6 of 6) checks
+pass there. A whole run
 on the final layout (``stash_slice_signoff_4``) was ended by the machine's
 out-of-memory killer after 71 minutes; the checks it had reported passed,
 bar the drop and the electrical check, which failed only because its open

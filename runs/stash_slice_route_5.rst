@@ -73,3 +73,9 @@ violation and no wiring fault. The layout picture
 The project's drop script (``make top-drop``) on this layout passes at
 1.537% (VDD, at the north partitions' north edge) and 0.732% (VSS), as on
 the layout of run stash_slice_route_4.
+
+Sign-off's routing check on this layout (``signoff run
+signoff/stash_slice.toml --only routing,drc -j 7``, out
+``build/signoff/stash_slice_rd5``) passes 6 of 6; its electrical check
+passes 13 of 13 (out ``build/signoff/stash_slice_el5``, with the row
+``stash_slice:electrical`` removed).

@@ -49,7 +49,7 @@ simulation, LVS, DRC, routing and power (545.4 mW); its figures are in
   in CI.
 - One input, `br_hint_header[0]`, met logic without a buffer. The ECO now
   buffers logic on port nets (run `stash_slice_route_5`, the final layout),
-  where the electrical check passes 13 of 13.
+  where the electrical check passes 13 of 13 and the routing check 6 of 6.
 - Sign-off's drop check ties a hardened partition's current to the middle
   of each of its pins, which is listed as a tool fault (`stash_slice:ir`,
   3.86% and 3.05% against 2%); the project's drop script stands in for the
@@ -99,8 +99,8 @@ their router and equivalence checks, the floorplan checks, the early
 sign-off of both placed layouts, the feed point check, the project's drop
 script on the routed top and its self-test, the self-tests of the
 project's own checks, the SLVT share and the partition's scan shift. It
-finished in 36 minutes on 15 cores, beside two sign-off runs, from
-an empty build folder with an empty HOME (commit 45846b7). `make signoff` runs the whole sign-off of both levels and
+finished in 34 minutes on 15 cores, beside a sign-off run of 7 cores,
+from an empty build folder with an empty HOME (commit 18a4360). `make signoff` runs the whole sign-off of both levels and
 the project's own checks of the final layouts (scan shift, flat timing,
 clock insertion and skew, SLVT share, the top's drop). `make model` runs the two protocol
 models, outside CI.
