@@ -76,6 +76,7 @@ the layout of run stash_slice_route_4.
 
 Sign-off's routing check on this layout (``signoff run
 signoff/stash_slice.toml --only routing,drc -j 7``, out
-``build/signoff/stash_slice_rd5``) passes 6 of 6; its electrical check
+``build/signoff/stash_slice_rd5``) passes 6 of 6. The same run's drc check was stopped after 138 of its
+342 windows, before the session's end, and gave no verdict. The electrical check
 passes 13 of 13 (out ``build/signoff/stash_slice_el5``, with the row
 ``stash_slice:electrical`` removed).
