@@ -26,3 +26,9 @@ name = "*"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze: 168.26 x 168.48 um, at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28345.0
+max = 28355.0

@@ -75,3 +75,10 @@ min = 99.0
 [[goal]]
 figure = "bench_stash_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 376.704 x 442.800 um, from the partitions at
+# 62% utilization, 12 um channels and the band
+[[goal]]
+figure = "die_area_um2"
+min = 166800.0
+max = 166810.0

@@ -40,13 +40,17 @@ set sram_height [expr {double([$sram_first getHeight]) / $dbu}]
 set tap_master_cell [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap_master_cell getWidth]) * [$tap_master_cell getHeight] / ($dbu * $dbu)}]
 
-# A row holds a tap every tap distance and an end cap at each end. The side
-# follows from the areas in a few rounds, since taps grow with the side.
-set side [expr {sqrt(($cell_area + $sram_area) / $target_utilization)}]
-for {set round 0} {$round < 4} {incr round} {
-  set rows [expr {$side / $row_height}]
-  set taps [expr {$rows * ($side / $tap_distance + 2)}]
-  set side [expr {sqrt(($cell_area + $sram_area + $taps * $tap_area) / $target_utilization)}]
+# The outline was fixed at RTL freeze from 62% utilization of the frozen
+# netlist, so a later netlist must fit it rather than move it. A row holds
+# a tap every tap distance and an end cap at each end.
+set core_width  166.104
+set core_height 166.320
+set rows [expr {$core_height / $row_height}]
+set taps [expr {$rows * ($core_width / $tap_distance + 2)}]
+set utilization [expr {($cell_area + $sram_area + $taps * $tap_area) / ($core_width * $core_height)}]
+if {$utilization > $target_utilization} {
+  error [format "netlist needs %.1f%% of the fixed outline, over the planned %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
 # SRAM columns by bank
@@ -66,15 +70,13 @@ set columns    [expr {($bank_srams + $sram_column_depth - 1) / $sram_column_dept
 
 # Logic channels lie where pin edges face each other: one for each facing
 # pair in a half, and one in the middle when the innermost columns face it.
-# The side grows if a channel would be too narrow or if the tallest column
-# would leave no room for the port band.
 set channels   [expr {2 * ($columns / 2) + $columns % 2}]
 set min_width  [expr {2 * $columns * $sram_width + $channels * $logic_channel_min}]
 set min_height [expr {$sram_column_depth * $sram_height + $logic_channel_min}]
-set side [expr {max($side, $min_width, $min_height)}]
+if {$core_width < $min_width || $core_height < $min_height} {
+  error [format "SRAM columns need %.3f x %.3f um, more than the fixed core" $min_width $min_height]
+}
 
-set core_width  [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -62,23 +62,22 @@ set buffer_cell      [[lindex $buffers 0] getMaster]
 set buffer_width     [microns [$buffer_cell getWidth]]
 set buffer_height    [microns [$buffer_cell getHeight]]
 
-# The band takes the top's cells and the line buffer with its halos at the
-# band utilization. Side strips widen the die, one micron at a time, until
-# the aspect ratio is within its limit.
+# The outline was fixed at RTL freeze: the partitions, the channels, side
+# strips of 13 um for the aspect ratio, and a band that holds the top's
+# cells and the line buffer with its halos at the band utilization. A later
+# netlist must fit the band rather than move the outline.
 set cell_area  [area_of $cells]
 set buffer_footprint [expr {4 * ($buffer_width + 2 * $buffer_halo) * ($buffer_height + 2 * $buffer_halo)}]
 set block_width  [expr {2 * $partition_width + $channel_width}]
 set block_height [expr {2 * $partition_height + $channel_width}]
-set side_strip 0.0
-while {1} {
-  set core_width  [expr {ceil(($block_width + 2 * $side_strip) / $site_width) * $site_width}]
-  set band_height [expr {($cell_area + $buffer_footprint) / ($band_utilization * $core_width)}]
-  set band_height [expr {ceil(max($band_height, $band_min_height) / $row_height) * $row_height}]
-  set core_height [expr {ceil(($block_height + $band_height) / $row_height) * $row_height}]
-  if {($core_height + 2 * $core_margin) <= $max_aspect * ($core_width + 2 * $core_margin)} {
-    break
-  }
-  set side_strip [expr {$side_strip + 1.0}]
+set core_width  374.544
+set core_height 440.640
+set side_strip  [expr {($core_width - $block_width) / 2}]
+set band_height [expr {$core_height - $block_height}]
+set band_needed [expr {($cell_area + $buffer_footprint) / ($band_utilization * $core_width)}]
+if {$side_strip < 0 || $band_height < max($band_needed, $band_min_height)} {
+  error [format "the fixed core of %.3f x %.3f um holds no %.3f um block with a %.2f um band" \
+    $core_width $core_height $block_width [expr {max($band_needed, $band_min_height)}]]
 }
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
