@@ -45,6 +45,12 @@ nothing was added to reach a size.
 | Line buffer SRAMs        | 4              | 4              | stash_slice_clock_1  |
 +--------------------------+----------------+----------------+----------------------+
 
+Trial synthesis corrects the planned sizes. The design is planned at
+26,683 cells in each partition at ten ways, about 51,700 cells at the top
+and 76 SRAMs (72 in the filter banks and 4 in the line buffer) in place of
+the 60 first planned. The locked limits keep the first plan's ceilings of
+124,000 and 64,000 cells, and both levels stay under them.
+
 After layout and before fill, the partition holds 38,962 cells (5,296.7 um2,
 5,011 flip-flops, 18 SRAMs, run filter_part_clock_2) and the top 88,855 cells
 (10,895 um2, 10,400 flip-flops, 4 SRAMs, run stash_slice_route_3).

@@ -26,9 +26,9 @@ die is 376.704 x 442.800 um. The partition meets setup by 0.8 ps and hold by
 7.7 ps in the flow after its timing ECO at the same corners (run
 `stash_slice_route_5`), and sign-off's slack check passes at every corner
 and mode. The routed netlists of both levels prove equal to
-their RTL, the top's with the partitions as black boxes. The locked planned
-cell counts are twice the requirements' estimates, which is listed as
-`limits_cells`. Known misses stand in `signoff/pending` with their figures.
+their RTL, the top's with the partitions as black boxes. Trial synthesis
+corrected the planned sizes to 26,683 cells a partition, about 51,700 at the
+top and 76 SRAMs. Known misses stand in `signoff/pending` with their figures.
 
 ### Sign-off
 
@@ -83,7 +83,7 @@ both levels come from the sign-off runs.
 | Clock skew over both levels | at most 120 ps | 52.8 ps at SS, 41.4 ps at FF | `flat_2` |
 | SLVT share | at most 32% | 0% (the flow reads RVT and LVT only) | `filter_part_synth_1` |
 | Static IR drop | 1% partition, 2% top | Partition 0.62% (VDD) and 0.63% (VSS) at its pins. Top, partitions' part by the project's drop script: 1.54% (VDD) and 0.73% (VSS) on the final layout; sign-off's check reads 3.86% (VDD) and 3.05% (VSS), with each partition's current tied to the middle of its pins (open, tool fault) | `filter_part_signoff_1`, `stash_slice_ir_1`, `stash_slice_route_5`, `stash_slice_signoff_4` |
-| Cells | about 62,000 a partition, 32,000 top | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 91,316 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_5` |
+| Cells | about 62,000 a partition, 32,000 top, 60 SRAMs; corrected from trial synthesis to 26,683, about 51,700 and 76 SRAMs | 26,683 a partition (10 ways) and 51,751 top, synthesized. 38,962 and 91,316 after layout, before fill | `filter_part_synth_1`, `filter_part_clock_2`, `stash_slice_route_5` |
 | SRAMs | 60 planned | 76 (9 a bank at 10 ways, 4 line buffer) | `filter_part_synth_1` |
 
 ## Building and testing
