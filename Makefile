@@ -62,6 +62,7 @@ include flow/filter_part/filter_part.mk
 include flow/stash_slice/stash_slice.mk
 include flow/scan.mk
 include flow/flat.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # ---------------------------------------------------------------------------
