@@ -22,36 +22,190 @@ addresses from it. Hints and updates sent to a slice must map to it. The
 slice does not check this, and an address of another slice aliases one of its
 own lines.
 
-2. Mesh side
-============
+Figures in these notes name the run that gave them (records in ``runs/``).
+A figure that rests on the partition's timing abstract or on the SRAMs'
+typical-only timing and power models is marked as an estimate.
 
-2.1 Rules
----------
+2. Outline and pins
+===================
 
-The slice relies on the following rules of the mesh stop and the cores
-(datasheet, section 4.6).
+2.1 Outline
+-----------
 
-1. Credits on each channel return whatever the other channels do.
-2. The mesh stop takes every acknowledge that a core sends, and forwards it
-   when it holds an acknowledge credit.
-3. A core that receives a stash for a line that it no longer holds passes the
-   data to the LLC.
-4. Stashes to one line take effect in the order in which the slice issued
-   them, including those that a core passes to the LLC.
-5. A core sends its evict for a line only after its own fill of that line, and
-   a core's updates for one line reach the slice in the order in which it sent
-   them.
+The slice is 376.704 um wide and 442.800 um tall (166,805 um2), a fixed
+outline held by the floorplan and by the sign-off limits. The four
+partitions lie in the north and the top-level logic in a band along the
+south edge. The derivation is given in "Whitney-SF stash slice:
+specification", section 9.
 
-The mesh stop invalidates the line in each core of each group named in
-``mesh_binv_sharers`` and then sends one acknowledge with the back-invalidation's
-ID.
+2.2 Pins by edge
+----------------
 
-2.2 Credits and queues
+Pins are placed by interface, as the next table shows. Every pin sits within
+92 um of the south end of the west and east edges, so the I/O bridge and the
+mesh stop meet the band and not the partitions.
+
++-------+--------------------------------+--------+--------------------------+-------------------+
+| Edge  | Interface                      | Pins   | Layers                   | Offsets (um)      |
++=======+================================+========+==========================+===================+
+| West  | I/O bridge, abutting           | 578    | M4 (333), M6 (245)       | 2.128 to 91.740   |
++-------+--------------------------------+--------+--------------------------+-------------------+
+| East  | Mesh stop, across a channel    | 698    | M4 (405), M6 (293)       | 2.128 to 91.740   |
++-------+--------------------------------+--------+--------------------------+-------------------+
+| South | Registers, slice number, scan, | 114    | M5 (62), M7 (52)         | 3.084 to 226.000  |
+|       | clocks, resets                 |        |                          |                   |
++-------+--------------------------------+--------+--------------------------+-------------------+
+
+Offsets run from the south end of the west and east edges and from the west
+end of the south edge, to the pin's centre. The order of every pin on each
+edge, with its layer and offset, is in ``doc/stash_slice_pin_order.txt``,
+which ``make handoff`` generates from the slice's final database.
+
+2.3 Routing layers
+------------------
+
+The slice uses M1 to M7. The partitions use M1 to M6, and the top routes
+its signals in the band and the channels on M1 to M7 and over the
+partitions on M7 only. M7 also carries the top's supply straps, which are its
+supply pins. The SoC may route over the slice on M8 and above.
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+``clk_mesh`` (1.2 GHz, 833 ps) enters on M5 at the south edge, 3.084 um from
+the southwest corner, where the mesh clock spine drops. The SoC must drive
+it from the spine there. ``clk_fabric`` (600 MHz, 1,666 ps) enters on M5 at
+22.524 um along the south edge. The two clocks are asynchronous to each
+other.
+
+3.2 Insertion and skew
 ----------------------
 
+The next table gives what the slice presents to the mesh clock spine: the
+derated arrival from the ``clk_mesh`` pin at every register and SRAM clock
+pin of both levels (29,987 pins) in functional mode, timed flat over both
+levels with their own parasitics (run flat_2, on the final layouts). The
+limit is 645 ps of insertion and 120 ps of skew.
+
++--------+------------------------+-------------------------+---------------+
+| Corner | Insertion, every pin   | Insertion, top's port   | Skew over     |
+|        | (ps)                   | registers (ps)          | both levels   |
++========+========================+=========================+===============+
+| SS     | 534.9 to 587.7         | 475.7 to 544.2          | 52.8 ps       |
++--------+------------------------+-------------------------+---------------+
+| FF     | 322.0 to 363.4         | 291.5 to 339.3          | 41.4 ps       |
++--------+------------------------+-------------------------+---------------+
+
+The port registers' range is the un-derated arrival that the slice's Liberty
+views carry at their ports (``make handoff``). The SoC's own OCV derates
+apply on top of it.
+
+4. Port budgets
+===============
+
+4.1 Slice edges
+---------------
+
+Each edge leaves the SoC side the share of the period in the next table,
+counted from the mean clock arrival at the slice's port registers. The
+neighbour's clock-to-output and wire on an input, and its wire and setup on an
+output, must fit within that share after the neighbour's own clock arrival
+is aligned to the slice's. The minimum delay outside is 0 ps on every port,
+so a neighbour clocked from the same spine needs no hold padding beyond its
+own.
+
++--------------------+----------------+--------------------+--------------------------------------------+
+| Edge and ports     | Clock          | Outside share      | Slice's share                              |
++====================+================+====================+============================================+
+| West (``br_*``)    | ``clk_mesh``   | 330 ps of 833 ps   | 503 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| East (``mesh_*``)  | ``clk_mesh``   | 420 ps of 833 ps   | 413 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| South (``ahb_*``)  | ``clk_fabric`` | 750 ps of 1,666 ps | 916 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| South (``scan_*``) | ``clk_mesh``,  | 250 ps of 833 ps   | Chain ends only; ``scan_in[9]`` counts 500 |
+| functional mode    | ``clk_fabric`` |                    | ps from the fabric registers               |
++--------------------+----------------+--------------------+--------------------------------------------+
+
+``rst_mesh_n``, ``rst_fabric_n`` and ``strap_slice_id`` are bounded to one mesh
+period from the pin and are not checked for hold, because they enter
+synchronizers or change only under reset (section 6). In scan mode both
+clocks run at 10 ns, and the tester takes 3 ns on each side of every port.
+
+4.2 Partition ports
+-------------------
+
+Each partition port's budget inside the partition and at the top, in both
+modes, is in ``doc/filter_part_port_budgets.txt``, generated by ``make
+handoff`` from the partition's constraints. In functional mode every input
+leaves 190 ps inside the partition and 643 ps at the top, every output 180
+ps inside and 653 ps at the top, and hold needs 0 ps outside.
+
+5. Supply
+=========
+
+The slice's supply pins are its M7 straps, which cover the whole die, a VDD
+and a VSS strap in every 5 um. The SoC must feed them from its own M8
+straps, which run east to west 40 um apart, counted from the slice's lower
+left corner: VDD at y = 40j + 10 um and VSS at y = 40j + 30 um, each joined
+by vias to every M7 strap of its net that it crosses. The slice's static
+drop was analysed with feed points at those crossings, so the figures below
+hold only for an SoC grid that crosses the slice on these rows.
+
+Of the 3% drop limit, the top is allowed 2.0% and each partition 1.0%. The
+drop in the SoC's grid above M7 is not part of that limit. The next table
+gives the measured drop.
+
++---------------------------+--------+--------+---------+----------------------------------+
+| Part of the grid          | Limit  | VDD    | VSS     | Run                              |
++===========================+========+========+=========+==================================+
+| Partition, to its pins    | 1.0%   | 0.62%  | 0.63%   | filter_part_signoff_1            |
++---------------------------+--------+--------+---------+----------------------------------+
+| Top, feed points to the   | 2.0%   | 1.54%  | 0.73%   | stash_slice_ir_1, on the layout  |
+| partitions' pins          |        |        |         | of stash_slice_route_5           |
++---------------------------+--------+--------+---------+----------------------------------+
+
+The top's figure comes from the project's drop script, with each
+partition's current spread along its supply pins. Sign-off's own drop check
+ties each partition's whole current to the middle of each pin and reads
+3.86% (VDD) and 3.05% (VSS); that miss stands open as a tool fault
+(``stash_slice:ir``).
+
+6. Resets and start-up
+======================
+
+6.1 Resets
+----------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in its own domain. The next table
+gives the minimum lengths. Both clocks must run while either reset is
+asserted. The datasheet sets no order between the two resets.
+
++------------------+--------+------------------------------------------+
+| Port             | Domain | Minimum asserted length                  |
++==================+========+==========================================+
+| ``rst_mesh_n``   | mesh   | 8 cycles of ``clk_fabric`` (13.4 ns)     |
++------------------+--------+------------------------------------------+
+| ``rst_fabric_n`` | fabric | 8 cycles of ``clk_fabric`` (13.4 ns)     |
++------------------+--------+------------------------------------------+
+
+``strap_slice_id`` must hold the slice's number whenever ``rst_mesh_n`` is
+high. It may change only while the mesh reset is asserted. Scan shift
+leaves the filter SRAMs undefined, so the slice must get a mesh reset after
+scan mode is left and before any functional traffic.
+
+6.2 Credit start-up
+-------------------
+
 The mesh stop must be reset with ``rst_mesh_n``, together with the slice.
-After that reset its credit counts and queues must be as the next table
-gives.
+After the mesh reset ends, the slice sweeps its filter for 256 mesh cycles
+and fetches its settings. It is then ready, pulses its initial credits and
+raises ``br_hint_ready``. The mesh stop's credit counts and queues after
+that reset must be as the next table gives.
 
 +--------------------------+--------------------------------------------+--------------------------------------------+
 | Channel                  | Mesh stop after a mesh reset               | Mesh stop must provide                     |
@@ -71,155 +225,154 @@ gives.
 |                          |                                            | port to the credit that it returns         |
 +--------------------------+--------------------------------------------+--------------------------------------------+
 
-2.3 Acknowledge latency
------------------------
+6.3 Mesh rules
+--------------
 
-The tracker is sized to sustain one hint and one update a cycle with
-acknowledges that arrive about 48 cycles after their back-invalidation. Each fill that meets a
-full set holds one of the 32 tracker entries until its acknowledge is taken.
-At a mean acknowledge latency of about 58 cycles the pool is used up when half
-the updates are fills into a full filter, and fills then wait in the slice.
+The slice relies on the following rules of the mesh stop and the cores
+(datasheet, section 4.6).
 
-3. Clocks, resets and straps
-============================
+1. Credits on each channel return whatever the other channels do.
+2. The mesh stop takes every acknowledge that a core sends, and forwards it
+   when it holds an acknowledge credit.
+3. A core that receives a stash for a line that it no longer holds passes the
+   data to the LLC.
+4. Stashes to one line take effect in the order in which the slice issued
+   them, including those that a core passes to the LLC.
+5. A core sends its evict for a line only after its own fill of that line, and
+   a core's updates for one line reach the slice in the order in which it sent
+   them.
 
-``clk_mesh`` (1.2 GHz) and ``clk_fabric`` (600 MHz) are asynchronous to each
-other, and both must run while either reset is asserted. Each reset must stay
-asserted for at least 8 cycles of ``clk_fabric`` (13.4 ns). After the mesh reset
-ends, the slice sweeps its filter for 256 mesh cycles and fetches its
-settings. It is then ready, pulses its initial credits and raises
-``br_hint_ready``.
+The mesh stop invalidates the line in each core of each group named in
+``mesh_binv_sharers`` and then sends one acknowledge with the
+back-invalidation's ID. The tracker sustains one hint and one update a
+cycle with acknowledges that arrive about 48 cycles after their
+back-invalidation. At a mean acknowledge latency of about 58 cycles its 32
+entries are used up when half the updates are fills into a full filter, and
+fills then wait in the slice.
 
-``strap_slice_id`` must hold the slice's number whenever ``rst_mesh_n`` is
-high. It may change only while the mesh reset is asserted.
+7. Test
+=======
 
-Scan shift leaves the filter SRAMs undefined, so the slice must get a mesh
-reset after scan mode is left and before any functional traffic.
-
-4. Physical integration
-=======================
-
-4.1 Outline and pins
---------------------
-
-The outline is 376.704 um wide and 442.800 um tall, derived from the measured
-cell area in "Whitney-SF stash slice: specification", section 7.2. It is
-fixed, since RTL freeze is declared. The slice's LEF view is not written yet,
-so the top's final DEF (section 6) is the reference for the outline and pins.
-The four partitions lie in the north and the top-level logic in a band along
-the south edge. The pins are placed by interface, as the next table shows.
-
-+-------------------+--------------------------------+------------------------------------------------------+
-| Edge              | Interface                      | Ports                                                |
-+===================+================================+======================================================+
-| West              | I/O bridge, abutting           | ``br_*``, near the south end                         |
-+-------------------+--------------------------------+------------------------------------------------------+
-| East              | Mesh stop, across a channel    | ``mesh_*``, near the south end                       |
-+-------------------+--------------------------------+------------------------------------------------------+
-| South             | Registers, slice number, scan, | ``ahb_*``, ``strap_slice_id``, ``scan_*``,           |
-|                   | fabric clock, resets           | ``clk_fabric``, ``rst_mesh_n``, ``rst_fabric_n``     |
-+-------------------+--------------------------------+------------------------------------------------------+
-| Southwest corner  | Mesh clock                     | ``clk_mesh``                                         |
-+-------------------+--------------------------------+------------------------------------------------------+
-
-4.2 Clock
+7.1 Modes
 ---------
 
-The ``clk_mesh`` pin is at the southwest corner, where the mesh clock spine
-drops, and the SoC must drive it from the spine there. Most flip-flops and
-all partition SRAMs lie north and east of it. The slice's tree is built for
-at most 645 ps of insertion from that pin, with 120 ps of skew over both
-levels (specification, section 7.5).
+The slice has three test-related modes, set by two static inputs as the next
+table shows.
 
-4.3 Routing layers
-------------------
++-------------------+---------------+-------------+--------------------------------------------+
+| Mode              | ``scan_mode`` | ``scan_en`` | Behaviour                                  |
++===================+===============+=============+============================================+
+| Functional        | 0             | 0           | Normal operation                           |
++-------------------+---------------+-------------+--------------------------------------------+
+| Scan shift        | 1             | 1           | Chains shift, synchronized resets held     |
+|                   |               |             | released, clock gates open                 |
++-------------------+---------------+-------------+--------------------------------------------+
+| Scan capture      | 1             | 0           | Flip-flops capture, synchronized resets    |
+|                   |               |             | held released                              |
++-------------------+---------------+-------------+--------------------------------------------+
 
-The slice uses the layers of the next table. The SoC may route over the slice
-only on M8 and above.
+7.2 Chains
+----------
 
-+----------------+--------------------------------------------------------------------+
-| Layers         | Used by                                                            |
-+================+====================================================================+
-| M1 to M6       | Partitions, and the top in the band and channels                   |
-+----------------+--------------------------------------------------------------------+
-| M7             | Top-level signal routes and the top's supply straps, which are its |
-|                | supply pins                                                        |
-+----------------+--------------------------------------------------------------------+
-| M8 and above   | The SoC                                                            |
-+----------------+--------------------------------------------------------------------+
+Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]``, 30,440 scan
+flip-flops in all, as the next table gives. The ASAP7 scan flip-flop has
+only an inverted output, so some chains invert. Chain 9 holds the fabric
+domain's flip-flops first, then one lockup latch (``DLLx1``) that is open
+while ``clk_fabric`` is low, then mesh flip-flops. The shift clock is 10 ns on
+both clocks. A pattern shifted through every chain of the final netlists
+came out intact (run flat_2, 20,856 shift cycles).
 
-4.4 Power
----------
++--------+----------------------+--------+-------------+
+| Chain  | Through              | Length | Output      |
++========+======================+========+=============+
+| 0, 2,  | Partition chain 0 of | 2,505  | Inverted    |
+| 4, 6   | ``u_part0`` to 3     |        |             |
++--------+----------------------+--------+-------------+
+| 1, 3,  | Partition chain 1 of | 2,506  | True        |
+| 5, 7   | ``u_part0`` to 3     |        |             |
++--------+----------------------+--------+-------------+
+| 8      | Top, mesh domain     | 5,198  | True        |
++--------+----------------------+--------+-------------+
+| 9      | Top, fabric then     | 5,198  | True        |
+|        | mesh domain          |        |             |
++--------+----------------------+--------+-------------+
 
-The slice's supply pins are its M7 straps, which cover the whole die, a VDD
-and a VSS strap in every 5 um. The SoC must feed them from its own M8
-straps, which run east to west 40 um apart, counted from the slice's lower
-left corner: VDD at y = 40j + 10 um and VSS at y = 40j + 30 um, each joined
-by vias to every M7 strap of its net that it crosses. The slice's static
-drop is checked with feed points at those crossings, so the check holds
-only for an SoC grid that crosses the slice on these rows. Of the 3% drop limit, the top is allowed
-2.0% and the partitions 1.0%. The drop in the SoC's grid above M7 is not part
-of that limit.
+8. Power
+========
 
-5. Timing budgets
+Sign-off's power check gives 545.4 mW for the slice at TT, with the
+activity of the testbench run ``workload`` (seed 1: every way of every set
+filled first, then hints and updates at full rate, uniform over banks and
+sets), each partition at the 121.4 mW of its own run (runs
+stash_slice_signoff_3 and filter_part_signoff_1). The figure is an estimate,
+because the SRAMs have typical-only models.
+
+9. Hand-off views
 =================
 
-The SoC side of each interface gets the share of the period in the next table.
+``make handoff`` builds every view into ``build/handoff/`` from the final
+databases of both levels, and fails where a view is missing, empty or does
+not read back. The next table lists the views.
 
-+--------------------+----------------+--------------------+--------------------------------------------------+
-| Edge               | Clock          | Outside share      | Counted from                                     |
-+====================+================+====================+==================================================+
-| West (``br_``)     | ``clk_mesh``   | 330 ps of 833 ps   | Mean clock arrival at the slice's port registers |
-+--------------------+----------------+--------------------+--------------------------------------------------+
-| East (``mesh_``)   | ``clk_mesh``   | 420 ps of 833 ps   | Mean clock arrival at the slice's port registers |
-+--------------------+----------------+--------------------+--------------------------------------------------+
-| South (``ahb_``)   | ``clk_fabric`` | 750 ps of 1666 ps  | Mean clock arrival at the slice's port registers |
-+--------------------+----------------+--------------------+--------------------------------------------------+
++----------------------+------------------+----------------------------------------------------+
+| View                 | Levels           | Notes                                              |
++======================+==================+====================================================+
+| GDS                  | slice            | The partition GDS merged, the file that sign-off   |
+|                      |                  | judged                                             |
++----------------------+------------------+----------------------------------------------------+
+| LEF abstract         | slice, partition | Outline, every signal and supply pin on its layer, |
+|                      |                  | obstructions up to M7 (slice) and M6 (partition)   |
++----------------------+------------------+----------------------------------------------------+
+| Liberty, SS, TT, FF  | slice, partition | One timing session a corner, from the routed       |
+|                      |                  | netlist and its parasitics, functional SDC without |
+|                      |                  | drivers and loads; the slice's views carry its     |
+|                      |                  | clock insertion at its ports                       |
++----------------------+------------------+----------------------------------------------------+
+| Netlist, SPEF, SDC   | slice, partition | Final netlists (the slice's names the partition as |
+|                      |                  | a cell), SPEF per corner, SDC per mode             |
++----------------------+------------------+----------------------------------------------------+
+| Pin order, budgets   | slice, partition | ``doc/stash_slice_pin_order.txt``,                 |
+|                      |                  | ``doc/filter_part_port_budgets.txt``               |
++----------------------+------------------+----------------------------------------------------+
+| Flat timing          | both             | The flat timing reports at SS and FF in both       |
+|                      |                  | modes, with the worst paths per instance           |
++----------------------+------------------+----------------------------------------------------+
 
-The slice's Liberty views, which are not written yet (section 6), are to give
-the timing of each port from its clock pin, with the clock tree included. The
-minimum delay outside is 0 on all ports.
+Each view is read back once: the LEFs by the layout tool with the kit's
+technology LEF, and the Liberty views by static timing. The register-to-port
+path from ``u_stash_egress.mesh_stash_valid`` to ``mesh_stash_valid`` is timed
+on the slice's Liberty view and flat, with the same SDC and load. The
+tolerance is the derate times the largest error of linear interpolation in
+the view's tables at that load (the slope difference between the chord and
+the neighbouring table segment, times the distance to the nearer table
+load), plus 0.005 ps for the rounding of the Liberty values. The next table
+gives the result of the first ``make handoff`` on the final layouts.
 
-6. Hand-off views
-=================
++--------+-------------+-----------+-----------+------------------+-----------------+
+| Corner | Check       | View (ps) | Flat (ps) | Difference (ps)  | Tolerance (ps)  |
++========+=============+===========+===========+==================+=================+
+| SS     | late rise   | 693.421   | 692.855   | +0.566           | 3.238           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| SS     | late fall   | 684.119   | 683.276   | +0.843           | 1.184           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| SS     | early rise  | 600.822   | 601.278   | -0.456           | 2.552           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| SS     | early fall  | 592.827   | 593.008   | -0.181           | 0.935           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| FF     | late rise   | 390.426   | 390.188   | +0.238           | 0.736           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| FF     | late fall   | 388.803   | 388.500   | +0.302           | 0.731           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| FF     | early rise  | 340.766   | 340.908   | -0.142           | 0.613           |
++--------+-------------+-----------+-----------+------------------+-----------------+
+| FF     | early fall  | 339.437   | 339.558   | -0.120           | 0.613           |
++--------+-------------+-----------+-----------+------------------+-----------------+
 
-The Makefile has no single hand-off target, and each view is built by its own
-target. The partition's views are given in the next table.
-
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| View                   | Target                         | Files under ``build/filter_part/``       | Made from              |
-+========================+================================+==========================================+========================+
-| Partition LEF          | ``make filter_part-abstract``  | ``abstract/filter_part.lef``             | Routed and extracted   |
-|                        |                                |                                          | database               |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| Partition Liberty at   | ``make filter_part-abstract``  | ``abstract/filter_part_slow.lib``,       | Routed and extracted   |
-| SS, FF and TT          |                                | ``abstract/filter_part_fast.lib``,       | database, one corner a |
-|                        |                                | ``abstract/filter_part_typical.lib``     | session                |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| Partition DEF, netlist | ``make filter_part-finish``    | ``final/final.def``, ``final/final.v``,  | Routed database after  |
-| and parasitics         |                                | ``final/final.spef``                     | the ECO                |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| Partition GDS          | ``make filter_part-gds``       | ``final/final.gds``                      | Final DEF with the     |
-|                        |                                |                                          | kit's cells merged     |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-
-The partition's Liberty views are written from the functional constraints
-without their driving cell, because the top gives its own drivers. The
-target ``filter_part-abstract`` depends on ``filter_part-finish``. The
-constraints of each mode are kept with the sources. The slice's own views are
-given in the next table.
-
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| View                   | Target                         | Files under ``build/stash_slice/``       | Made from              |
-+========================+================================+==========================================+========================+
-| Slice DEF, netlist and | ``make stash_slice-finish``    | ``final/final.def``, ``final/final.v``,  | Routed database after  |
-| parasitics             |                                | ``final/final.spef``                     | the ECO                |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-| Slice GDS              | ``make stash_slice-gds``       | ``final/final.gds``                      | Final DEF with the     |
-|                        |                                |                                          | kit's cells and the    |
-|                        |                                |                                          | partition GDS merged   |
-+------------------------+--------------------------------+------------------------------------------+------------------------+
-
-The slice's LEF and Liberty views, its port budgets and the pin order on
-each edge have no target yet. Flat timing over both levels at SS and FF
-comes from the project's own script (``make flat-timing``).
+The Liberty views hold functional mode only, and carry no derates, so the
+SoC's own derates apply to them. The timing writer drops exceptions written
+with ``-to``, so a port arc that crosses the clocks is timed tight. At its own
+table loads the slice view reads about 1 ps late at SS against flat timing,
+an offset that the tolerance does not derive. The slice's views rest on the
+partition's Liberty views, so port timing read from them is an estimate.
+The copied SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival.
