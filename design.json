@@ -69,12 +69,12 @@
       "+test=race +seed=4",
       "+test=overflow +seed=5",
       "+test=ecc +seed=6",
-      "+test=resets +seed=7",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=regs +seed=8",
       "+test=credits +seed=9",
       "+test=mixed +slice=0 +seed=10",
       "+test=mixed +slice=45 +seed=11",
-      "+test=resets +seed=12"
+      "+test=resets +seed=12 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,8 +92,9 @@ A hint is a 64-bit header and a 512-bit line, taken by a valid/ready handshake
 on ``clk_mesh``. A transfer takes place on a rising edge where both
 ``br_hint_valid`` and ``br_hint_ready`` are high. The source holds
 ``br_hint_valid`` and the data until the transfer. ``br_hint_ready`` may fall
-only when the intake register has not moved on or all 128 line slots are in
-use. It is low while the slice is not ready.
+only when the intake register has not moved on, because the held hint's bank
+has no room or the line buffer pair that is not being read has no free slot.
+It is low while the slice is not ready.
 
 +------------------------------+-----+-------+-----------------------------------+
 | Port                         | Dir | Width | Meaning                           |

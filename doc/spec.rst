@@ -114,6 +114,36 @@ section 7.1). A set is 56 x ``WAYS`` bits. At the chosen ten ways a row has
 unused. Every operation reads the whole row, corrects it, compares and writes
 the whole row back, because the macros have no write mask.
 
+The check bits form a Hamming code with an overall parity bit. Data bit i
+takes the i-th position from 3 up that is not a power of two (3, 5, 6, 7, 9
+and so on to 54), check bit j (entry bit 48 + j) takes position 2^j, and the
+overall parity bit (entry bit 54) takes position 0. Positions 0 to 54 thus
+name one codeword bit each, and 55 to 63 name none. The decoder forms the
+syndrome, the exclusive OR of the positions of the flipped bits, and the
+parity of the whole codeword. One and two flipped bits behave as the
+datasheet, section 7.4, states. Three flipped bits give odd parity, and the
+syndrome alone decides their outcome, as the next table shows for all 26,235
+sets of three bits.
+
++-------------+----------------------------------------------------------+-----------------+
+| Syndrome    | Outcome of three flipped bits                            | Sets of three   |
++=============+==========================================================+=================+
+| 55 to 63    | Uncorrectable, as two flipped bits: counted in           | 3,823 (14.6%)   |
+|             | ``ECC_UNCORR`` on every read, in no hit or victim        |                 |
+|             | choice, written back raw, ``STATUS.ecc_error`` set       |                 |
++-------------+----------------------------------------------------------+-----------------+
+| 0 to 54     | Miscorrected: the decoder flips the bit at that position | 22,412 (85.4%)  |
+|             | and counts the way once in ``ECC_CORR``. The write-back  |                 |
+|             | encodes the wrong data afresh, so the entry keeps it     |                 |
+|             | with no further error. The data is wrong in the flipped  |                 |
+|             | data bits, and in the named bit when that is a data bit  |                 |
++-------------+----------------------------------------------------------+-----------------+
+
+A syndrome of 55 or more needs a flipped bit at position 32 or above, in the
+owner or sharer fields or check bit 5. Three flipped bits within the tag
+(positions 3 to 28) are therefore never detected, and the entry keeps a wrong
+tag. The reference model decodes every pattern of flipped bits in this way.
+
 2.2 Pipeline
 ------------
 
@@ -204,9 +234,43 @@ each bank is therefore left for bunched addresses and same-set waits.
 
 The line buffer takes one write and one read in a cycle by putting them in
 different pairs. The read for the next cycle is known one cycle ahead, so the
-slot allocator picks a free slot in the other pair. When only the busy pair has
-free slots, the line waits one cycle in the intake register. ``br_hint_ready``
-falls only when the intake register is still full or all 128 slots are in use.
+slot allocator picks a free slot in the other pair, and one in pair A when no
+read is due. When only the pair being read has free slots, the hint waits in
+the intake register. The stash egress reads a line in every cycle in which it
+holds a stash credit and has a hint at its queue head, released by the
+tracker or at the tracker check, even one that then waits in the tracker.
+A hint held at the check
+because the tracker's 8 waiting places are full therefore has its pair read
+in every cycle, and while the other pair is full the intake waits until an
+acknowledge frees a place.
+
+A hint holds its slot from the cycle in which it leaves the intake register to
+the edge at which its stash is issued. At most 78 slots are held at once, as
+the next table shows, so all 128 are never in use.
+
++-----------------------------------------------------+--------+
+| Place                                               | Hints  |
++=====================================================+========+
+| From the intake register to the grant out of the    | 64     |
+| top's result queue, at most 8 a bank                |        |
++-----------------------------------------------------+--------+
+| Result register and its spare                       | 2      |
++-----------------------------------------------------+--------+
+| Waiting places of the race tracker                  | 8      |
++-----------------------------------------------------+--------+
+| Stash egress queue                                  | 4      |
++-----------------------------------------------------+--------+
+| Total                                               | 78     |
++-----------------------------------------------------+--------+
+
+A hint leaves the intake register only for a bank with fewer than 8 hints
+between the intake and the grant, because the top keeps 8 result entries a
+bank. After the grant a hint sits in the result register or its spare, waits
+in the tracker, queues in the stash egress or is issued, and the issue frees
+its slot. ``br_hint_ready`` therefore falls only when the intake register is
+still full, because its bank has no room or its pair has no free slot. With
+the stash credits withheld and the waiting places full, the intake stops at
+78 slots, when no bank has room, and pair A alone can be full.
 
 4. Sizing parameter
 ===================
@@ -943,16 +1007,21 @@ each with a seed of its own.
 |              |        | bank over all data bits and double-bit   | the hint goes to the LLC,                    |                            |
 |              |        | errors in every way through ``INJECT``,  | ``STATUS.ecc_error`` is set, and the filled  |                            |
 |              |        | each way read back through a             | line is back-invalidated with nothing        |                            |
-|              |        | back-invalidation, then a fill to a set  | allocated                                    |                            |
-|              |        | whose enabled ways are all               |                                              |                            |
-|              |        | uncorrectable                            |                                              |                            |
+|              |        | back-invalidation, then a fill to a set  | allocated. Three flipped bits that name no   |                            |
+|              |        | whose enabled ways are all               | bit count in ``ECC_UNCORR`` only. A          |                            |
+|              |        | uncorrectable. Then three flipped bits   | miscorrected tag counts once in              |                            |
+|              |        | in every way of every bank whose         | ``ECC_CORR``, its own line then goes to the  |                            |
+|              |        | syndrome names no bit, and two sets of   | LLC and the line of the wrong tag to the     |                            |
+|              |        | three in a tag that the decoder          | recorded owner                               |                            |
+|              |        | miscorrects                              |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``resets``   | 7, 12  | Each reset alone in mid-traffic and in   | Ports are quiet in reset, an access in the   | Both pass                  |
 |              |        | each cycle of a settings transfer, both  | first cycle after each reset ends behaves as |                            |
-|              |        | together, at the minimum length, from a  | specified, the first hint and fill are taken |                            |
-|              |        | random start state, and a mesh reset     | in the cycle after ready, 8 and 4 credits    |                            |
-|              |        | with back-invalidations outstanding      | are pulsed, and no stale acknowledge frees   |                            |
-|              |        |                                          | an entry                                     |                            |
+|              |        | together, at the minimum length, the     | specified, the first hint and fill are taken |                            |
+|              |        | power-on reset from a random start state | in the cycle after ready, 8 and 4 credits    |                            |
+|              |        | (seed 7) and from all ones (seed 12),    | are pulsed, and no stale acknowledge frees   |                            |
+|              |        | and a mesh reset with back-invalidations | an entry                                     |                            |
+|              |        | outstanding                              |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``regs``     | 8      | All registers, unmapped and read-only    | Reset values read back, and no ERROR         | Passes                     |
 |              |        | addresses, other sizes, ``WAYDIS`` all   | response changes anything                    |                            |
@@ -960,9 +1029,13 @@ each with a seed of its own.
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``credits``  | 9      | Stash credits withheld for 1,000 cycles  | No transfer is sent without a credit, the    | Passes                     |
 |              |        | and then returned, a hint and an         | back-invalidation leaves after the older     |                            |
-|              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes                   |                            |
-|              |        | credit pulses back to back, and hints    |                                              |                            |
-|              |        | bunched on a few sets                    |                                              |                            |
+|              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes. The intake stops |                            |
+|              |        | credit pulses back to back, and hints    | exactly at 78 slots and exactly when pair A  |                            |
+|              |        | bunched on a few sets. Then stash        | is full, and resumes when the credits and    |                            |
+|              |        | credits withheld with the tracker's      | the acknowledge return                       |                            |
+|              |        | waiting places full until 78 line slots  |                                              |                            |
+|              |        | are in use, and pair A filled while a    |                                              |                            |
+|              |        | waiting hint has pair B read             |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``mixed``    | 10, 11 | 24 sets filled, then hints and updates   | Rebuilt back-invalidation addresses equal    | Both pass                  |
 |              |        | in 70% of the cycles for 2,000 cycles,   | the evicted lines, and at least one          |                            |
@@ -975,11 +1048,24 @@ The results are those of the RTL with ``WAYS`` = 10 in the simulator (run
 bench_1, with the checks added since). The twelve runs together take about
 10 to 13 s of simulation. At power-on the testbench drives both resets high
 at time zero and low 1 ps later, so that every asynchronously reset register
-sees the edge from any start value. The RTL's own assertions are off until
-both resets have been low for 20 fabric cycles: before its first reset a
-partition's registered reset is itself a power-up value, and the gate-level
-runs of the top from random and all-ones starts fired the partitions'
-assertions at the first clock edge (run stash_slice_gatesim_1).
+sees the edge from any start value. The two ``resets`` runs start every
+register and memory of the design from random values (seed 7) and from all
+ones (seed 12), and hold the power-on reset for its minimum length. The RTL's
+own assertions are off until the power-on reset has been held for its length.
+A partition takes the mesh reset through two registers, one at the top and
+one of its own, so at the first two mesh edges its banks see that reset's
+power-up value. From an all-ones start it reads as released while every stage
+of a bank holds set 255, and the same-set and queue checks of the banks fire
+at those two edges (run stash_slice_gatesim_1, and the ``resets`` run from all
+ones with the assertions on from time zero). From the third edge on, every
+valid bit of the banks is clear, and the run passes with no later firing, so
+the firings come from the checks' gating and not from a register that the
+reset leaves uncleared. Four-state simulation
+starts the reset unknown, which disables these checks. A register that keeps
+its value through the reset is caught by the random and all-ones starts: with
+the reset of the tracker's waiting places removed, both ``resets`` runs fail
+with stashes of lines that were never hinted, while the same runs from a zero
+start pass.
 
 11.2 Protocol models
 --------------------
@@ -1071,22 +1157,30 @@ scripts on a bad input, on which each must fail.
 11.4 Mutants and coverage
 -------------------------
 
-The sign-off mutants check gave the figures of the next table. Its bar is 26
-of 30 mutants, and 14 of the 20 in control logic.
+The sign-off mutants check gave the figures of the next table (runs
+h_tests_mutants_part and h_tests_mutants). Its bar is 26 of 30 mutants, and 14
+of the 20 in control logic.
 
 +------------+----------------+------------------+--------------------------------+
 | Level      | Caught         | In control logic | Survivors                      |
 +============+================+==================+================================+
-| Partition  | 28 of 30       | 17 of 20         | 1, 15, and control 93, 96, 99  |
+| Partition  | 30 of 30       | 17 of 20         | control 93, 96, 99             |
 +------------+----------------+------------------+--------------------------------+
-| Top        | 28 of 30       | 19 of 20         | 12, 23, and control 92         |
+| Top        | 30 of 30       | 20 of 20         | none                           |
 +------------+----------------+------------------+--------------------------------+
 
-Mutant 1 of the partition and mutant 12 of the top flip three bits, whose
-syndrome names no bit, and the datasheet defines single and double errors
-only. Mutant 15 of the partition was proved equivalent on ``bank_queue`` with
-matched state. Mutant 23 of the top holds the test pin of a row clock gate at
-1, and mutant 92 shows only when all 128 line slots are in use.
+Mutant 1 of the partition and mutant 12 of the top change the decoder's
+outcome for three flipped bits whose syndrome names no bit (section 2.1). The
+first reads them as clean, the second counts them in ``ECC_CORR`` as well. The
+``ecc`` run reads such bits in every way of every bank and compares both
+counters with the reference model, and catches both. Mutant 92 of the top lets
+a hint leave the intake register with no free slot in its pair. All 128 slots
+are never in use (section 3.3), but the ``credits`` run holds pair A full
+while pair B is read, and catches it. Mutant 15 of the partition was proved
+equivalent on ``bank_queue`` with matched state. Mutant 23 of the top holds
+the test pin of a row clock gate at 1, which only reloads the row registers
+with the values that they hold, and the check sets it aside as a change seen
+in scan mode alone and draws another.
 
 The sign-off coverage check reaches 982 of 985 lines (99.7%) and 348 of 349
 branches (99.7%), against 90% of each. The only gap is the default item of

@@ -21,6 +21,7 @@ BANKS = 8
 SETS = 256
 TRACKER_ENTRIES = 32
 CODE_BITS = 55
+DATA_BITS = 48
 
 INVALID = 0
 SOLE = 1
@@ -70,6 +71,47 @@ def group(core: int) -> int:
 
 
 # ---------------------------------------------------------------------------
+# Entry code
+# ---------------------------------------------------------------------------
+# Data bit i takes the i-th Hamming position from 3 up that is not a power of
+# two, check bit j (codeword bit 48 + j) takes 2**j and the overall parity bit
+# (codeword bit 54) takes 0.  Positions 0 to 54 name one bit each.
+
+CLEAN = "clean"
+CORRECTED = "corrected"
+UNCORRECTABLE = "uncorrectable"
+
+DATA_POSITIONS = [p for p in range(3, 64) if p & (p - 1)][:DATA_BITS]
+CODE_POSITIONS = DATA_POSITIONS + [1 << j for j in range(CODE_BITS - DATA_BITS - 1)] + [0]
+
+
+def syndrome(flips) -> int:
+    value = 0
+    for bit in flips:
+        value ^= CODE_POSITIONS[bit]
+    return value
+
+
+def decode(flips) -> tuple[str, int]:
+    """Outcome of reading a codeword with the given bits flipped, and the
+    data bits in which the decoder's output is wrong.
+
+    Odd parity with a syndrome below 55 flips the bit at that position, which
+    corrects one flipped bit and miscorrects three whose positions add up to a
+    fourth.  Odd parity with a syndrome of 55 to 63, or even parity with a
+    syndrome other than 0, is uncorrectable."""
+    residual = set(flips)
+    value = syndrome(flips)
+    odd = len(residual) % 2 == 1
+    if odd and value < CODE_BITS:
+        residual ^= {CODE_POSITIONS.index(value)}
+    data_error = sum(1 << bit for bit in residual if bit < DATA_BITS)
+    if odd:
+        return (CORRECTED if value < CODE_BITS else UNCORRECTABLE), data_error
+    return (CLEAN if value == 0 else UNCORRECTABLE), data_error
+
+
+# ---------------------------------------------------------------------------
 # Outcomes
 # ---------------------------------------------------------------------------
 
@@ -100,11 +142,24 @@ class Way:
     sharers: int = 0
     nru: bool = False
     flips: frozenset = frozenset()      # codeword bits flipped by injection
+    spare: int = 0                      # tag bit 23, written as 0
 
     def damage(self) -> int:
-        if len(self.flips) > 2:
-            raise ModelError("more than two flipped bits in one codeword")
-        return len(self.flips)
+        """0 clean, 1 corrected (or miscorrected), 2 uncorrectable."""
+        if not self.flips:
+            return 0
+        outcome, _ = decode(self.flips)
+        return {CLEAN: 0, CORRECTED: 1, UNCORRECTABLE: 2}[outcome]
+
+    def take_decoded(self) -> None:
+        """Keep the decoder's data, as the write-back encodes it afresh."""
+        _, error = decode(self.flips)
+        self.tag ^= bits(error, 22, 0)
+        self.spare ^= bits(error, 23, 23)
+        self.state ^= bits(error, 25, 24)
+        self.owner ^= bits(error, 31, 26)
+        self.sharers ^= bits(error, 47, 32)
+        self.flips = frozenset()
 
 
 @dataclass
@@ -183,6 +238,8 @@ class WhitneyRef:
             elif damage == 2:
                 self.ecc_uncorr += 1
                 self.ecc_error = True
+            if way.flips and damage < 2:
+                way.take_decoded()
         return row
 
     def _write_back(self, bank: int, set_index: int) -> None:
@@ -330,7 +387,7 @@ class WhitneyRef:
         w = self._hit(row, tag)
         if w is not None and row[w].owner == core:
             if row[w].state == SOLE:
-                row[w] = Way(flips=row[w].flips)
+                row[w].state = INVALID
             elif row[w].state == OWNED:
                 row[w].state = SHARED
         self._write_back(bank, set_index)

@@ -134,6 +134,15 @@ module stash_slice_tb;
   localparam int SINGLE_BITS    = 12;
   localparam int STREAM_GAP     = 14;
 
+  // Hints that hold a line slot: up to 8 a bank from the intake to the
+  // top's result queue, the result register and its spare, the tracker's
+  // 8 waiting hints and the 4 in the stash egress queue
+  localparam int BANK_HINTS     = 8;
+  localparam int WAITING_HINTS  = 8;
+  localparam int EGRESS_HINTS   = 4;
+  localparam int SLOTS_HELD_MAX = BANKS * BANK_HINTS + 2 + WAITING_HINTS + EGRESS_HINTS;
+  localparam int PAIR_SLOTS     = LINE_SLOTS / 2;
+
   localparam logic [7:0] REG_ID         = 8'h00;
   localparam logic [7:0] REG_CTRL       = 8'h04;
   localparam logic [7:0] REG_WAYDIS     = 8'h08;
@@ -345,10 +354,15 @@ module stash_slice_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
-  // The design's own assertions judge it from its first reset on. Before
-  // that its registers hold their power-up values, and the partitions'
-  // registered reset is one of them, so the assertions stay off until both
-  // resets have been held for their minimum length.
+  // The design's own assertions judge it from its first reset on. A
+  // partition takes the mesh reset through two registers, one at the top
+  // and one of its own, so for the first two mesh edges after power-on its
+  // banks see the power-up value of that reset. From an all-ones start it
+  // reads as released while every stage of a bank holds set 255, and the
+  // bank's same-set and queue checks fire at those two edges. Four-state
+  // simulation starts the reset unknown, which disables them, so the
+  // assertions stay off until the power-on reset has been held for its
+  // length and then judge every cycle.
   initial $assertoff;
 
   task automatic mesh_clock();
@@ -1525,10 +1539,10 @@ module stash_slice_tb;
     end
   endtask
 
-  task automatic start_up();
+  task automatic start_up(int length = 20);
     rst_mesh_n   = 1'b0;
     rst_fabric_n = 1'b0;
-    #(20 * FABRIC_PS * 1ps);
+    #(length * FABRIC_PS * 1ps);
     $asserton;
     #((rng.below(FABRIC_PS)) * 1ps);
     rst_fabric_n = 1'b1;
@@ -2271,6 +2285,107 @@ module stash_slice_tb;
     end
   endtask
 
+  task automatic hint_and_wait(logic [ADDR_BITS-1:0] line);
+    int serial;
+    serial = send_hint(line);
+    while (!seen(serial)) begin
+      mesh_cycles(1);
+    end
+  endtask
+
+  function automatic bit [CODE_BITS-1:0] flips_of(int bits [3]);
+    bit [CODE_BITS-1:0] flips;
+    flips = '0;
+    for (int i = 0; i < 3; i++) begin
+      flips[bits[i]] = 1'b1;
+    end
+    return flips;
+  endfunction
+
+  // Way w of the model breaks, and its line is no longer tracked
+  function automatic void break_way(int bank, int set, int way);
+    logic [ADDR_BITS-1:0] line;
+    line = model[0].line_of(bank, set, way);
+    for (int m = 0; m < 2; m++) begin
+      model[m].broken[bank][set][way] = 1'b1;
+    end
+    lost_line[line] = 1'b1;
+    hold_drop_line(line);
+  endfunction
+
+  // The read of way w with three flipped bits, in both models
+  function automatic int read_three(int bank, int set, int way, int bits [3]);
+    int outcome;
+    for (int m = 0; m < 2; m++) begin
+      outcome = model[m].read_flipped(bank, set, way, flips_of(bits));
+    end
+    $display("NOTE bank %0d set %0d way %0d: bits %0d %0d %0d, syndrome %0d, %s", bank, set, way,
+             bits[0], bits[1], bits[2], code_syndrome(flips_of(bits)),
+             outcome == ECC_UNCORRECTABLE ? "uncorrectable" : "miscorrected");
+    return outcome;
+  endfunction
+
+  // Three flipped bits in every way of a set, each triple drawn so that its
+  // syndrome names no bit. A way takes two bits at one write-back and the
+  // third at the next, when it is uncorrectable and goes back raw. A hint
+  // to the way's own line then reads the three, and its write-back sets the
+  // first two bits of the next way.
+  task automatic triple_error_sweep(int bank, int set);
+    logic [ADDR_BITS-1:0] line;
+    int                   bits [WAYS][3];
+    bit [DATA_BITS-1:0]   data_error;
+    for (int w = 0; w < WAYS; w++) begin
+      do begin
+        bits[w][0] = rng.below(CODE_BITS);
+        bits[w][1] = (bits[w][0] + 1 + rng.below(CODE_BITS - 1)) % CODE_BITS;
+        do begin
+          bits[w][2] = rng.below(CODE_BITS);
+        end while (bits[w][2] == bits[w][0] || bits[w][2] == bits[w][1]);
+      end while (code_outcome(flips_of(bits[w]), data_error) != ECC_UNCORRECTABLE);
+    end
+    set_inject(inject_word(bank, set, 0, bits[0][0], bits[0][1]));
+    hint_and_wait(new_line(bank, set));
+    for (int w = 0; w < WAYS; w++) begin
+      line = model[0].line_of(bank, set, w);
+      break_way(bank, set, w);
+      set_inject(inject_word(bank, set, w, bits[w][2], bits[w][2]));
+      hint_and_wait(new_line(bank, set));
+      if (w + 1 < WAYS) begin
+        set_inject(inject_word(bank, set, w + 1, bits[w + 1][0], bits[w + 1][1]));
+      end else begin
+        set_inject(32'h0);
+      end
+      void'(read_three(bank, set, w, bits[w]));
+      hint_and_wait(line);
+    end
+  endtask
+
+  // Three flipped bits that the decoder takes for one. The entry keeps the
+  // decoder's wrong tag, so its own line misses and the line with that tag
+  // hits and goes to the recorded owner.
+  task automatic triple_miscorrection(int bank, int set, int way, int bits [3]);
+    logic [ADDR_BITS-1:0] line;
+    logic [ADDR_BITS-1:0] alias_line;
+    int                   outcome;
+    line = model[0].line_of(bank, set, way);
+    set_inject(inject_word(bank, set, way, bits[0], bits[1]));
+    hint_and_wait(new_line(bank, set));
+    break_way(bank, set, way);
+    set_inject(inject_word(bank, set, way, bits[2], bits[2]));
+    hint_and_wait(new_line(bank, set));
+    set_inject(32'h0);
+    outcome = read_three(bank, set, way, bits);
+    if (outcome != ECC_CORRECTED) begin
+      fail($sformatf("bits %0d %0d %0d are not a miscorrection in the model", bits[0], bits[1], bits[2]));
+    end
+    alias_line = model[0].line_of(bank, set, way);
+    hint_and_wait(line);
+    hint_and_wait(alias_line);
+    if (model[0].find_hit(bank, set, line_tag(alias_line)) != way || model[0].present(line)) begin
+      fail("miscorrected entry does not hold the tag that the model gives");
+    end
+  endtask
+
   task automatic test_ecc();
     logic [ADDR_BITS-1:0] lines [WAYS];
     logic [ADDR_BITS-1:0] broken_line;
@@ -2398,6 +2513,54 @@ module stash_slice_tb;
     if (value != model[0].uncorrectable_reads) begin
       fail($sformatf("ECC_UNCORR is %0d, the model counts %0d", value, model[0].uncorrectable_reads));
     end
+
+    // Three flipped bits in every way of a fresh set of every bank, where
+    // the syndrome names no bit. Each read counts as uncorrectable only.
+    for (int b = 0; b < BANKS; b++) begin
+      do begin
+        sets[b] = rng.below(SETS);
+        clean   = model[0].occupancy(b, sets[b]) == 0;
+        for (int w = 0; w < WAYS; w++) begin
+          clean = clean && !model[0].broken[b][sets[b]][w];
+        end
+      end while (!clean);
+      fill_set(b, sets[b], lines);
+    end
+    read_counter(REG_ECC_CORR, corrected_before);
+    for (int b = 0; b < BANKS; b++) begin
+      triple_error_sweep(b, sets[b]);
+    end
+    drain();
+    read_counter(REG_ECC_CORR, value);
+    if (value != corrected_before) begin
+      fail($sformatf("ECC_CORR rose by %0d over three-bit errors that name no bit", value - corrected_before));
+    end
+    read_counter(REG_ECC_UNCORR, value);
+    if (value != model[0].uncorrectable_reads) begin
+      fail($sformatf("ECC_UNCORR is %0d after three-bit errors, the model counts %0d", value,
+                     model[0].uncorrectable_reads));
+    end
+
+    // Two triples in the tag that the decoder miscorrects: the syndrome
+    // names tag bit 10 (bits 0, 1, 4), or the parity bit (bits 0, 1, 2)
+    bank = rng.below(BANKS);
+    do begin
+      set   = rng.below(SETS);
+      clean = model[0].occupancy(bank, set) == 0;
+      for (int w = 0; w < WAYS; w++) begin
+        clean = clean && !model[0].broken[bank][set][w];
+      end
+    end while (!clean);
+    fill_set(bank, set, lines);
+    read_counter(REG_ECC_CORR, corrected_before);
+    triple_miscorrection(bank, set, rng.below(WAYS / 2), '{0, 1, 4});
+    triple_miscorrection(bank, set, WAYS / 2 + rng.below(WAYS / 2), '{2, 0, 1});
+    drain();
+    read_counter(REG_ECC_CORR, value);
+    if (value != corrected_before + 2) begin
+      fail($sformatf("ECC_CORR rose by %0d over two miscorrected codewords, expected 2",
+                     value - corrected_before));
+    end
   endtask
 
   // ===========================================================================
@@ -2506,7 +2669,9 @@ module stash_slice_tb;
     bit                   mesh;
     bit                   fabric;
 
-    start_up();
+    // Power-on reset of the minimum length, from whatever state the
+    // simulator starts in (all ones or random in the sign-off's runs)
+    start_up(RESET_CYCLES);
     ack_delay = ACK_DELAY;
 
     // Mesh reset alone in mid-traffic, with a hint held ready for the restart
@@ -2911,6 +3076,177 @@ module stash_slice_tb;
       traffic_off();
       drain();
     end
+
+    // Line slots
+    hint_banks   = '1;
+    update_banks = '1;
+    test_line_slots();
+  endtask
+
+  // ===========================================================================
+  // Line slots
+  // ===========================================================================
+  // A tracker entry kept live with its acknowledge held, from a fill into a
+  // full set
+  task automatic hold_live_entry(output logic [ADDR_BITS-1:0] victim);
+    logic [ADDR_BITS-1:0] lines [WAYS];
+    int                   bank;
+    int                   set;
+    int                   binv_base;
+    ack_hold = 1'b1;
+    bank = rng.below(BANKS);
+    do begin
+      set = rng.below(SETS);
+    end while (model[0].occupancy(bank, set) != 0);
+    fill_set(bank, set, lines);
+    binv_base = binvs_seen;
+    send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
+    wait_binvs(binv_base + 1);
+    victim = last_binv_addr;
+    mesh_cycles(ORDER_GUARD);
+  endtask
+
+  // Hints to the held line, one at a time, each into pair A of the line
+  // buffer, until the tracker holds all it can
+  task automatic fill_waiting_hints(logic [ADDR_BITS-1:0] victim);
+    for (int i = 0; i < WAITING_HINTS; i++) begin
+      void'(send_hint(victim));
+      mesh_cycles(30);
+    end
+  endtask
+
+  // Spend the slice's stash credits with their returns held
+  task automatic spend_stash_credits();
+    int serial;
+    stash_hold = 1'b1;
+    for (int i = 0; i < STASH_CREDITS; i++) begin
+      serial = send_hint(new_line(i % BANKS, rng.below(SETS)));
+    end
+    while (!seen(serial)) begin
+      mesh_cycles(1);
+    end
+    mesh_cycles(ORDER_GUARD);
+    if (stash_credits_slice != 0) begin
+      fail($sformatf("slice holds %0d stash credits, expected none", stash_credits_slice));
+    end
+  endtask
+
+  function automatic int slot_hints_pending(logic [ADDR_BITS-1:0] lines [$], int bank);
+    int count;
+    count = 0;
+    foreach (pending_stash[i]) begin
+      foreach (lines[j]) begin
+        if (pending_stash[i].addr == lines[j] && (bank < 0 || line_bank(lines[j]) == bank)) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_intake_stopped(int taken, int expected, string what);
+    if (taken != expected) begin
+      fail($sformatf("%s: the intake took %0d hints, expected %0d", what, taken, expected));
+    end
+    repeat (64) begin
+      mesh_cycles(1);
+      if (br_hint_ready !== 1'b0 || br_hint_valid !== 1'b1) begin
+        fail($sformatf("%s: intake ready while it has no slot for the hint", what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_line_slots();
+    logic [ADDR_BITS-1:0] victim;
+    logic [ADDR_BITS-1:0] fillers [$];
+    int                   base;
+    int                   taken;
+    int                   stuck;
+    int                   room [BANKS];
+    int                   bank;
+    int                   serial;
+
+    // Most slots in use: stash credits held back, the tracker's waiting
+    // places full and hints to every bank in turn until no bank takes one
+    hold_live_entry(victim);
+    fill_waiting_hints(victim);
+    spend_stash_credits();
+    base = hints_accepted;
+    for (int i = 0; i < SLOTS_HELD_MAX + 8; i++) begin
+      void'(send_hint(new_line(i % BANKS, rng.below(SETS))));
+    end
+    mesh_cycles(200);
+    taken = hints_accepted - base;
+    $display("NOTE %0d line slots in use with stash credits held, %0d at most",
+             WAITING_HINTS + taken - 1, SLOTS_HELD_MAX);
+    check_intake_stopped(taken, SLOTS_HELD_MAX - WAITING_HINTS + 1, "stash credits held");
+
+    // Restart when the credits come back, then when the acknowledge does
+    stash_hold = 1'b0;
+    mesh_cycles(100);
+    if (hint_queue.size() != 0) begin
+      fail("intake did not restart after the stash credits returned");
+    end
+    release_all_acks();
+    ack_hold = 1'b0;
+    drain();
+
+    // Pair A full while the read goes to pair B. The waiting hints and the
+    // fillers take pair A, because no read is due while the stash credits
+    // are spent. The next hint to the held line finds pair A full and takes
+    // pair B.
+    hold_live_entry(victim);
+    fill_waiting_hints(victim);
+    spend_stash_credits();
+    fillers.delete();
+    for (int i = 0; i < PAIR_SLOTS - WAITING_HINTS; i++) begin
+      fillers.push_back(new_line(i % BANKS, rng.below(SETS)));
+      void'(send_hint(fillers[i]));
+    end
+    wait_quiet(100);
+    if (slot_hints_pending(fillers, -1) != PAIR_SLOTS - WAITING_HINTS) begin
+      fail("hint issued with every stash credit held");
+    end
+    serial = send_hint(victim);
+    wait_quiet(50);
+
+    // With the credits back, the fillers ahead of that hint leave, and it
+    // stops at the tracker check, whose line buffer read goes to pair B in
+    // every cycle. New hints then take pair A until it is full.
+    stash_hold = 1'b0;
+    mesh_cycles(400);
+    stuck = slot_hints_pending(fillers, -1);
+    for (int b = 0; b < BANKS; b++) begin
+      room[b] = BANK_HINTS - 1 - slot_hints_pending(fillers, b);
+    end
+    base = hints_accepted;
+    bank = 0;
+    for (int i = 0; i < PAIR_SLOTS - WAITING_HINTS - stuck + 3; i++) begin
+      while (room[bank] == 0 && i < PAIR_SLOTS - WAITING_HINTS - stuck) begin
+        bank = (bank + 1) % BANKS;
+      end
+      room[bank] = room[bank] > 0 ? room[bank] - 1 : 0;
+      void'(send_hint(new_line(bank, rng.below(SETS))));
+      bank = (bank + 1) % BANKS;
+    end
+    mesh_cycles(200);
+    taken = hints_accepted - base;
+    $display("NOTE pair A full after %0d hints, %0d fillers held behind the waiting hint", taken - 1,
+             stuck);
+    check_intake_stopped(taken, PAIR_SLOTS - WAITING_HINTS - stuck + 1, "pair A full, pair B read");
+    if (seen(serial)) begin
+      fail("hint to the held line left before its acknowledge");
+    end
+
+    // The acknowledge frees the waiting places and the intake goes on
+    release_all_acks();
+    ack_hold = 1'b0;
+    mesh_cycles(200);
+    if (hint_queue.size() != 0) begin
+      fail("intake did not restart after the acknowledge");
+    end
+    drain();
   endtask
 
   // ===========================================================================

@@ -7,6 +7,8 @@ package stash_tb_pkg;
   import whitney_pkg::SETS;
   import whitney_pkg::BANKS;
   import whitney_pkg::TAG_BITS;
+  import whitney_pkg::CODE_BITS;
+  import whitney_pkg::DATA_BITS;
   import whitney_pkg::ADDR_BITS;
   import whitney_pkg::LINE_BITS;
   import whitney_pkg::ST_INVALID;
@@ -86,6 +88,75 @@ package stash_tb_pkg;
   endfunction
 
   // ===========================================================================
+  // Entry code
+  // ===========================================================================
+  // Data bit i takes the i-th Hamming position from 3 up that is not a power
+  // of two, check bit j takes position 2^j and the overall parity bit 0, so
+  // positions 0 to 54 each name one codeword bit and 55 to 63 name none.
+  localparam int ECC_CLEAN         = 0;
+  localparam int ECC_CORRECTED     = 1;
+  localparam int ECC_UNCORRECTABLE = 2;
+
+  function automatic int code_position(int index);
+    int count;
+    if (index == CODE_BITS - 1) begin
+      return 0;
+    end
+    if (index >= DATA_BITS) begin
+      return 1 << (index - DATA_BITS);
+    end
+    count = 0;
+    for (int position = 3; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (count == index) begin
+          return position;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int code_index(int position);
+    for (int index = 0; index < CODE_BITS; index++) begin
+      if (code_position(index) == position) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int code_syndrome(bit [CODE_BITS-1:0] flips);
+    int syndrome;
+    syndrome = 0;
+    for (int index = 0; index < CODE_BITS; index++) begin
+      if (flips[index]) begin
+        syndrome = syndrome ^ code_position(index);
+      end
+    end
+    return syndrome;
+  endfunction
+
+  // Outcome of reading a codeword with the given bits flipped. Odd parity
+  // with a syndrome that names a bit flips that bit, which corrects one
+  // flipped bit and miscorrects three whose positions add up to a fourth.
+  // data_error gives the data bits in which the decoder's output is wrong.
+  function automatic int code_outcome(bit [CODE_BITS-1:0] flips, output bit [DATA_BITS-1:0] data_error);
+    int                 syndrome;
+    bit [CODE_BITS-1:0] residual;
+    syndrome = code_syndrome(flips);
+    residual = flips;
+    if (^flips && syndrome < CODE_BITS) begin
+      residual[code_index(syndrome)] = !residual[code_index(syndrome)];
+    end
+    data_error = residual[DATA_BITS-1:0];
+    if (^flips) begin
+      return syndrome < CODE_BITS ? ECC_CORRECTED : ECC_UNCORRECTABLE;
+    end
+    return syndrome == 0 ? ECC_CLEAN : ECC_UNCORRECTABLE;
+  endfunction
+
+  // ===========================================================================
   // Filter reference model
   // ===========================================================================
   class filter_model;
@@ -143,6 +214,23 @@ package stash_tb_pkg;
       way_disable         = other.way_disable;
       slice               = other.slice;
       uncorrectable_reads = other.uncorrectable_reads;
+    endfunction
+
+    // A read of way w with the given codeword bits flipped. An uncorrectable
+    // way stays broken, and a corrected or undetected error leaves the
+    // decoder's data in the entry, which the write-back encodes afresh.
+    function int read_flipped(int b, int s, int w, bit [CODE_BITS-1:0] flips);
+      bit [DATA_BITS-1:0] data_error;
+      int                 outcome;
+      outcome = code_outcome(flips, data_error);
+      broken[b][s][w] = outcome == ECC_UNCORRECTABLE;
+      if (outcome != ECC_UNCORRECTABLE) begin
+        tag[b][s][w]     = tag[b][s][w] ^ data_error[TAG_BITS-1:0];
+        state[b][s][w]   = state[b][s][w] ^ data_error[25:24];
+        owner[b][s][w]   = owner[b][s][w] ^ data_error[31:26];
+        sharers[b][s][w] = sharers[b][s][w] ^ data_error[47:32];
+      end
+      return outcome;
     endfunction
 
     // Way predicates

@@ -4,6 +4,8 @@
 
 import random
 import sys
+from collections import Counter
+from itertools import combinations
 from pathlib import Path
 
 import pytest
@@ -11,8 +13,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from whitney_ref import (  # noqa: E402
-    OWNED, SHARED, SOLE, Binv, ModelError, Stash, WhitneyRef,
-    addr_of, bank_of, set_of, slice_of, tag_of,
+    CODE_BITS, CODE_POSITIONS, CORRECTED, DATA_BITS, OWNED, SHARED, SOLE, UNCORRECTABLE,
+    Binv, Stash, WhitneyRef, addr_of, bank_of, decode, set_of, slice_of,
+    syndrome, tag_of,
 )
 
 SLICE = 0x2D
@@ -255,15 +258,76 @@ def test_injection_above_codeword_flips_nothing(model):
     assert model.ecc_corr == 0 and model.ecc_uncorr == 0
 
 
-def test_three_flips_are_undefined(model):
+def test_code_positions_name_each_bit_once():
+    assert sorted(CODE_POSITIONS) == list(range(CODE_BITS))
+    assert CODE_POSITIONS[:4] == [3, 5, 6, 7] and CODE_POSITIONS[47] == 54
+    assert CODE_POSITIONS[48:] == [1, 2, 4, 8, 16, 32, 0]
+
+
+def test_one_and_two_flips_by_the_code():
+    for bit in range(CODE_BITS):
+        assert decode({bit}) == (CORRECTED, 0)
+    for pair in combinations(range(CODE_BITS), 2):
+        assert decode(set(pair))[0] == UNCORRECTABLE
+
+
+def test_three_flips_detected_or_miscorrected_by_syndrome():
+    outcomes = Counter()
+    for triple in combinations(range(CODE_BITS), 3):
+        outcome, error = decode(set(triple))
+        assert (outcome == UNCORRECTABLE) == (syndrome(triple) >= CODE_BITS)
+        if outcome == CORRECTED:
+            named = CODE_POSITIONS.index(syndrome(triple))
+            assert named not in triple
+            wrong = {bit for bit in triple if bit < DATA_BITS}
+            if named < DATA_BITS:
+                wrong.add(named)
+            assert error == sum(1 << bit for bit in wrong)
+        outcomes[outcome] += 1
+    assert outcomes == {UNCORRECTABLE: 3823, CORRECTED: 22412}
+
+
+def test_three_flips_in_the_tag_are_never_detected():
+    for triple in combinations(range(23), 3):
+        assert decode(set(triple))[0] == CORRECTED
+
+
+def test_bench_triples():
+    """The two miscorrections and a detected triple that the testbench uses."""
+    assert decode({0, 1, 4}) == (CORRECTED, 0b100_0001_0011)
+    assert decode({0, 1, 2}) == (CORRECTED, 0b111)
+    assert syndrome({45, 46, 47}) == 55
+    assert decode({45, 46, 47})[0] == UNCORRECTABLE
+
+
+def test_three_flips_named_no_bit_are_uncorrectable(model):
     addr = line(1)
     model.fill(6, addr)
-    model.set_inject(BANK, SET, 0, 3, 40)
+    model.set_inject(BANK, SET, 0, 45, 46)
     model.hint(addr)
-    model.set_inject(BANK, SET, 0, 5, 5)
+    model.set_inject(BANK, SET, 0, 47, 47)
     model.hint(addr)
-    with pytest.raises(ModelError):
-        model.hint(addr)
+    model.set_inject(BANK, SET, 0, 0, 0, enable=False)
+    assert model.hint(addr) == [Stash(addr, 0, None)]
+    assert model.hint(addr) == [Stash(addr, 0, None)]
+    assert (model.ecc_corr, model.ecc_uncorr) == (0, 3)
+    assert model.row(addr)[0].flips == {45, 46, 47}
+
+
+def test_three_flips_miscorrected_into_another_tag(model):
+    addr = line(1)
+    alias = line(1 ^ 0b100_0001_0011)
+    model.fill(6, addr)
+    model.set_inject(BANK, SET, 0, 0, 1)
+    model.hint(addr)
+    model.set_inject(BANK, SET, 0, 4, 4)
+    model.hint(addr)
+    model.set_inject(BANK, SET, 0, 0, 0, enable=False)
+    assert model.hint(addr) == [Stash(addr, 0, None)]
+    assert (model.ecc_corr, model.ecc_uncorr) == (1, 1)
+    assert model.hint(alias) == [Stash(alias, 0, 6)]
+    assert model.ecc_corr == 1
+    assert model.row(addr)[0].flips == frozenset()
 
 
 # ---------------------------------------------------------------------------
