@@ -84,7 +84,7 @@ check-function:
 check-reset:
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py
 
-check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-early \
+check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-final-keepout-check filter_part-early \
               stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
               stash_slice-picture feed-points-check top-drop top-drop-selftest
 
@@ -96,7 +96,7 @@ check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
 # ---------------------------------------------------------------------------
 # Own checks of the signed-off layouts
 # ---------------------------------------------------------------------------
-.PHONY: signoff-own feed-points-check top-drop top-drop-selftest
+.PHONY: signoff-own feed-points-check top-drop top-drop-selftest drop-split
 
 feed-points-check: stash_slice-finish
 	$(PYTHON) scripts/feed_points.py $(STASH_SLICE_BUILD)/final/final.def signoff/stash_slice.toml
@@ -116,7 +116,16 @@ top-drop-selftest: stash_slice-finish
 	grep -q '^FAIL VDD u_part' $(BUILD)/top_drop_selftest.log
 	@echo "top-drop self-test: one feed row fails, as it must"
 
-signoff-own: filter_part-floorplan-check stash_slice-floorplan-check feed-points-check top-drop check-reset vt-check
+# Sign-off's drop at the top's worst partition node split by layer, and the
+# worst drop at the top's own cells, from the drop files of a sign-off run
+DROP_RUN ?= $(BUILD)/signoff/stash_slice
+
+drop-split:
+	$(PYTHON) scripts/drop_split.py $(DROP_RUN)/ir --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef \
+	  --limits signoff/stash_slice.limits.toml
+
+signoff-own: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check feed-points-check \
+             top-drop check-reset vt-check
 	$(MAKE) scan-shift SCAN_LEVEL=partition
 	$(MAKE) scan-shift SCAN_LEVEL=top
 	$(MAKE) flat-timing

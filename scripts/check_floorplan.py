@@ -6,6 +6,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -19,6 +20,9 @@ UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX_UM = 12.0
 ASPECT_MAX = 1.2
 CLOCK_CORNER_UM = 10.0
+# Partition SRAMs: the taps cut the rows this far around each macro, and the
+# SRAM grid keeps the same halo (the flow's sram_halo)
+SRAM_KEEPOUT_UM = 2.0
 
 LEVELS = {
     "top": {
@@ -29,6 +33,7 @@ LEVELS = {
         "macro_orients": {"filter_part": {"N"}, "fakeram7_64x256": {"N", "FN"}},
         "chains": 10,
         "partition_chains": {chain: (f"u_part{chain // 2}", chain % 2) for chain in range(8)},
+        "keepout_um": 0.0,
     },
     "partition": {
         "design": "filter_part",
@@ -37,19 +42,24 @@ LEVELS = {
         "macro_orients": {"fakeram_256x64": {"N", "FN"}},
         "chains": 2,
         "partition_chains": {},
+        "keepout_um": SRAM_KEEPOUT_UM,
     },
 }
 
 SETTINGS = {
     "top": {"top_signal_layer": lambda value: value == "M7", "channel_width": lambda value: float(value) <= CHANNEL_MAX_UM},
     "partition": {"top_signal_layer": lambda value: value == "M6",
-                  "target_utilization": lambda value: abs(100 * float(value) - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE},
+                  "target_utilization": lambda value: abs(100 * float(value) - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                  "sram_halo": lambda value: float(value) >= SRAM_KEEPOUT_UM},
 }
 
 KIT_LEFS = ["$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
             "$FLOW_HOME/platforms/asap7/lef/fakeram*.lef"]
 LAYER_ORDER = [f"M{number}" for number in range(1, 10)]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+TAP = re.compile(r"^TAPCELL\w*_ASAP7_75t_\w+$")
+# Edges that meet exactly at the keep-out are outside it
+EPSILON = 1e-6
 # Lockup latch between the clock domains of one chain
 LOCKUP = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
 
@@ -167,6 +177,11 @@ def overlaps(one, two):
     return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
 
+def gap(one, two):
+    """Distance that a rectangular keep-out measures: the larger of the x and y gaps."""
+    return max(two[0] - one[2], one[0] - two[2], two[1] - one[3], one[1] - two[3], 0.0)
+
+
 def side_of(point, die, tolerance=0.5):
     x, y = point
     sides = [name for name, distance in (("west", x - die[0]), ("south", y - die[1]), ("east", die[2] - x), ("north", die[3] - y)) if distance <= tolerance]
@@ -177,10 +192,15 @@ def side_of(point, die, tolerance=0.5):
 # Checks
 # ---------------------------------------------------------------------------
 class Result:
-    def __init__(self):
+    def __init__(self, only=()):
         self.misses = []
+        self.only = only
+        self.reported = 0
 
     def check(self, name, ok, detail):
+        if self.only and not name.startswith(tuple(self.only)):
+            return
+        self.reported += 1
         print(f"{'PASS' if ok else 'MISS'}  {name:<28} {detail}")
         if not ok:
             self.misses.append(name)
@@ -200,27 +220,62 @@ def check_macros(result, layout, sizes, level):
     result.check("macros/orientation", not wrong, "; ".join(wrong[:4]) or "every macro at an allowed orientation")
     unplaced = [name for name, part in macros.items() if part["at"] is None]
     result.check("macros/placed", not unplaced, ", ".join(unplaced[:4]) or "every macro placed")
+    # A level with its own keep-out distance cuts the rows there instead of
+    # recording a halo, and the keep-out is then measured on cells and rows.
+    distance = LEVELS[level]["keepout_um"]
     bare = [name for name, part in macros.items() if not part["halo"] or min(part["halo"]) <= 0]
-    result.check("keepout/halo", not bare, ", ".join(bare[:4]) or "every macro has a halo on all four sides")
+    result.check("keepout/halo", not bare or distance > 0,
+                 f"{len(bare)} macros record no halo; the {distance:g} um keep-out is measured on cells, taps and rows" if bare and distance
+                 else ", ".join(bare[:4]) or "every macro has a halo on all four sides")
 
+    # Keep-out: the recorded halo, or the level's distance where that is larger
     keepouts = []
     for name, part in macros.items():
-        if part["at"] is None or not part["halo"]:
+        if part["at"] is None:
+            continue
+        left, bottom, right, top = (max(side, distance) for side in (part["halo"] or [0.0] * 4))
+        if max(left, bottom, right, top) <= 0:
             continue
         x0, y0, x1, y1 = box_of(part, sizes)
-        left, bottom, right, top = part["halo"]
-        keepouts.append((name, (x0 - left, y0 - bottom, x1 + right, y1 + top)))
+        keepouts.append((name, (x0, y0, x1, y1),
+                         (x0 - left + EPSILON, y0 - bottom + EPSILON, x1 + right - EPSILON, y1 + top - EPSILON)))
     intruders = []
+    nearest = {}
     for name, part in layout.components.items():
         if part["master"] in orients or part["at"] is None or part["master"] not in sizes:
             continue
         box = box_of(part, sizes)
-        for macro, keepout in keepouts:
+        kind = "tap" if TAP.match(part["master"]) else "cell"
+        for macro, edges, keepout in keepouts:
             if overlaps(box, keepout):
-                intruders.append(f"{name} in the keep-out of {macro}")
-                break
-    result.check("keepout/cells", not intruders, "; ".join(intruders[:3]) or "no cell inside a macro keep-out")
+                intruders.append(f"{name} {gap(box, edges):.3f} um from {macro}")
+            if gap(box, edges) < nearest.get(kind, (math.inf,))[0]:
+                nearest[kind] = (gap(box, edges), name)
+    extent = f"{distance:g} um around each macro" if distance else "each macro's halo"
+    figures = ", ".join(f"nearest {kind} {value:.3f} um ({name})" for kind, (value, name) in sorted(nearest.items()))
+    result.check("keepout/cells", not intruders and bool(keepouts),
+                 f"{len(intruders)} {'cell' if len(intruders) == 1 else 'cells'} within the keep-out ({extent}): " + "; ".join(intruders[:3]) if intruders
+                 else f"no cell within the keep-out ({extent}); {figures or 'no cell placed'}" if keepouts
+                 else "no macro keep-out to hold the cells to")
+    if distance:
+        check_keepout_rows(result, layout, keepouts, distance)
     return macros
+
+
+def check_keepout_rows(result, layout, keepouts, distance, site_height=0.27):
+    """No row reaches into a keep-out, so no later placement can either."""
+    reaching = []
+    nearest = (math.inf, None)
+    for row in layout.rows:
+        x, y, count_x, count_y, step_x, step_y = row
+        box = (x, y, x + count_x * step_x, y + (count_y - 1) * step_y + site_height)
+        for macro, edges, keepout in keepouts:
+            if overlaps(box, keepout):
+                reaching.append(f"row at ({x:.3f}, {y:.3f}) {gap(box, edges):.3f} um from {macro}")
+            nearest = min(nearest, (gap(box, edges), f"({x:.3f}, {y:.3f})"))
+    result.check("keepout/rows", not reaching and bool(layout.rows),
+                 f"{len(reaching)} {'row reaches' if len(reaching) == 1 else 'rows reach'} into the keep-out: " + "; ".join(reaching[:3]) if reaching
+                 else f"every row stops {distance:g} um short of each macro; nearest row {nearest[0]:.3f} um at {nearest[1]}")
 
 
 def check_utilization(result, layout, sizes, macros, level, site_height):
@@ -414,7 +469,7 @@ def check_chains(result, layout, level):
 # ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
-def run(level, def_path, lef_patterns, settings, site_height=0.27):
+def run(level, def_path, lef_patterns, settings, site_height=0.27, only=()):
     lefs = [path for pattern in lef_patterns for path in sorted(glob.glob(os.path.expandvars(pattern)))]
     if not lefs:
         raise Unreadable("no LEF file found")
@@ -422,7 +477,7 @@ def run(level, def_path, lef_patterns, settings, site_height=0.27):
     layout = Def(def_path)
     if layout.design != LEVELS[level]["design"]:
         raise Unreadable(f"the DEF holds {layout.design}, not {LEVELS[level]['design']}")
-    result = Result()
+    result = Result(only)
     check_outline(result, layout)
     macros = check_macros(result, layout, sizes, level)
     check_utilization(result, layout, sizes, macros, level, site_height)
@@ -434,6 +489,8 @@ def run(level, def_path, lef_patterns, settings, site_height=0.27):
     check_layers(result, layout, level)
     check_settings(result, settings, level)
     check_chains(result, layout, level)
+    if not result.reported:
+        raise Unreadable(f"no item begins with {', '.join(only)}")
     return result.misses
 
 
@@ -457,13 +514,14 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="run on the planted bad case and require every miss")
     parser.add_argument("--pending", help="open items; a row KEY ITEM: REASON lets that miss stand, reported as open")
     parser.add_argument("--key", help="the key of this check's rows in the open items")
+    parser.add_argument("--only", action="append", default=[], help="report only the items that begin so (keepout, scan, ...)")
     arguments = parser.parse_args()
     try:
         if arguments.self_test:
             return self_test()
         if not arguments.level or not arguments.def_path or not arguments.settings:
             parser.error("give a level, --def and --settings")
-        misses = run(arguments.level, arguments.def_path, arguments.lef + KIT_LEFS, arguments.settings)
+        misses = run(arguments.level, arguments.def_path, arguments.lef + KIT_LEFS, arguments.settings, only=arguments.only)
     except (Unreadable, OSError) as error:
         print(f"ERROR {error}")
         return 2

@@ -216,11 +216,16 @@ filter_part-signoff-timing: filter_part-layout
 # ---------------------------------------------------------------------------
 # Floorplan targets and early sign-off of the placed partition
 # ---------------------------------------------------------------------------
-.PHONY: filter_part-floorplan-check filter_part-early
+.PHONY: filter_part-floorplan-check filter_part-final-keepout-check filter_part-early
 
 filter_part-floorplan-check: filter_part-place
 	$(PYTHON) scripts/check_floorplan.py partition --def $(FILTER_PART_BUILD)/place/place.def \
 	  --settings $(FILTER_PART_FLOW)/setup.tcl --pending signoff/pending --key floorplan_partition
+
+# The SRAM keep-out again on the final DEF, after repair, ECO and fill
+filter_part-final-keepout-check: filter_part-finish
+	$(PYTHON) scripts/check_floorplan.py partition --def $(FILTER_PART_BUILD)/final/final.def \
+	  --settings $(FILTER_PART_FLOW)/setup.tcl --pending signoff/pending --key floorplan_partition --only keepout
 
 filter_part-early: filter_part-place
 	$(SIGNOFF) run signoff/filter_part.toml --early $(FILTER_PART_BUILD)/place/place.def \
