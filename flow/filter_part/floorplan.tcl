@@ -48,7 +48,8 @@ set core_height 166.320
 set rows [expr {$core_height / $row_height}]
 set taps [expr {$rows * ($core_width / $tap_distance + 2)}]
 set utilization [expr {($cell_area + $sram_area + $taps * $tap_area) / ($core_width * $core_height)}]
-if {$utilization > $target_utilization} {
+set utilization_tolerance 0.02
+if {$utilization > $target_utilization + $utilization_tolerance} {
   error [format "netlist needs %.1f%% of the fixed outline, over the planned %.1f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }

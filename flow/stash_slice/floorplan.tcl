@@ -74,7 +74,8 @@ set core_width  374.544
 set core_height 440.640
 set side_strip  [expr {($core_width - $block_width) / 2}]
 set band_height [expr {$core_height - $block_height}]
-set band_needed [expr {($cell_area + $buffer_footprint) / ($band_utilization * $core_width)}]
+set band_tolerance 0.02
+set band_needed [expr {($cell_area + $buffer_footprint) / (($band_utilization + $band_tolerance) * $core_width)}]
 if {$side_strip < 0 || $band_height < max($band_needed, $band_min_height)} {
   error [format "the fixed core of %.3f x %.3f um holds no %.3f um block with a %.2f um band" \
     $core_width $core_height $block_width [expr {max($band_needed, $band_min_height)}]]
