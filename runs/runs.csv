@@ -84,3 +84,7 @@ stash_slice_route_5,stash_slice,eco,10,7.5,0.0,7.7,0,0,11081.7,91316,10400,4
 flat_2,both,flat timing SS FF func scan (clock: insertion 587.7 ps SS, skew 52.8 ps SS and 41.4 ps FF; scan shift 10 chains pass),10,10.6,0.0,6.8,0,0,,,,
 stash_slice_signoff_3,stash_slice,sign-off (whole run ended; FAIL: clocks sdc constrained exceptions timed out; open: ir electrical),10,9.6,0.0,7.1,0,0,10747.7,,10400,4
 stash_slice_signoff_4,stash_slice,sign-off (stopped by out-of-memory after 71 min; electrical 13 of 13 by --only run on route_5),10,,,,0,,,,10400,4
+stash_slice_audit_1,stash_slice,constraint audit cost (search from a port 6 to 11 s on the routed top; cause in the command),10,,,,,,,,,
+stash_slice_ir_2,stash_slice,drop split of sign-off's ir (27.04 mV VDD at u_part2: M7 20.94 V6 0.14 M6 5.97; top cells 1.92% VDD 1.28% VSS),10,,,,,,,,,
+bench_2,stash_slice,bench and mutants (top 30 of 30 and 20 of 20; partition 30 of 30 and 17 of 20; coverage 99.7%),10,,,,,,,,,
+handoff_1,both,hand-off views (LEF 21 of 21; Liberty SS TT FF read back; path on view within tolerance at SS and FF),10,,,,,,,,,
