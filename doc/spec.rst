@@ -1164,7 +1164,8 @@ of the 20 in control logic.
 +------------+----------------+------------------+--------------------------------+
 | Level      | Caught         | In control logic | Survivors                      |
 +============+================+==================+================================+
-| Partition  | 30 of 30       | 17 of 20         | control 93, 96, 99             |
+| Partition  | 30 of 30       | 17 of 20         | control 93, 96, 99 (not        |
+|            |                |                  | observable, see below)         |
 +------------+----------------+------------------+--------------------------------+
 | Top        | 30 of 30       | 20 of 20         | none                           |
 +------------+----------------+------------------+--------------------------------+
@@ -1181,6 +1182,27 @@ equivalent on ``bank_queue`` with matched state. Mutant 23 of the top holds
 the test pin of a row clock gate at 1, which only reloads the row registers
 with the values that they hold, and the check sets it aside as a change seen
 in scan mode alone and draws another.
+
+The three survivors of the partition cannot be seen at the ports, so they stay
+as listed misses. Mutant 93 drops the reset of the write-back stage's valid
+bit in bank 1, which then copies the lookup stage's valid bit at the first
+reset edge. It can be high for one cycle while the reset is still held, in
+which the sweep is idle and the only change is a write of one row to the bank's
+SRAM. A write leaves the macro's read data as it was. After every reset the
+sweep writes zeros to all 256 rows, and no request issues before it ends, so
+that row is rewritten before any read. The outputs are therefore unchanged
+under any inputs. Mutant 96 clears the last queue slot (slot 7) in a cycle
+where no older slot is picked, and mutant 99 never picks slot 7. Both differ
+from the design only when the queue is full and slot 0 is not picked. The top
+holds 8 credits for each bank, one a slot (section 7.9). A credit freed by an
+issue in cycle N is back at the bank router in cycle N+3, and the request sent
+with it reaches the queue in cycle N+5 at the earliest. A queue that is full in
+cycle C has therefore seen no issue in cycles C-4 to C-1, so no stage holds a
+set and the write-back stage is idle, and slot 0 is picked in cycle C. The
+queue is empty until the sweep has ended, because the slice is not ready
+before then (section 6). A driver that sends a request in the cycle of the
+credit pulse would show both mutants, but the partition is tested only through
+the top.
 
 The sign-off coverage check reaches 982 of 985 lines (99.7%) and 348 of 349
 branches (99.7%), against 90% of each. The only gap is the default item of
