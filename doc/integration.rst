@@ -36,7 +36,7 @@ The slice is 376.704 um wide and 442.800 um tall (166,805 um2), a fixed
 outline held by the floorplan and by the sign-off limits. The four
 partitions lie in the north and the top-level logic in a band along the
 south edge. The derivation is given in "Whitney-SF stash slice:
-specification", section 9.
+specification", sections 7.1 and 7.2.
 
 2.2 Pins by edge
 ----------------

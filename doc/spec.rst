@@ -519,6 +519,10 @@ stash_slice_route_3).
 
 The band utilization and the line buffer halo were set so that the top
 routes (section 7.10). The outline is fixed, since RTL freeze is declared.
+The floorplan scripts set both cores at these figures (166.104 x 166.320 um
+for the partition, 374.544 x 440.640 um for the top) instead of deriving
+them, and stop when a netlist would need more than 64% of the partition or a
+band at over 52%. The sign-off limits hold both die areas as goals.
 
 7.3 Split between the levels
 ----------------------------
