@@ -1218,26 +1218,17 @@ coverage", section 3).
 
 The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``
-(run ``filter_part_signoff_1``). The top is not signed off. Its first
-whole run to end (run ``stash_slice_signoff_3``, on the layout of run
-``stash_slice_route_4``) ends in SIGNOFF FAIL with 23 checks passed: slack
-at every corner and mode (setup +9.58 ps, hold +7.13 ps), gate-level
-simulation, LVS, DRC, routing, power and the rest. Four checks (clocks,
-sdc, constrained, exceptions) stopped on a time-out: the functional-mode
-audit at SS, which they share, times each of the 1,390 ports in two passes
-and had not finished after 180 minutes. The configuration now gives the
-command more time, and the four stand in ``signoff/pending`` until a whole
-run ends with them; the early sign-off of the placed top passes sdc,
-constrained and exceptions in CI. One port (``br_hint_header[0]``) met
-logic without a buffer; the final layout (run ``stash_slice_route_5``)
-buffers it, and the electrical (13 of 13) and routing (6 of 6) checks
-pass there. A whole run
-on the final layout (``stash_slice_signoff_4``) was ended by the machine's
-out-of-memory killer after 71 minutes; the checks it had reported passed,
-bar the drop and the electrical check, which failed only because its open
-row no longer matched a miss (the row is now removed). The drop check's figure at the partitions (3.86% and 3.05%)
-stands in ``signoff/pending`` as a tool fault, with the project's drop
-script in its place (section 7.6). Flat timing over both levels meets setup
-and hold at SS and FF in both modes, and insertion and skew over both
-levels are within their limits (run ``flat_2``, on the final layout). The
-scan shift simulation passes on every chain of both routed levels.
+(run ``filter_part_signoff_1``). The top is not signed off. Its whole run on
+the final layout (run ``stash_slice_signoff_5``, on the layout of run
+``stash_slice_route_5``) ends in SIGNOFF OPEN with 28 checks passed: slack
+at every corner and mode (setup +9.62 ps, hold +6.77 ps), clocks, sdc,
+constrained and exceptions (judged for the first time, the functional-mode
+audit taking 195 minutes), electrical, gate-level simulation, LVS, DRC,
+routing, power and the rest. The one open check is the static drop, whose
+figure at the partitions (3.86% and 3.05%) stands in ``signoff/pending`` as
+a tool fault, because the check lumps each partition's current at the
+middle of its pins. The project's drop script stands in for it (section
+7.6). Flat timing over both levels meets setup and hold at SS and FF in both
+modes, and insertion and skew over both levels are within their limits (run
+``flat_2``, on the final layout). The scan shift simulation passes on every
+chain of both routed levels.

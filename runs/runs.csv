@@ -88,3 +88,4 @@ stash_slice_audit_1,stash_slice,constraint audit cost (search from a port 6 to 1
 stash_slice_ir_2,stash_slice,drop split of sign-off's ir (27.04 mV VDD at u_part2: M7 20.94 V6 0.14 M6 5.97; top cells 1.92% VDD 1.28% VSS),10,,,,,,,,,
 bench_2,stash_slice,bench and mutants (top 30 of 30 and 20 of 20; partition 30 of 30 and 17 of 20; coverage 99.7%),10,,,,,,,,,
 handoff_1,both,hand-off views (LEF 21 of 21; Liberty SS TT FF read back; path on view within tolerance at SS and FF),10,,,,,,,,,
+stash_slice_signoff_5,stash_slice,sign-off (whole run ended; OPEN: ir tool row; 28 passed incl. clocks sdc constrained exceptions),10,9.6,0.0,6.8,0,0,10748.1,,10400,4

@@ -17,12 +17,16 @@ filter_part,wire_length_um,328076
 stash_slice,bench_hint_rate_pct,99
 stash_slice,bench_stash_latency_cycles,9
 stash_slice,bench_update_rate_pct,100
-stash_slice,cell_area_um2,10747.7
+stash_slice,cell_area_um2,10748.1
 stash_slice,core_area_um2,165039
 stash_slice,die_area_um2,166805
-stash_slice,hold_slack_ns,0.007133
+stash_slice,excepted_endpoints,565
+stash_slice,exceptions,15
+stash_slice,hold_slack_ns,0.006773
+stash_slice,max_delays_ns,10.833
 stash_slice,period_ns,0.833
 stash_slice,power_mw,545.427
-stash_slice,setup_slack_ns,0.009581
+stash_slice,setup_slack_ns,0.009615
 stash_slice,synth_cells,52258
+stash_slice,timed_endpoints,46121
 stash_slice,wire_length_um,1.08851e+06
