@@ -13,7 +13,10 @@ top's parasitics from run stash_slice_signoff_4 and the flat timing reports
 of run flat_2. It ended in HANDOFF PASS after 5 min 11 s, one layout or
 timing session at a time, at a peak of 2.1 GB. No flow stage ran.
 ``make handoff-selftest`` then damaged each input in turn and saw every
-read-back fail for its own reason.
+read-back fail for its own reason. ``make handoff THREADS=4`` ran again at
+commit 753641d with its default inputs, the top's parasitics of run
+stash_slice_signoff_5: HANDOFF PASS in 4 min 29 s, with the same path
+figures.
 
 1. Read-back
 ============
