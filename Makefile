@@ -124,10 +124,20 @@ drop-split:
 	$(PYTHON) scripts/drop_split.py $(DROP_RUN)/ir --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef \
 	  --limits signoff/stash_slice.limits.toml
 
-signoff-own: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check feed-points-check \
-             top-drop check-reset vt-check
+# Checks of the layouts run beside the top's sign-off; flat timing, the clock
+# check and the top's drop read its parasitics and its power, so they wait
+# for it.
+.PHONY: signoff-own-layout signoff-own-timing
+
+signoff-own: signoff-own-layout signoff-own-timing
+
+signoff-own-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
+                    feed-points-check check-reset vt-check
 	$(MAKE) scan-shift SCAN_LEVEL=partition
 	$(MAKE) scan-shift SCAN_LEVEL=top
+
+signoff-own-timing: stash_slice-signoff
+	$(MAKE) top-drop
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 
