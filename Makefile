@@ -132,7 +132,8 @@ drop-split:
 signoff-own: signoff-own-layout signoff-own-timing
 
 signoff-own-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
-                    feed-points-check check-reset vt-check
+                    feed-points-check check-reset filter_part-finish stash_slice-finish
+	$(MAKE) vt-check
 	$(MAKE) scan-shift SCAN_LEVEL=partition
 	$(MAKE) scan-shift SCAN_LEVEL=top
 
