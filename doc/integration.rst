@@ -25,6 +25,10 @@ own lines.
 Figures in these notes name the run that gave them (records in ``runs/``).
 A figure that rests on the partition's timing abstract or on the SRAMs'
 typical-only timing and power models is marked as an estimate.
+Run release_1, ``make signoff`` and ``make handoff`` from a clean checkout
+of commit 960a397 (release 1.0), gave every sign-off, flat timing, clock,
+scan shift, drop and hand-off figure of these notes again, with the same
+values.
 
 2. Outline and pins
 ===================

@@ -1216,19 +1216,19 @@ coverage", section 3).
 12. Verification results
 ========================
 
-The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
-with 27 checks passed, and its figures are recorded in ``runs/signoff.csv``
-(run ``filter_part_signoff_1``). The top is not signed off. Its whole run on
-the final layout (run ``stash_slice_signoff_5``, on the layout of run
-``stash_slice_route_5``) ends in SIGNOFF OPEN with 28 checks passed: slack
-at every corner and mode (setup +9.62 ps, hold +6.77 ps), clocks, sdc,
-constrained and exceptions (judged for the first time, the functional-mode
-audit taking 195 minutes), electrical, gate-level simulation, LVS, DRC,
-routing, power and the rest. The one open check is the static drop, whose
-figure at the partitions (3.86% and 3.05%) stands in ``signoff/pending`` as
-a tool fault, because the check lumps each partition's current at the
-middle of its pins. The project's drop script stands in for it (section
-7.6). Flat timing over both levels meets setup and hold at SS and FF in both
-modes, and insertion and skew over both levels are within their limits (run
-``flat_2``, on the final layout). The scan shift simulation passes on every
-chain of both routed levels.
+Release 1.0 rests on run ``release_1``: ``make signoff`` and ``make
+handoff`` from a clean checkout of commit 960a397, with an empty build
+folder. The partition is signed off: its whole sign-off run ends in SIGNOFF
+PASS with 28 checks passed, and its figures are recorded in
+``runs/signoff.csv``. The top is not signed off. Its whole run on the final
+layout ends in SIGNOFF OPEN with 28 checks passed: slack at every corner and
+mode (setup +9.62 ps, hold +6.77 ps), clocks, sdc, constrained and
+exceptions, electrical, gate-level simulation, LVS, DRC, routing, power and
+the rest. The one open check is the static drop, whose figure at the
+partitions (3.86% and 3.05%) stands in ``signoff/pending`` as a tool fault,
+because the check lumps each partition's current at the middle of its pins.
+The project's drop script stands in for it (section 7.6). Flat timing over
+both levels meets setup and hold at SS and FF in both modes, insertion and
+skew over both levels are within their limits, and the scan shift
+simulation passes on every chain of both routed levels, all in the same
+run.
