@@ -91,3 +91,4 @@ handoff_1,both,hand-off views (LEF 21 of 21; Liberty SS TT FF read back; path on
 stash_slice_signoff_5,stash_slice,sign-off (whole run ended; OPEN: ir tool row; 28 passed incl. clocks sdc constrained exceptions),10,9.6,0.0,6.8,0,0,10748.1,,10400,4
 release_1,filter_part,sign-off from a clean checkout (make signoff; PASS with 28 checks; scan shift and keep-out pass),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
 release_1,stash_slice,sign-off from a clean checkout (make signoff; OPEN: ir tool row; 28 passed; flat timing insertion skew scan shift drop script pass) and make handoff (PASS),10,9.6,0.0,6.8,0,0,10748.1,,10400,4
+release_2,both,make signoff and make handoff on the release commit e72adc7 (partition PASS; top OPEN on the ir tool row; HANDOFF PASS; figures equal to release_1),10,9.6,0.0,6.8,0,0,10748.1,,10400,4

@@ -16,7 +16,8 @@ of 256 sets by 10 ways. The die is 376.704 x 442.800 um.
 `make signoff` and `make handoff` ran from a clean checkout with an empty
 build folder and an empty HOME (run `release_1`, record in
 `runs/release_1.rst`; later commits change only documents and run
-records). Verdicts: the partition `filter_part` is signed off (SIGNOFF
+records). The same two commands on commit e72adc7, which declares the
+release, gave the same verdicts and figures (run `release_2`). Verdicts: the partition `filter_part` is signed off (SIGNOFF
 PASS); the top `stash_slice` is not (SIGNOFF OPEN, its static drop check on
 a tool row). `doc/release.rst` lists the hand-off views, the open row and
 what was and was not run.
