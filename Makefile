@@ -50,16 +50,21 @@ kit_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 # ---------------------------------------------------------------------------
 # Blocks
 # ---------------------------------------------------------------------------
-.PHONY: all check signoff clean
+.PHONY: all check signoff signoff-1.0 clean
 
 all: filter_part filter_part-layout
 
 check: check-model check-function check-reset check-layout check-own
 
-signoff: filter_part-signoff stash_slice-signoff signoff-own
+# Release 1.1: the top with functional ECO 1. signoff-1.0 signs off the
+# released top as it was.
+signoff: filter_part-signoff stash_slice_eco1-signoff signoff-own-eco1
+
+signoff-1.0: filter_part-signoff stash_slice-signoff signoff-own
 
 include flow/filter_part/filter_part.mk
 include flow/stash_slice/stash_slice.mk
+include flow/stash_slice/eco1.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -72,21 +77,26 @@ include flow/handoff.mk
 # and coverage run at the top, whose bench covers both levels.
 .PHONY: check-model check-function check-reset check-layout check-own
 
-check-model:
+check-model: stash_slice_eco1-src
 	$(PYTHON) -m pytest -q tests
+	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 check-function:
 	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_filter_part
 	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_stash_slice
+	$(MAKE) stash_slice_eco1-src
+	$(SIGNOFF) run signoff/stash_slice_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/check_stash_slice_eco1
 
-check-reset:
+check-reset: check-reset-eco1
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py
 
 check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-final-keepout-check filter_part-early \
               stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
-              stash_slice-picture feed-points-check top-drop top-drop-selftest
+              stash_slice-picture feed-points-check top-drop top-drop-selftest \
+              stash_slice_eco1 stash_slice_eco1-equiv-selftest
 
 # The project's own checks, each shown to fail on a bad input. The top's
 # scan shift takes about an hour and runs with the sign-off only.
@@ -98,13 +108,18 @@ check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
 # ---------------------------------------------------------------------------
 .PHONY: signoff-own feed-points-check top-drop top-drop-selftest drop-split
 
+# The top's final layout and its configuration, by default the released
+# top's; signoff-own-eco1 gives the ECO'd top's.
+TOP_FINAL_DEF ?= $(STASH_SLICE_BUILD)/final/final.def
+TOP_CONFIG    ?= signoff/stash_slice.toml
+
 feed-points-check: stash_slice-finish
-	$(PYTHON) scripts/feed_points.py $(STASH_SLICE_BUILD)/final/final.def signoff/stash_slice.toml
+	$(PYTHON) scripts/feed_points.py $(TOP_FINAL_DEF) $(TOP_CONFIG)
 
 # The top's drop from the feed points to the partitions' supply pins, with
 # each partition's current spread along its pins; the self-test keeps only
 # the lowest feed row and must fail on the drop.
-TOP_DROP = $(PYTHON) scripts/top_drop.py --def $(STASH_SLICE_BUILD)/final/final.def \
+TOP_DROP = $(PYTHON) scripts/top_drop.py --def $(TOP_FINAL_DEF) \
   --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef --power runs/signoff.csv \
   --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) --limits signoff/stash_slice.limits.toml
 
@@ -141,6 +156,35 @@ signoff-own-timing: stash_slice-signoff
 	$(MAKE) top-drop
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
+
+# ---------------------------------------------------------------------------
+# Own checks of the ECO'd top
+# ---------------------------------------------------------------------------
+# The same checks on the layout of ECO 1, with the partition as released.
+# The floorplan checks read the placed top, which the ECO leaves as it was.
+ECO1_OWN = TOP_FINAL_DEF=$(ECO1_BUILD)/final/final.def TOP_CONFIG=signoff/stash_slice_eco1.toml \
+  VT_TOP_LAYOUT=$(ECO1_BUILD)/final/final.def SCAN_TOP_NETLIST=$(ECO1_BUILD)/final/final.v SCAN_NAME=top_eco1 \
+  FLAT_TOP_NETLIST=$(ECO1_BUILD)/final/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/stash_slice_eco1/parasitics \
+  FLAT_BUILD=$(BUILD)/flat_eco1
+
+.PHONY: signoff-own-eco1 signoff-own-eco1-layout signoff-own-eco1-timing check-reset-eco1
+
+signoff-own-eco1: signoff-own-eco1-layout signoff-own-eco1-timing
+
+check-reset-eco1: stash_slice_eco1-src
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py --source $(ECO1_SRC)
+
+signoff-own-eco1-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
+                         check-reset-eco1 filter_part-finish stash_slice_eco1
+	$(MAKE) feed-points-check $(ECO1_OWN)
+	$(MAKE) vt-check $(ECO1_OWN)
+	$(MAKE) scan-shift SCAN_LEVEL=partition
+	$(MAKE) scan-shift SCAN_LEVEL=top $(ECO1_OWN)
+
+signoff-own-eco1-timing: stash_slice_eco1-signoff
+	$(MAKE) top-drop $(ECO1_OWN)
+	$(MAKE) flat-timing $(ECO1_OWN)
+	$(MAKE) clock-check $(ECO1_OWN)
 
 clean:
 	rm -rf $(BUILD)/filter_part

@@ -11,6 +11,7 @@
 # its four instances. These checks read the final files as they stand and
 # start no layout stage, so a missing file fails the check.
 SCAN_LEVEL        ?= partition
+SCAN_NAME         ?= $(SCAN_LEVEL)
 SCAN_PART_NETLIST ?= $(BUILD)/filter_part/final/final.v
 SCAN_TOP_NETLIST  ?= $(BUILD)/stash_slice/final/final.v
 
@@ -20,10 +21,10 @@ scan_args_top       = --netlist $(SCAN_TOP_NETLIST) --partition-netlist $(SCAN_P
 scan_shift = SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py --level $(SCAN_LEVEL) $(scan_args_$(SCAN_LEVEL))
 
 scan-shift:
-	$(scan_shift) --out $(BUILD)/scan/$(SCAN_LEVEL)
+	$(scan_shift) --out $(BUILD)/scan/$(SCAN_NAME)
 
 scan-shift-selftest:
-	$(scan_shift) --self-test --out $(BUILD)/scan/$(SCAN_LEVEL)_selftest
+	$(scan_shift) --self-test --out $(BUILD)/scan/$(SCAN_NAME)_selftest
 
 # ---------------------------------------------------------------------------
 # SLVT share of the final layouts

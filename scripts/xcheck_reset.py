@@ -82,7 +82,7 @@ def broken_copy():
     return scratch_list
 
 
-def run(file_list):
+def run(file_list, source=ROOT):
     """Return (passed, summary) for one simulation of the xcheck test."""
     command = os.environ.get("FOUR_STATE_SIM", "")
     if not command:
@@ -93,7 +93,7 @@ def run(file_list):
         return False, f"kit cell model not found under FLOW_HOME ({cells})"
     argv = shlex.split(command) + ["-f", str(file_list), "-v", str(cells)] + PLUSARGS
     try:
-        done = subprocess.run(argv, cwd=ROOT, capture_output=True, text=True,
+        done = subprocess.run(argv, cwd=source, capture_output=True, text=True,
                               timeout=TIME_LIMIT_S)
     except subprocess.TimeoutExpired:
         return False, f"simulation timed out after {TIME_LIMIT_S} s"
@@ -116,9 +116,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--self-test", action="store_true",
                         help="also run a top with one output undriven, which must fail")
+    parser.add_argument("--source", type=pathlib.Path, default=ROOT,
+                        help="root of a patched copy of the sources, such as an ECO's")
     options = parser.parse_args()
 
-    passed, summary = run(FILE_LIST)
+    source = options.source.absolute()
+    passed, summary = run(source / FILE_LIST.relative_to(ROOT), source)
     print(f"xcheck_reset: {'PASS' if passed else 'FAIL'}: {summary}")
     status = 0 if passed else 1
 
