@@ -74,7 +74,8 @@ include flow/handoff.mk
 # Checks of every landing
 # ---------------------------------------------------------------------------
 # Both levels run through detailed routing and the equivalence proof. Mutants
-# and coverage run at the top, whose bench covers both levels.
+# and coverage run at the top, whose bench covers both levels, and mutants
+# also at the partition, whose own bench drives its credits at the limit.
 .PHONY: check-model check-function check-reset check-layout check-own
 
 check-model: stash_slice_eco1-src
@@ -82,7 +83,7 @@ check-model: stash_slice_eco1-src
 	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 check-function:
-	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_filter_part
 	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_stash_slice

@@ -5,6 +5,16 @@ include = "signoff/filter_part.limits.toml"
 design  = "designs/filter_part.json"
 
 # ---------------------------------------------------------------------------
+# Partition bench
+# ---------------------------------------------------------------------------
+# The partition alone at its ports. Its requests spend each queue credit in
+# the cycle of the credit's pulse, two cycles before the top can.
+[[extra_bench]]
+top      = "filter_part_tb"
+files    = ["tb/filter_part_tb.sv"]
+plusargs = ["+test=limit +seed=1", "+test=limit +seed=2", "+test=spread +seed=3"]
+
+# ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
 [files]
