@@ -333,7 +333,7 @@ not read back. The next table lists the views.
 |                      |                  | clock insertion at its ports                       |
 +----------------------+------------------+----------------------------------------------------+
 | Netlist, SPEF, SDC   | slice, partition | Final netlists (the slice's names the partition as |
-|                      |                  | a cell), SPEF per corner, SDC per mode             |
+|                      |                  | a cell), SPEF per corner, SDC per mode and corner  |
 +----------------------+------------------+----------------------------------------------------+
 | Pin order, budgets   | slice, partition | ``doc/stash_slice_pin_order.txt``,                 |
 |                      |                  | ``doc/filter_part_port_budgets.txt``               |
@@ -343,7 +343,7 @@ not read back. The next table lists the views.
 +----------------------+------------------+----------------------------------------------------+
 
 Each view is read back once: the LEFs by the layout tool with the kit's
-technology LEF, and the Liberty views by static timing. The register-to-port
+technology LEF, and the Liberty views and SDC files by static timing. The register-to-port
 path from ``u_stash_egress.mesh_stash_valid`` to ``mesh_stash_valid`` is timed
 on the slice's Liberty view and flat, with the same SDC and load. The
 tolerance is the derate times the largest error of linear interpolation in
@@ -378,5 +378,21 @@ with ``-to``, so a port arc that crosses the clocks is timed tight. At its own
 table loads the slice view reads about 1 ps late at SS against flat timing,
 an offset that the tolerance does not derive. The slice's views rest on the
 partition's Liberty views, so port timing read from them is an estimate.
-The copied SDC files source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival.
+The project's own SDC files take the reference of their port budgets, the
+register nearest the mean clock arrival, from a helper of the sign-off
+command, which a SoC timing session does not have. ``make handoff``
+therefore reads each mode's SDC as sign-off does, on the final netlist with
+sign-off's parasitics of one corner, and has the timer write it back. The
+written file names that register's clock pin as the ``-reference_pin`` of
+each port delay and sources no file. The register differs between corners,
+so there is one file for each mode and corner
+(``LEVEL_MODE_CORNER.sdc``), and its time unit is the ps of the kit's
+Liberty files. Each file is then read into a fresh timing session that
+holds only the hand-off netlist and the corner's Liberty files, with the
+partition as its own view at the top, and in which sourcing any file
+fails. It must read without error and write back the same commands. In
+scan mode the kit's Liberty files give the clock gates conditional arcs,
+which leave the registers behind some gates without a clock while the scan
+enable is held, so the written reference register differs from that of
+sign-off's own session. Its clock arrives at most 2.4 ps from the one that
+sign-off used (run handoff_2), against the 10 ns shift period.

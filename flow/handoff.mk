@@ -9,11 +9,20 @@ HANDOFF           := $(PYTHON) scripts/handoff.py
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_SRAM_LIBS  = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
 
+# The slice is the top with ECO 1, and the partition is release 1.0's. The
+# released top's views come with HANDOFF_TOP_BUILD=$(BUILD)/stash_slice,
+# HANDOFF_TOP_STAGE=finish, HANDOFF_TOP_CONFIG=stash_slice and
+# HANDOFF_FLAT_DIR=$(BUILD)/flat.
+HANDOFF_TOP_BUILD  ?= $(ECO1_BUILD)
+HANDOFF_TOP_STAGE  ?= layout
+HANDOFF_TOP_CONFIG ?= stash_slice_eco1
+handoff_db = $(if $(filter stash_slice,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))/final/final.odb
+
 # Sign-off's parasitics of each level and the flat timing reports, as the
 # flat timing script takes them
 HANDOFF_PART_SPEF_DIR ?= $(FLAT_PART_SPEF_DIR)
-HANDOFF_TOP_SPEF_DIR  ?= $(FLAT_TOP_SPEF_DIR)
-HANDOFF_FLAT_DIR      ?= $(FLAT_BUILD)
+HANDOFF_TOP_SPEF_DIR  ?= $(BUILD)/signoff/$(HANDOFF_TOP_CONFIG)/parasitics
+HANDOFF_FLAT_DIR      ?= $(BUILD)/flat_eco1
 
 # The register-to-port path of the slice that is timed on its Liberty view
 # and flat, at the corners of flat timing
@@ -21,34 +30,70 @@ HANDOFF_CHECK_PORT   ?= mesh_stash_valid
 HANDOFF_FLAT_CORNERS := SS FF
 
 handoff_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+handoff_corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 handoff_view        = $(HANDOFF_BUILD)/$(1)/$(1)_$(2).lib
+handoff_sdc         = $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc
 
-.PHONY: handoff handoff-files handoff-lef handoff-liberty handoff-tables handoff-readback handoff-selftest
+.PHONY: handoff handoff-files handoff-sdc handoff-lef handoff-liberty handoff-tables handoff-readback \
+        handoff-selftest
 
 # The steps run one after the other, so that one layout or timing session
 # runs at a time.
 handoff: handoff-readback
 	$(HANDOFF) judge --out $(HANDOFF_BUILD) --port $(HANDOFF_CHECK_PORT) \
-	  --corners $(HANDOFF_CORNERS) --flat-corners $(HANDOFF_FLAT_CORNERS)
+	  --corners $(HANDOFF_CORNERS) --flat-corners $(HANDOFF_FLAT_CORNERS) --top-config $(HANDOFF_TOP_CONFIG)
 
 # ---------------------------------------------------------------------------
-# Files as sign-off judged them: GDS, netlists, parasitics, SDC, flat reports
+# Files as sign-off judged them: GDS, netlists, parasitics, flat reports
 # ---------------------------------------------------------------------------
 handoff-files:
 	$(HANDOFF) files --out $(HANDOFF_BUILD) --build $(BUILD) \
 	  --spef filter_part $(HANDOFF_PART_SPEF_DIR) --spef stash_slice $(HANDOFF_TOP_SPEF_DIR) \
-	  --flat $(HANDOFF_FLAT_DIR) --corners $(HANDOFF_CORNERS) --flat-corners $(HANDOFF_FLAT_CORNERS)
+	  --flat $(HANDOFF_FLAT_DIR) --corners $(HANDOFF_CORNERS) --flat-corners $(HANDOFF_FLAT_CORNERS) \
+	  --top-build $(HANDOFF_TOP_BUILD) --top-stage $(HANDOFF_TOP_STAGE) --top-config $(HANDOFF_TOP_CONFIG)
 	$(KLAYOUT) -b -r scripts/handoff_gds.py -rd gds_file=$(HANDOFF_BUILD)/stash_slice/stash_slice.gds \
 	  -rd part_gds_file=$(FILTER_PART_BUILD)/final/final.gds -rd top=stash_slice -rd block=filter_part \
 	  -rd instances=4 -rd record=$(HANDOFF_CHECK)/gds.tsv
 
 # ---------------------------------------------------------------------------
+# SDC of each mode at each corner
+# ---------------------------------------------------------------------------
+# The project's SDC takes its port budgets from the sign-off command's
+# helper, which the SoC's timing sessions do not have. Each mode is read as
+# sign-off reads it, on the corner's parasitics, and written back by the
+# timer with the reference register that the helper chose at that corner.
+handoff_macro_lefs = $(if $(filter filter_part,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x64.lef, \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(FILTER_PART_BUILD)/abstract/filter_part.lef)
+handoff_macro_libs = $(if $(filter filter_part,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib, \
+  $(KIT_LIB_DIR)/fakeram7_64x256.lib $(FILTER_PART_BUILD)/abstract/filter_part_$(call handoff_corner_role,$(2)).lib)
+
+handoff_write_sdc = env HANDOFF_LEFS='$(TECH_LEF) $(CELL_LEFS) $(call handoff_macro_lefs,$(1))' \
+  HANDOFF_LIBS='$(call handoff_corner_libs,$(3)) $(call handoff_macro_libs,$(1),$(3))' \
+  HANDOFF_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v HANDOFF_DESIGN=$(1) \
+  HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
+  HANDOFF_OUT=$(call handoff_sdc,$(1),$(2),$(3)) HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(HANDOFF_FLOW)/write_sdc.tcl
+
+define handoff_write_modes
+$(call handoff_write_sdc,$(1),func,$(2))
+$(call handoff_write_sdc,$(1),scan,$(2))
+endef
+
+handoff-sdc: handoff-files
+	$(call handoff_write_modes,filter_part,SS)
+	$(call handoff_write_modes,filter_part,TT)
+	$(call handoff_write_modes,filter_part,FF)
+	$(call handoff_write_modes,stash_slice,SS)
+	$(call handoff_write_modes,stash_slice,TT)
+	$(call handoff_write_modes,stash_slice,FF)
+
+# ---------------------------------------------------------------------------
 # LEF abstracts and pin lists
 # ---------------------------------------------------------------------------
-handoff_lef = env HANDOFF_DB=$(BUILD)/$(1)/final/final.odb HANDOFF_DESIGN=$(1) \
+handoff_lef = env HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_DESIGN=$(1) \
   HANDOFF_OUT=$(HANDOFF_BUILD)/$(1) THREADS=$(THREADS) $(PNR) $(HANDOFF_FLOW)/abstract.tcl
 
-handoff-lef: handoff-files
+handoff-lef: handoff-sdc
 	$(call handoff_lef,filter_part)
 	$(call handoff_lef,stash_slice)
 
@@ -58,17 +103,17 @@ handoff-lef: handoff-files
 # Each level's functional SDC without its drivers and loads, since the level
 # above gives its own. The slice's sessions time the partitions on their new
 # views.
-handoff_liberty = env HANDOFF_DB=$(BUILD)/$(1)/final/final.odb \
-  HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef HANDOFF_SDC=$(HANDOFF_BUILD)/$(1)/$(1)_view.sdc \
+handoff_liberty = env HANDOFF_DB=$(call handoff_db,$(1)) \
+  HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(2).spef HANDOFF_SDC=$(HANDOFF_CHECK)/$(1)_view.sdc \
   HANDOFF_LIBS='$(call handoff_corner_libs,$(2)) $(3)' HANDOFF_LIBRARY=$(1)_$(2) \
   HANDOFF_OUT=$(call handoff_view,$(1),$(2)) HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
   $(PNR) $(HANDOFF_FLOW)/timing_view.tcl
 
 handoff-liberty: handoff-lef
-	$(HANDOFF) sdc --in $(HANDOFF_BUILD)/filter_part/filter_part_func.sdc \
-	  --out $(HANDOFF_BUILD)/filter_part/filter_part_view.sdc --drop set_driving_cell set_load
-	$(HANDOFF) sdc --in $(HANDOFF_BUILD)/stash_slice/stash_slice_func.sdc \
-	  --out $(HANDOFF_BUILD)/stash_slice/stash_slice_view.sdc --drop set_driving_cell set_load
+	$(HANDOFF) sdc --in constraints/filter_part/func.sdc \
+	  --out $(HANDOFF_CHECK)/filter_part_view.sdc --drop set_driving_cell set_load
+	$(HANDOFF) sdc --in constraints/stash_slice/func.sdc \
+	  --out $(HANDOFF_CHECK)/stash_slice_view.sdc --drop set_driving_cell set_load
 	$(call handoff_liberty,filter_part,SS,$(KIT_LIB_DIR)/fakeram_256x64.lib)
 	$(call handoff_liberty,filter_part,TT,$(KIT_LIB_DIR)/fakeram_256x64.lib)
 	$(call handoff_liberty,filter_part,FF,$(KIT_LIB_DIR)/fakeram_256x64.lib)
@@ -81,7 +126,7 @@ handoff-liberty: handoff-lef
 # ---------------------------------------------------------------------------
 # Both tables are committed under doc/, so a changed one is copied there.
 handoff_constraints = env HANDOFF_DB=$(FILTER_PART_BUILD)/final/final.odb \
-  HANDOFF_SDC=$(HANDOFF_BUILD)/filter_part/filter_part_$(1).sdc \
+  HANDOFF_SDC=constraints/filter_part/$(1).sdc \
   HANDOFF_LIBS='$(SLOW_LIBS) $(KIT_LIB_DIR)/fakeram_256x64.lib' \
   HANDOFF_OUT=$(HANDOFF_CHECK)/filter_part_$(1)_as_read.sdc HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
   $(PNR) $(HANDOFF_FLOW)/constraints.tcl
@@ -132,6 +177,20 @@ handoff_read_lib = env HANDOFF_LIBS='$(call handoff_corner_libs,$(1)) $(HANDOFF_
 handoff_boundary = $(PYTHON) scripts/stitch_spef.py $(HANDOFF_BUILD)/stash_slice/stash_slice_$(1).spef \
   $(HANDOFF_BUILD)/filter_part/filter_part_$(1).spef $(HANDOFF_CHECK)/boundary_$(1).spef
 
+# Each hand-off SDC goes into a fresh timing session with the hand-off
+# netlist and the corner's Liberty files, the partition as its own view
+handoff_view_libs = $(if $(filter filter_part,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib, \
+  $(KIT_LIB_DIR)/fakeram7_64x256.lib $(call handoff_view,filter_part,$(2)))
+
+handoff_read_sdc = env HANDOFF_LIBS='$(call handoff_corner_libs,$(2)) $(call handoff_view_libs,$(1),$(2))' \
+  HANDOFF_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(3) HANDOFF_OUT=$(4) \
+  $(STA) -no_init -no_splash -exit $(HANDOFF_FLOW)/read_sdc.tcl
+
+define handoff_read_modes
+$(call handoff_read_sdc,$(1),$(2),$(call handoff_sdc,$(1),func,$(2)),$(HANDOFF_CHECK)/read_sdc_$(1)_func_$(2).tsv)
+$(call handoff_read_sdc,$(1),$(2),$(call handoff_sdc,$(1),scan,$(2)),$(HANDOFF_CHECK)/read_sdc_$(1)_scan_$(2).tsv)
+endef
+
 handoff_flat_path = env FLAT_LIBS='$(call handoff_corner_libs,$(1)) $(HANDOFF_SRAM_LIBS)' \
   FLAT_NETLISTS='$(HANDOFF_BUILD)/filter_part/filter_part.v $(HANDOFF_BUILD)/stash_slice/stash_slice.v' \
   FLAT_TOP=stash_slice FLAT_INSTANCES='u_part0 u_part1 u_part2 u_part3' \
@@ -144,7 +203,13 @@ handoff_flat_path = env FLAT_LIBS='$(call handoff_corner_libs,$(1)) $(HANDOFF_SR
 
 handoff-readback: handoff-tables
 	$(call handoff_read_lef,$(HANDOFF_LEF_CHECKS),$(HANDOFF_CHECK)/read_lef.tsv)
-	$(HANDOFF) sdc --in $(HANDOFF_BUILD)/stash_slice/stash_slice_func.sdc \
+	$(call handoff_read_modes,filter_part,SS)
+	$(call handoff_read_modes,filter_part,TT)
+	$(call handoff_read_modes,filter_part,FF)
+	$(call handoff_read_modes,stash_slice,SS)
+	$(call handoff_read_modes,stash_slice,TT)
+	$(call handoff_read_modes,stash_slice,FF)
+	$(HANDOFF) sdc --in constraints/stash_slice/func.sdc \
 	  --out $(HANDOFF_CHECK)/stash_slice_compare.sdc --drop set_driving_cell
 	$(HANDOFF) wrapper --netlist $(HANDOFF_BUILD)/stash_slice/stash_slice.v --top stash_slice \
 	  --out $(HANDOFF_CHECK)/stash_slice_wrapper.v
@@ -171,6 +236,14 @@ handoff-selftest:
 	  elif ! grep -q '^FAIL' $$case/read_lef.tsv; then \
 	    echo "BAD  $$(basename $$case): the LEF read-back stops without a judgement"; exit 1; \
 	  else echo "ok   $$(basename $$case): the LEF read-back fails, as it should"; fi; \
+	done
+	@for case in sdc_helper sdc_pin; do \
+	  if $(call handoff_read_sdc,filter_part,SS,$(HANDOFF_BAD)/$$case/filter_part_func_SS.sdc,$(HANDOFF_BAD)/$$case/read_sdc.tsv) \
+	      > $(HANDOFF_BAD)/$$case/session.log 2>&1; then \
+	    echo "BAD  $$case: the SDC read-back passes, and it should not"; exit 1; \
+	  elif ! grep -q '^FAIL' $(HANDOFF_BAD)/$$case/read_sdc.tsv; then \
+	    echo "BAD  $$case: the SDC read-back stops without a judgement"; exit 1; \
+	  else echo "ok   $$case: the SDC read-back fails, as it should"; fi; \
 	done
 	@if $(call handoff_read_lib,SS,$(HANDOFF_BAD)/lib_pin/stash_slice_SS.lib,$(HANDOFF_BAD)/lib_pin/read_lib.tsv) \
 	    > $(HANDOFF_BAD)/lib_pin/session.log 2>&1; then \

@@ -95,9 +95,9 @@ def stamp_digests(path, side):
     return {os.path.realpath(name): value for name, value in data.get(side, {}).items()}
 
 
-def check_stage(record, build, level, stage, outputs, inputs=()):
+def check_stage(record, folder, level, stage, outputs, inputs=()):
     """The files are the ones that the stage last wrote, from these inputs."""
-    stamp = Path(build) / level / f"{stage}.stamp"
+    stamp = Path(folder) / f"{stage}.stamp"
     if not present(stamp):
         record.check(False, f"{level} {stage} stamp", f"{stamp} is missing")
         return
@@ -114,8 +114,13 @@ def check_stage(record, build, level, stage, outputs, inputs=()):
             record.check(good, f"{level} {stage}", f"{path} {state}")
 
 
+# The slice's sign-off configuration; an ECO'd slice has its own.
+TOP_CONFIG = {"name": TOP}
+
+
 def signoff_config(level):
-    return tomllib.loads((ROOT / "signoff" / f"{level}.toml").read_text())
+    name = TOP_CONFIG["name"] if level == TOP else level
+    return tomllib.loads((ROOT / "signoff" / f"{name}.toml").read_text())
 
 
 def spef_design(path):
@@ -133,15 +138,19 @@ def files(arguments):
     out = Path(arguments.out)
     build = Path(arguments.build)
     record = Record(out / "check" / "files.tsv")
-    final = {level: build / level / "final" for level in LEVELS}
+    folder = {level: build / level for level in LEVELS}
+    if arguments.top_build:
+        folder[TOP] = Path(arguments.top_build)
+    final = {level: folder[level] / "final" for level in LEVELS}
+    stage = {PART: "finish", TOP: arguments.top_stage}
 
     # Final databases as their stages wrote them, and the merged GDS from
     # the final DEF and the partition's GDS of now
     for level in LEVELS:
         outputs = [final[level] / name for name in ("final.odb", "final.def", "final.v")]
-        check_stage(record, build, level, "finish", outputs)
-        check_stage(record, build, level, "gds", [final[level] / "final.gds"], [final[level] / "final.def"])
-    check_stage(record, build, TOP, "gds", [], [final[PART] / "final.gds"])
+        check_stage(record, folder[level], level, stage[level], outputs)
+        check_stage(record, folder[level], level, "gds", [final[level] / "final.gds"], [final[level] / "final.def"])
+    check_stage(record, folder[TOP], TOP, "gds", [], [final[PART] / "final.gds"])
 
     # The GDS that sign-off judges
     top_config = signoff_config(TOP)
@@ -149,7 +158,7 @@ def files(arguments):
     record.check(os.path.realpath(ROOT / judged) == os.path.realpath(final[TOP] / "final.gds"), "sign-off GDS",
                  f"the configuration names {judged}")
     gds_digest = copy(final[TOP] / "final.gds", out / TOP / f"{TOP}.gds")
-    stamp = build / TOP / "gds.stamp"
+    stamp = folder[TOP] / "gds.stamp"
     wanted = stamp_digests(stamp, "outputs").get(os.path.realpath(final[TOP] / "final.gds")) if present(stamp) else None
     record.check(gds_digest == wanted, "GDS copy", f"{out / TOP / (TOP + '.gds')} sha256 {gds_digest[:16]}")
 
@@ -177,15 +186,16 @@ def files(arguments):
             record.check(design == level, f"{level} parasitics {corner}", f"design {design}")
             copy(path, out / level / f"{level}_{corner}.spef")
 
-    # SDC of each mode, as sign-off reads them
+    # Each mode names the one SDC that the SDC step reads; the hand-off gets
+    # the timer's copies of it, one for each corner
     for level in LEVELS:
         modes = signoff_config(level).get("mode", [])
         record.check(bool(modes), f"{level} modes", " ".join(mode.get("name", "?") for mode in modes))
         for mode in modes:
             sources = mode.get("sdc", [])
-            if record.check(len(sources) == 1 and present(ROOT / sources[0]), f"{level} SDC {mode['name']}",
-                            " ".join(sources)):
-                copy(ROOT / sources[0], out / level / f"{level}_{mode['name']}.sdc")
+            wanted = f"constraints/{level}/{mode['name']}.sdc"
+            record.check(sources == [wanted] and present(ROOT / wanted), f"{level} SDC {mode['name']}",
+                         f"sign-off reads {' '.join(sources)}, the SDC step {wanted}")
 
     # Flat timing reports, newer than both final netlists
     flat = Path(arguments.flat)
@@ -534,13 +544,17 @@ def clock_insertion(record, out, corners, clocks=("clk_mesh", "clk_fabric")):
 # ---------------------------------------------------------------------------
 # Judgement of the whole hand-off
 # ---------------------------------------------------------------------------
+def level_modes(level):
+    return [mode["name"] for mode in signoff_config(level).get("mode", [])]
+
+
 def expected_files(corners, flat_corners, modes):
     names = []
     for level in LEVELS:
         names += [f"{level}/{level}.lef", f"{level}/{level}.v"]
         names += [f"{level}/{level}_{corner}.lib" for corner in corners]
         names += [f"{level}/{level}_{corner}.spef" for corner in corners]
-        names += [f"{level}/{level}_{mode}.sdc" for mode in modes]
+        names += [f"{level}/{level}_{mode}_{corner}.sdc" for mode in level_modes(level) for corner in corners]
     names.append(f"{TOP}/{TOP}.gds")
     names += ["doc/filter_part_port_budgets.txt", "doc/stash_slice_pin_order.txt", "flat/summary.csv"]
     reports = [f"{check}_{group}.rpt" for check in ("setup", "hold") for group in FLAT_GROUPS]
@@ -571,6 +585,43 @@ def judge_records(record, out, corners, flat_corners):
         failed = [" ".join(words) for words in other if words[0] == "FAIL"]
         record.check(len(pins) == len(LEVELS) and not failed, f"Liberty read-back {corner}",
                      "; ".join(" ".join(words[2:5]) for words in pins) + (f"; failed: {failed[0]}" if failed else ""))
+    for level in LEVELS:
+        for mode in level_modes(level):
+            for corner in corners:
+                where = f"SDC read-back {level} {mode} {corner}"
+                try:
+                    _, other = read_session(check / f"read_sdc_{level}_{mode}_{corner}.tsv", "read_sdc")
+                except HandoffError as error:
+                    record.check(False, where, str(error))
+                    continue
+                failed = [" ".join(words) for words in other if words[0] == "FAIL"]
+                done = {words[1]: " ".join(words[2:]) for words in other if words[0] == "ok"}
+                record.check(not failed and {"helper", "read", "constraints"} <= set(done), where,
+                             f"failed: {failed[0]}" if failed else f"{done.get('constraints')}, "
+                             f"{done.get('references')}")
+
+
+# Commands that only the project's helper gives, or that read another file
+HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival", "/opt/signoff")
+
+
+def helper_lines(text):
+    """Lines of an SDC that source a file or lean on the sign-off command's helper."""
+    found = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if words and not words[0].startswith("#") and (
+                words[0] in ("source", "include") or any(word in line for word in HELPER_WORDS)):
+            found.append(f"line {number}: {line.strip()[:80]}")
+    return found
+
+
+def sdc_texts(record, out):
+    """No SDC of the hand-off sources a file or names the helper."""
+    for level in LEVELS:
+        for path in sorted((out / level).glob("*.sdc")):
+            lines = helper_lines(path.read_text())
+            record.check(not lines, f"SDC {path.name}", lines[0] if lines else "sources no file and needs no helper")
 
 
 def manifest(record, out, names, write=True):
@@ -589,6 +640,7 @@ def judge(arguments):
     record = Record(out / "check" / "summary.tsv")
     modes = [mode["name"] for mode in signoff_config(TOP).get("mode", [])]
     judge_records(record, out, arguments.corners, arguments.flat_corners)
+    sdc_texts(record, out)
     clock_insertion(record, out, arguments.corners)
     for corner in arguments.flat_corners:
         try:
@@ -640,6 +692,19 @@ def self_test(arguments):
         top_layer = "M7" if level == TOP else "M6"
         pins = out / level / f"{level}.pins.tsv"
         (folder / "checks").write_text(f"{level} {folder / (level + '.lef')} {pins} {top_layer}\n")
+
+    # SDCs for the read-back in a fresh session: the project's own, which
+    # sources the helper, and a hand-off SDC whose reference pin is not in
+    # the netlist
+    written = out / PART / f"{PART}_func_SS.sdc"
+    written_text = written.read_text()
+    pin = re.search(r"-reference_pin \[get_pins \{([^}]*)/CLK\}\]", written_text)
+    if not pin:
+        raise HandoffError(f"{written} has no reference pin to damage")
+    for case, damaged in (("sdc_helper", (ROOT / "constraints" / PART / "func.sdc").read_text()),
+                          ("sdc_pin", written_text.replace(pin[1], pin[1] + "_gone", 1))):
+        (bad / case).mkdir(parents=True, exist_ok=True)
+        (bad / case / f"{PART}_func_SS.sdc").write_text(damaged)
 
     # A slice view without one of its pins, for the Liberty read-back
     view = (out / TOP / f"{TOP}_SS.lib").read_text()
@@ -706,6 +771,13 @@ def self_test(arguments):
         check_stage(record, build, PART, "finish", [data])
         passed &= report_case("file changed since its stage", record.failures == 0, False)
 
+    # Hand-off SDC text: the written one passes, one that sources the helper
+    # or calls its procedure fails
+    passed &= report_case("hand-off SDC as written", not helper_lines(written_text), True)
+    for name, line in (("SDC that sources the helper", "source /opt/signoff/sdc.tcl"),
+                       ("SDC that calls the helper", "set reference [at_mean_arrival clk_mesh]")):
+        passed &= report_case(name, not helper_lines(written_text + line + "\n"), False)
+
     # SDC filter: a dropped command that runs over two lines
     text, dropped = filter_sdc("create_clock -period 1 [get_ports c]\nset_load 4 \\\n  [all_outputs]\nset_x 1\n",
                                {"set_load"})
@@ -770,6 +842,9 @@ def main():
     command.add_argument("--flat", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--flat-corners", nargs="+", required=True)
+    command.add_argument("--top-build", help="the slice's build folder, if not BUILD/stash_slice")
+    command.add_argument("--top-stage", default="finish", help="the stage that writes the slice's final files")
+    command.add_argument("--top-config", default=TOP, help="the slice's sign-off configuration in signoff/")
 
     command = commands.add_parser("sdc", help="write an SDC without some of its commands")
     command.add_argument("--in", dest="input", required=True)
@@ -792,6 +867,7 @@ def main():
     command.add_argument("--port", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--flat-corners", nargs="+", required=True)
+    command.add_argument("--top-config", default=TOP, help="the slice's sign-off configuration in signoff/")
 
     command = commands.add_parser("self-test", help="damage copies of the views and records, which must then fail")
     command.add_argument("--out", required=True)
@@ -799,6 +875,7 @@ def main():
     command.add_argument("--port", required=True)
 
     arguments = parser.parse_args()
+    TOP_CONFIG["name"] = getattr(arguments, "top_config", TOP)
     action = {"files": files, "sdc": sdc, "wrapper": wrapper, "loads": loads, "judge": judge,
               "self-test": self_test}[arguments.command]
     try:
