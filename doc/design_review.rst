@@ -184,3 +184,54 @@ table.
 |        | usable has neither a free way nor a        |           | line itself is back-invalidated through  |                                |                              |
 |        | victim, and had no outcome.                |           | the tracker.                             |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+
+4. Functional ECO 1
+===================
+
+Functional ECO 1, the ``CLEAR`` register, changes the architecture of the
+settings crossing, so its specification was worked through in the same way
+before the patch was written. It gave the findings of the next table. The
+run named in the last column is the ECO's own: ``clear`` is the bench run of
+the patched copy, and the proof is the equivalence check of the ECO'd
+netlist.
+
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| ID     | Failing case                               | Severity  | Fix                                      | Covered by                     | Status                       |
++========+============================================+===========+==========================================+================================+==============================+
+| E1-1   | A counter event in the cycle that applies  | moderate  | The clear wins: the counter loads 0 in   | ``clear``: event in the        | passes (run ``clear``)       |
+|        | the clear had no defined outcome: it could |           | that cycle and the event is lost. An     | capture cycle and one cycle    |                              |
+|        | be counted or lost, and software could not |           | event one cycle later is counted.        | later, for each counter.       |                              |
+|        | tell how many events a cleared count       |           |                                          |                                |                              |
+|        | holds.                                     |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-2   | A clear owed at a mesh reset was sent      | moderate  | Owed clear bits are dropped while the    | ``clear``: clear owed at a     | passes (run ``clear``)       |
+|        | after it, with the settings that the mesh  |           | mesh domain is seen in reset, and by a   | mesh reset, events counted     |                              |
+|        | side fetches, and cleared events counted   |           | fabric reset.                            | after it survive.              |                              |
+|        | after the reset.                           |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-3   | A write during an open send changed the    | serious   | Clear bits are copied beside the word at | ``clear``: write while a       | passes (run ``clear``)       |
+|        | clear bits that the mesh side was taking,  |           | the start of a send and held until the   | transfer is open. Handshake    |                              |
+|        | so a synchronizer could see a bit change   |           | next start. The hold and capture         | assertions in every run.       |                              |
+|        | under an open request.                     |           | assertions of the crossing cover them.   |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-4   | Two writes before a send, or a write in    | moderate  | Owed bits OR together, and a write in    | ``clear``: two writes before   | passes (run ``clear``)       |
+|        | the cycle that starts a send, could lose   |           | the start cycle stays owed for the next  | the next transfer.             |                              |
+|        | the earlier or the later bits.             |           | send.                                    |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-5   | Software reading right after the write saw | minor     | The datasheet bounds the wait: 64 cycles | ``clear``: every read from 64  | passes (run ``clear``)       |
+|        | the old count, with no bound given.        |           | of ``clk_fabric`` after the data phase.  | cycles on shows the cleared    |                              |
+|        |                                            |           |                                          | count.                         |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-6   | Software could not tell a slice with the   | minor     | ``ID`` bits 7:0 read 0x02 with the ECO.  | ``regs`` and ``clear``.        | passes (``regs``, ``clear``) |
+|        | ECO from a release 1.0 slice, where a      |           |                                          |                                |                              |
+|        | write to 0x24 gets ERROR.                  |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-7   | The gates that the ECO script builds by    | serious   | The equivalence checker proves the       | Equivalence of the ECO'd       | passes (stash_slice_eco1_1)  |
+|        | hand could differ from the patched RTL,    |           | ECO'd netlist equal to the patched RTL,  | netlist, and its self-test     |                              |
+|        | for example a flop that holds its          |           | and fails it against the release 1.0     | against the 1.0 RTL.           |                              |
+|        | complement.                                |           | RTL.                                     |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| E1-8   | The 13 new flops are not on a scan chain.  | minor     | None in this ECO: the chains of the      | Scan shift of the ECO'd top    | open, accepted for release   |
+|        | Stuck-at faults in the clear logic are not |           | release keep their order and length.     | (chains unchanged).            | 1.1                          |
+|        | reached by scan patterns.                  |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+

@@ -463,7 +463,9 @@ addresses are accepted, and any other transfer gets ERROR.
 ----------------
 
 Addresses are byte offsets. An access to an unmapped address or a write to a
-read-only register gets ERROR and changes nothing. While the mesh domain is in
+read-only register gets ERROR and changes nothing. Rows marked ECO 1 differ
+between release 1.0 and the slice with functional ECO 1 (release 1.1, section
+8.5), and ``ID`` tells the two apart. While the mesh domain is in
 reset, every access other than to ``ID`` and ``STATUS`` gets ERROR and changes
 nothing. The fabric side sees the mesh reset through a synchronizer, so this
 holds from up to 3 cycles of ``clk_fabric`` after the reset is asserted until
@@ -472,7 +474,8 @@ up to 3 cycles after it is released.
 +--------+----------------+------+-------------------------------------------------+
 | Offset | Name           | Type | Contents                                        |
 +========+================+======+=================================================+
-| 0x00   | ``ID``         | RO   | 31:24 0x57, 23:16 0x53, 15:8 ``WAYS``, 7:0 0x01 |
+| 0x00   | ``ID``         | RO   | 31:24 0x57, 23:16 0x53, 15:8 ``WAYS``, 7:0      |
+|        |                |      | version: 0x01 in release 1.0, 0x02 with ECO 1   |
 +--------+----------------+------+-------------------------------------------------+
 | 0x04   | ``CTRL``       | RW   | 0 ``target_en`` (reset 1)                       |
 +--------+----------------+------+-------------------------------------------------+
@@ -490,11 +493,15 @@ up to 3 cycles after it is released.
 +--------+----------------+------+-------------------------------------------------+
 | 0x20   | ``ACK_STRAY``  | RO   | Acknowledges that matched no entry, 32-bit      |
 +--------+----------------+------+-------------------------------------------------+
+| 0x24   | ``CLEAR``      | WO   | ECO 1 only: 0 ``ecc``, 1 ``race_wait``,         |
+|        |                |      | 2 ``ack_stray`` (section 8.5). Unmapped in 1.0  |
++--------+----------------+------+-------------------------------------------------+
 
 A write to ``WAYDIS`` that would set every one of its ``WAYS`` bits gets ERROR
 and changes nothing. Unused bits read 0 and ignore writes.
 ``STATUS.ready`` is the slice's ready state as last seen by the fabric side.
-``STATUS.ecc_error`` and the counters are cleared only by a mesh reset.
+``STATUS.ecc_error`` and the counters are cleared by a mesh reset, and with
+ECO 1 also by a write to ``CLEAR``.
 
 8.3 Settings and counters across the clocks
 -------------------------------------------
@@ -536,6 +543,73 @@ set and then clears it. The sweep after a mesh reset is never injected.
 +--------+-------------+------------------------------------+
 | 31     | ``enable``  | Injection on                       |
 +--------+-------------+------------------------------------+
+
+8.5 Clear register (ECO 1)
+--------------------------
+
+Functional ECO 1 adds the write-only register ``CLEAR`` at 0x24, so that
+software can clear the error flag and the counters without a mesh reset. Each
+bit clears one group, as the next table shows. Bits 31:3 are ignored.
+
++-----+-----------------+---------------------------------------------------+
+| Bit | Name            | Clears                                            |
++=====+=================+===================================================+
+| 0   | ``ecc``         | ``ECC_CORR``, ``ECC_UNCORR`` and                  |
+|     |                 | ``STATUS.ecc_error``                              |
++-----+-----------------+---------------------------------------------------+
+| 1   | ``race_wait``   | ``RACE_WAIT``                                     |
++-----+-----------------+---------------------------------------------------+
+| 2   | ``ack_stray``   | ``ACK_STRAY``                                     |
++-----+-----------------+---------------------------------------------------+
+
+``CLEAR`` follows the access rules of section 8.2. A word write completes
+with no wait state and OKAY. A read completes with OKAY and returns 0. A write
+whose bits 2:0 are all zero changes nothing and starts no transfer. While the
+mesh domain is in reset, as seen by the fabric side, every access to
+``CLEAR`` gets ERROR and changes nothing, as for the other registers.
+
+A write with a bit set marks that group's clear as owed on the fabric side.
+The owed clears ride the next settings transfer of section 8.3, which the
+write requests as a settings write does. The mesh side applies them in the
+cycle in which it takes the transferred word: each named counter reads 0
+after that ``clk_mesh`` cycle, and counts only events from the next cycle
+on. The settings sent with them are the current ones, so a clear changes no
+setting. Owed clears are dropped at the start of a fabric reset and while
+the mesh domain is seen in reset. The cases where a clear meets another
+request are the following.
+
++------------------------------------------+--------------------------------------------------+
+| Case                                     | Outcome                                          |
++==========================================+==================================================+
+| Clear and an event of the same counter   | The clear wins. The counter reads 0 after that   |
+| in the ``clk_mesh`` cycle that applies   | cycle, and the event is lost. An event one cycle |
+| the clear                                | later is counted. For ``ecc``, an uncorrectable  |
+|                                          | read in that cycle leaves ``ecc_error`` at 0     |
++------------------------------------------+--------------------------------------------------+
+| Two writes before the next transfer      | Their bits are ORed and applied together, once   |
++------------------------------------------+--------------------------------------------------+
+| Write while a transfer is open           | Owed, and applied by the next transfer. The open |
+|                                          | transfer carries only clears owed before it      |
+|                                          | started                                          |
++------------------------------------------+--------------------------------------------------+
+| Write during a mesh reset                | ERROR, and nothing changes                       |
++------------------------------------------+--------------------------------------------------+
+| Mesh reset alone                         | Clears the counters and ``ecc_error`` (section   |
+|                                          | 2.1), and drops every owed clear. A clear whose  |
+|                                          | transfer was open is lost with it                |
++------------------------------------------+--------------------------------------------------+
+| Fabric reset alone                       | Clears no counter. Owed clears are dropped. A    |
+|                                          | clear whose transfer was open when the fabric    |
+|                                          | reset began is applied or dropped, as the        |
+|                                          | settings of section 2.2 are                      |
++------------------------------------------+--------------------------------------------------+
+| Read soon after the clear                | A read may return the value from before the      |
+|                                          | clear until 64 cycles of ``clk_fabric`` after    |
+|                                          | the write's data phase: up to 32 for the         |
+|                                          | transfer and up to 32 for the snapshot. From     |
+|                                          | then on every read returns the count since the   |
+|                                          | clear                                            |
++------------------------------------------+--------------------------------------------------+
 
 9. Static, scan and partition ports
 ===================================
@@ -660,6 +734,16 @@ Each bank queue holds 8 requests. The top holds 8 credits for each bank and
 spends one for each request that it sends. A hint and an update that enter
 one bank in the same cycle are queued hint first.
 
+A bank pulses ``rsp_credit[b]`` for one cycle in the cycle after it takes a
+request out of its queue, and the credit may be spent in the cycle of its
+pulse. The rule at the ports is therefore that, in every cycle since the
+mesh reset, the requests sent to bank b up to and including that cycle
+number at most 8 plus the pulses of ``rsp_credit[b]`` over the same cycles.
+A request sent in the cycle of a pulse finds its slot free, because the
+request registered at the port reaches the queue two edges later. The top
+spends a returned credit two cycles after its pulse, since it registers the
+pulse and then its count.
+
 10. Ordering where requests meet
 ================================
 
@@ -704,6 +788,9 @@ or resource.
 |                                      | and ``STATUS``, which are read as usual         |
 +--------------------------------------+-------------------------------------------------+
 | AHB write during a settings transfer | Sent by the next transfer                       |
++--------------------------------------+-------------------------------------------------+
+| ``CLEAR`` write and a counter event  | ECO 1: the clear wins in the cycle that applies |
+| in one cycle                         | it (section 8.5)                                |
 +--------------------------------------+-------------------------------------------------+
 | Traffic during a fabric reset        | Continues with the last settings                |
 +--------------------------------------+-------------------------------------------------+

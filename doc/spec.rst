@@ -51,9 +51,47 @@ and 76 SRAMs (72 in the filter banks and 4 in the line buffer) in place of
 the 60 first planned. The locked limits keep the first plan's ceilings of
 124,000 and 64,000 cells, and both levels stay under them.
 
-After layout and before fill, the partition holds 38,962 cells (5,296.7 um2,
-5,011 flip-flops, 18 SRAMs, run filter_part_clock_2) and the top 88,855 cells
-(10,895 um2, 10,400 flip-flops, 4 SRAMs, run stash_slice_route_3).
+After layout, the placed cells of a level are its standard cells less fill
+and tap cells: the logic, the flip-flops, the clock tree's buffers,
+inverters and gates, the buffers that repair adds for setup, slew, hold and
+the ports, and the tie cells. Fill and tap cells are counted apart, and SRAMs
+and partition instances are not cells. The flow's own figure, which the run
+table and the run records quote, also counts the tap cells. The next table
+gives the final layouts of run release_1, counted from each level's final
+DEF.
+
++------------------------------------------+----------------+----------------+
+| Cells of the final layout                | Partition      | Top            |
++==========================================+================+================+
+| Logic                                    | 21,344         | 41,798         |
++------------------------------------------+----------------+----------------+
+| Flip-flops                               | 5,011          | 10,401 (one a  |
+|                                          |                | scan lock-up   |
+|                                          |                | latch)         |
++------------------------------------------+----------------+----------------+
+| Tie cells                                | 32             | 30             |
++------------------------------------------+----------------+----------------+
+| Clock tree buffers, inverters and gates  | 230            | 321            |
++------------------------------------------+----------------+----------------+
+| Repair buffers (setup, slew, hold, port) | 8,783          | 27,325         |
++------------------------------------------+----------------+----------------+
+| Placed cells                             | 35,400         | 79,875         |
++------------------------------------------+----------------+----------------+
+| Tap and end cells                        | 3,562          | 11,441         |
++------------------------------------------+----------------+----------------+
+| Flow's figure (placed and tap cells)     | 38,962         | 91,316         |
++------------------------------------------+----------------+----------------+
+| Fill cells                               | 274,745        | 1,001,584      |
++------------------------------------------+----------------+----------------+
+| SRAMs                                    | 18             | 4              |
++------------------------------------------+----------------+----------------+
+
+A clock tree cell drives a clock net of the DEF. Repair buffers are the
+buffers and inverters that the layout inserts under the repair names
+(``rebuffer``, ``load_slew``, ``max_length``, ``hold``, ``eco_hold``,
+``port_buffer``, ``port_load``). Logic holds every other cell, including the
+gates that setup repair restructured (``remap``). The four partitions and
+the top hold 221,475 placed cells in all.
 
 Everything that is seen at the ports and registers is specified in
 "Whitney-SF stash slice: interface datasheet", which is binding and is called
@@ -980,7 +1018,8 @@ the rules of the datasheet, section 4.6, and acknowledges each
 back-invalidation 48 cycles after it leaves. Its scoreboard checks each stash
 target and data word, the order of stashes for each line, and that all lines
 held by a core model are tracked. It has the twelve runs of the next table,
-each with a seed of its own.
+each with a seed of its own. The partition also has a testbench of its own,
+which drives its ports alone (section 11.4).
 
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | Run          | Seed   | Stimulus                                 | Passes when                                  | Result                     |
@@ -1161,18 +1200,24 @@ scripts on a bad input, on which each must fail.
 11.4 Mutants and coverage
 -------------------------
 
-The sign-off mutants check gave the figures of the next table (runs
-h_tests_mutants_part and h_tests_mutants). Its bar is 26 of 30 mutants, and 14
-of the 20 in control logic.
+The sign-off mutants check gave the figures of the next table (run
+filter_part_bench_1 for the partition, with both of its testbenches, and run
+h_tests_mutants for the top). Its bar is 26 of 30 mutants, and 14 of the 20
+in control logic.
 
 +------------+----------------+------------------+--------------------------------+
 | Level      | Caught         | In control logic | Survivors                      |
 +============+================+==================+================================+
-| Partition  | 30 of 30       | 17 of 20         | control 93, 96, 99 (not        |
-|            |                |                  | observable, see below)         |
+| Partition  | 30 of 30       | 19 of 20         | control 93 (not observable,    |
+|            |                |                  | see below)                     |
 +------------+----------------+------------------+--------------------------------+
 | Top        | 30 of 30       | 20 of 20         | none                           |
 +------------+----------------+------------------+--------------------------------+
+
+The check counts the partition's second testbench for mutants and coverage
+but not at a release, where the partition's figure is that of the top's
+testbench alone, 17 of 20 in control logic (survivors 93, 96 and 99), still
+above the bar.
 
 Mutant 1 of the partition and mutant 12 of the top change the decoder's
 outcome for three flipped bits whose syndrome names no bit (section 2.1). The
@@ -1187,26 +1232,44 @@ the test pin of a row clock gate at 1, which only reloads the row registers
 with the values that they hold, and the check sets it aside as a change seen
 in scan mode alone and draws another.
 
-The three survivors of the partition cannot be seen at the ports, so they stay
-as listed misses. Mutant 93 drops the reset of the write-back stage's valid
+Mutant 93 of the partition cannot be seen at the ports, so it stays as a
+listed miss. It drops the reset of the write-back stage's valid
 bit in bank 1, which then copies the lookup stage's valid bit at the first
 reset edge. It can be high for one cycle while the reset is still held, in
 which the sweep is idle and the only change is a write of one row to the bank's
 SRAM. A write leaves the macro's read data as it was. After every reset the
 sweep writes zeros to all 256 rows, and no request issues before it ends, so
 that row is rewritten before any read. The outputs are therefore unchanged
-under any inputs. Mutant 96 clears the last queue slot (slot 7) in a cycle
-where no older slot is picked, and mutant 99 never picks slot 7. Both differ
-from the design only when the queue is full and slot 0 is not picked. The top
-holds 8 credits for each bank, one a slot (section 7.9). A credit freed by an
-issue in cycle N is back at the bank router in cycle N+3, and the request sent
-with it reaches the queue in cycle N+5 at the earliest. A queue that is full in
-cycle C has therefore seen no issue in cycles C-4 to C-1, so no stage holds a
-set and the write-back stage is idle, and slot 0 is picked in cycle C. The
-queue is empty until the sweep has ended, because the slice is not ready
-before then (section 6). A driver that sends a request in the cycle of the
-credit pulse would show both mutants, but the partition is tested only through
-the top.
+under any inputs.
+
+Mutant 96 loses the request in queue slot 6 in a cycle in which none of
+slots 0 to 6 is picked, and mutant 99 never picks slot 7, so that a bank
+whose only eligible request waits in slot 7 issues an empty request. They
+need seven and eight queued requests, with the oldest unable to issue.
+The top holds 8 credits for each bank, one a slot (section 7.9). A credit
+freed by an issue in cycle N is back at the bank router in cycle N+3, and the
+request sent with it reaches the queue in cycle N+5 at the earliest. A queue
+that is full in cycle C has therefore seen no issue in cycles C-4 to C-1, so
+no stage holds a set and the write-back stage is idle, and slot 0 is picked
+in cycle C. The queue is empty until the sweep has ended, because the slice
+is not ready before then (section 6). The top's testbench shows neither
+mutant (run release_1).
+
+The partition's port rule lets a driver spend a credit in the cycle of its
+pulse, two cycles before the top does (datasheet, section 9.2). The
+partition's own testbench, ``filter_part_tb``, drives the partition's ports
+at that limit. It holds 8 credits for each bank and spends each in the cycle
+of its pulse, and in its ``limit`` runs it sends nearly every hint and update
+to two to four sets of one bank, so that the queue stays full while its
+oldest requests wait on a set in flight. A reference model of the filter
+behaviour (datasheet, section 7) checks every hint result and fill outcome in
+the order of its set, and every credit must come back. The sign-off
+configuration names it as a second bench of the partition with three runs
+(``limit`` with seeds 1 and 2, ``spread`` over every set with seed 3). Both
+``limit`` runs catch mutants 96 and 99, and the ``spread`` run catches
+mutant 96. With the credits spent one cycle after their pulses, the three
+runs catch mutant 96 alone, and two cycles after, as the top spends them,
+they catch neither (run filter_part_bench_1).
 
 The sign-off coverage check reaches 982 of 985 lines (99.7%) and 348 of 349
 branches (99.7%), against 90% of each. The only gap is the default item of
@@ -1232,3 +1295,130 @@ both levels meets setup and hold at SS and FF in both modes, insertion and
 skew over both levels are within their limits, and the scan shift
 simulation passes on every chain of both routed levels, all in the same
 run.
+
+13. Functional ECO 1
+====================
+
+13.1 Change
+-----------
+
+Functional ECO 1 lets software clear ``STATUS.ecc_error`` and the four
+counters without a mesh reset, through the write-only register ``CLEAR`` at
+0x24, and sets the version in ``ID`` bits 7:0 to 0x02 ("Whitney-SF stash
+slice: interface datasheet", section 8.5). It is made on the released top of
+release 1.0, and the slice with it is release 1.1. The partition is not
+touched: all four instances are the release 1.0 build of ``filter_part``,
+with its GDS, abstract and timing views.
+
+The release 1.0 RTL, testbench and flow scripts stay as released, so that
+make still rebuilds the 1.0 databases. The RTL, reference model and
+testbench changes form the patch ``eco/eco1.patch``, which make applies to a
+copy of the sources under ``build/stash_slice_eco1/src``. The layout change
+is the script ``flow/stash_slice/eco1.tcl``, which starts from the released
+routed top.
+
+13.2 Logic
+----------
+
+The clear bits ride the settings handshake ("Whitney-SF stash slice:
+interface datasheet", section 8.3) as a second field of the transferred
+word. A write to ``CLEAR``
+sets owed bits on the fabric side (``pulse_owed``) and marks a send as
+owed. At the start of a send the owed bits are copied beside the settings
+word (``held_pulse``) and cleared, and a write in the same cycle stays
+owed for the next send. Each held bit crosses through a two-stage
+synchronizer behind the existing wrapper, and the mesh side ANDs the
+synchronized bits with its capture pulse. In that cycle each named counter
+loads 0 in place of its next value, so the clear wins over an event in the
+same cycle. Both resets drop the owed bits, so that no clear reaches
+counters that a mesh reset has already cleared.
+
+The address phase treats a word access to 0x24 as mapped, writable and
+subject to the mesh reset, like the other settings registers. A read
+returns 0 from the default of the read multiplexer. A write registers a
+data-phase flag, and the data phase takes bits 2:0.
+
+13.3 Layout change and its size
+-------------------------------
+
+No tool computes a functional patch, so the ECO script builds the patched
+logic from cells by query. It finds the existing signals by the names of
+the flops that hold them (their QN pins give each flop's complement), the
+AHB inputs behind their port buffers, and the fabric reset after its
+synchronizer's test-mode gate. Each new cell starts on the cell that it
+joins, and legalization moves it to the nearest free site while every start
+cell is locked. The next table gives the cells that the patch needs.
+
++--------------------------------------------+-------+----------------------------------------+
+| Group                                      | Cells | Contents                               |
++============================================+=======+========================================+
+| Address phase                              | 16    | Decode of 0x24 and word size, no error |
+|                                            |       | pending, mesh out of reset, the gate   |
+|                                            |       | that lifts the ERROR, the data-phase   |
+|                                            |       | flop and its input gate, and an        |
+|                                            |       | inverter for each port that reaches    |
+|                                            |       | the logic through one (two)            |
++--------------------------------------------+-------+----------------------------------------+
+| ``ID`` version                             | 8     | Decode of an ``ID`` read and the gates |
+|                                            |       | on read data bits 0 and 1              |
++--------------------------------------------+-------+----------------------------------------+
+| Data phase and send start                  | 10    | Write data bits 2:0, the owed-send     |
+|                                            |       | gate and the start of a send           |
++--------------------------------------------+-------+----------------------------------------+
+| Owed, held and synchronized clear bits     | 30    | Ten cells for each of the three bits,  |
+|                                            |       | four of them flops                     |
++--------------------------------------------+-------+----------------------------------------+
+| Capture and keep signals                   | 5     | Capture pulse and one keep signal for  |
+|                                            |       | each group                             |
++--------------------------------------------+-------+----------------------------------------+
+| Counter gates                              | 129   | One AND gate at the D pin of each      |
+|                                            |       | counter flop and of ``ecc_error``      |
++--------------------------------------------+-------+----------------------------------------+
+
+Repair may then size, buffer and delay only the ECO's cells and nets, since
+every start cell and net is held. Fill cells under the new cells give way,
+and new fill closes the gaps, but the ``[frozen]`` check leaves fill out of
+its figures (run stash_slice_eco1_1 took out 747 fill cells and placed 103
+new ones). The estimate for the goals of the ECO's
+sign-off configuration follows from this table, before the ECO'd top's
+whole run.
+
++--------------------+------------------+--------------------------------------------------+
+| Figure             | Estimate         | Basis                                            |
++====================+==================+==================================================+
+| Cells added        | 190 to 250       | The 198 cells of the table and the buffers that  |
+|                    |                  | repair adds for slew and hold on new nets        |
++--------------------+------------------+--------------------------------------------------+
+| Cells removed      | 0                | The patch removes no cell                        |
++--------------------+------------------+--------------------------------------------------+
+| Cells moved        | 0                | Start cells are locked                           |
++--------------------+------------------+--------------------------------------------------+
+| Nets rerouted      | 300 to 500       | About 200 new nets, the 129 counter D nets that  |
+|                    |                  | now end at a gate, and the existing nets that    |
+|                    |                  | gain loads (ports, flop outputs, two clock       |
+|                    |                  | leaves, the fabric reset)                        |
++--------------------+------------------+--------------------------------------------------+
+
+The 13 new flops are plain flops on existing clock leaves, and no scan
+chain passes through them, so scan shift does not reach them and their
+logic is not covered by scan patterns.
+
+13.4 Verification
+-----------------
+
+The reference model takes a version, 1.0 or ECO 1, so that the release 1.0
+model and its tests run unchanged. With ECO 1 it gives ``ID`` version 0x02
+and applies a clear after the events of the cycle that precedes it. The
+testbench of the patched copy checks ``ID`` in the ``regs`` run and the
+section 8.5 cases of the datasheet in a new run, ``clear``: each group
+alone, in pairs and together, a write of zero, reads and ERROR cases, a
+clear in the cycle of an event and one cycle before it, a write while a
+transfer is open, two writes before a transfer, the bound on a read after
+the clear, a fabric reset in each cycle of a clear's transfer, a mesh reset
+with a clear owed, and a write in the first cycle after each reset. The
+sign-off design check allows 12 bench runs, so ``clear`` (slice 45) takes
+the place of the ``mixed`` run on slice 45; the ``mixed`` run on slice 0
+and the other ten runs stay. The sustained workload still measures 99
+hints and 100 updates per 100 cycles and a latency of 9 cycles on the
+patched RTL (``signoff run signoff/stash_slice_eco1.toml --only
+lock,design,bench``).

@@ -36,8 +36,12 @@ extracted parasitics after detailed route, worst of the three corners).
 +----------------------------+----------------+----------------+----------------+----------+-----+
 
 The SRAM clock buffers delay the SRAM clocks by one stage, which took about
-4,600 hold buffers out of the route stage's repair. The partition holds
-43,184 cells (5,546 um2, utilization 0.660) before fill.
+4,600 hold buffers out of the route stage's repair. The flow's figure gives
+43,184 cells (5,546 um2, utilization 0.660) before fill, a count that
+includes the tap cells (the specification's section 1 says what is counted).
+This layout is not the released one: run filter_part_clock_2 rebuilt the
+partition's clock tree, and its layout has 35,400 placed cells and 3,562 tap
+cells (38,962 by the flow's figure).
 
 3. Sign-off
 ===========

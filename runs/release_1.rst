@@ -18,7 +18,10 @@ bare environment (``env -i`` with only PATH set), one after the other::
 PASS (109 s). The signoff command was version 1.6d. The run left
 ``runs/signoff.csv`` and the generated pin order and port budgets under
 ``doc/`` byte-identical to the committed files, and every routed layout
-figure equal to those of runs filter_part_route_5 and stash_slice_route_5.
+figure equal to those of runs filter_part_clock_2 (the partition's final
+layout, after run filter_part_route_5) and stash_slice_route_5. The cell
+counts below are placed cells as the specification's section 1 defines
+them, with the flow's figure, which adds the tap cells, in parentheses.
 
 1. Verdicts
 ===========
@@ -39,11 +42,13 @@ check but ``ir``, which stays open on the tool row ``stash_slice:ir``.
 +----------------------------------+---------------+----------+-----------------------------------+
 | Step                             | From          | To       | Result                            |
 +==================================+===============+==========+===================================+
-| Partition flow, synthesis to GDS | 03:14:11      | 03:15:24 | 38,962 cells, setup +0.1 ps, hold |
-| and views                        |               |          | +2.8 ps at the finish, no router  |
+| Partition flow, synthesis to GDS | 03:14:11      | 03:15:24 | 35,400 placed cells (38,962 with  |
+| and views                        |               |          | taps), setup +0.1 ps, hold        |
+|                                  |               |          | +2.8 ps at the finish, no router  |
 |                                  |               |          | violation, equivalence proved     |
 +----------------------------------+---------------+----------+-----------------------------------+
-| Top flow, synthesis to GDS       | 03:15:24      | 03:18:51 | 91,316 cells, setup +7.5 ps, hold |
+| Top flow, synthesis to GDS       | 03:15:24      | 03:18:51 | 79,875 placed cells (91,316 with  |
+|                                  |               |          | taps), setup +7.5 ps, hold        |
 |                                  |               |          | +7.7 ps at the finish, no router  |
 |                                  |               |          | violation, equivalence proved     |
 +----------------------------------+---------------+----------+-----------------------------------+

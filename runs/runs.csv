@@ -92,3 +92,6 @@ stash_slice_signoff_5,stash_slice,sign-off (whole run ended; OPEN: ir tool row; 
 release_1,filter_part,sign-off from a clean checkout (make signoff; PASS with 28 checks; scan shift and keep-out pass),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
 release_1,stash_slice,sign-off from a clean checkout (make signoff; OPEN: ir tool row; 28 passed; flat timing insertion skew scan shift drop script pass) and make handoff (PASS),10,9.6,0.0,6.8,0,0,10748.1,,10400,4
 release_2,both,make signoff and make handoff on the release commit e72adc7 (partition PASS; top OPEN on the ir tool row; HANDOFF PASS; figures equal to release_1),10,9.6,0.0,6.8,0,0,10748.1,,10400,4
+filter_part_bench_1,filter_part,bench and mutants (partition testbench at the credit limit; mutants 30 of 30 and 19 of 20; survivor 93),10,,,,,,,,,
+handoff_2,both,hand-off SDC per mode and corner without the helper (12 files read back; HANDOFF PASS on release_1's databases),10,,,,,,,,,
+stash_slice_eco1_1,stash_slice,functional ECO 1 on the released routed top (198 cells and 2 repair buffers added; 0 moved; 438 nets rerouted; equivalence proved; frozen pass),10,9.6,0.0,6.8,0,0,11101.6,91516,10413,4

@@ -20,23 +20,21 @@ gds   = "build/stash_slice_eco1/final/final.gds"
 # The released top as the start
 # ---------------------------------------------------------------------------
 # The ECO keeps the released top's ports, pins, outline and every placed
-# cell. Fill cells that stood where a new cell now stands are taken out.
+# cell. The check leaves fill out, which gives way to the new cells.
 [frozen]
 start  = "build/stash_slice/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells of the release give way to the ECO's cells in the free sites beside the logic that they join, and new fill closes the gaps"
+reason = "the ECO adds logic in free sites beside the logic that it joins and moves, resizes and removes no cell of the released top"
 
 # Targets of the ECO, from the estimate in the specification (section 13)
 [[goal]]
 figure = "cells_added"
 min    = 190.0
-max    = 400.0
+max    = 250.0
 
 [[goal]]
 figure = "cells_removed"
-min    = 200.0
-max    = 1500.0
+max    = 0.0
 
 [[goal]]
 figure = "cells_moved"

@@ -32,7 +32,7 @@ figure, with the run that gave it (records in `runs/`) and its commit.
 | Mesh clock, SS 0.63 V 100 C | 833 ps | Partition: setup +0.84 ps and hold +1.16 ps in sign-off (worst of SS, FF, TT). Top: setup +9.62 ps and hold +6.77 ps in sign-off, 42 of 42 items at every corner and mode (partitions timed on their Liberty views). Flat over both levels: setup +10.64 ps (SS), hold +6.77 ps (FF) | `release_1` | 960a397 |
 | Hint throughput | 99 per 100 cycles | 99 (hints), 100 (updates), full filter | testbench run `workload`, in `release_1` | 960a397 |
 | Latency, hint to stash | at most 9 cycles | 9 | testbench run `latency`, in `release_1` | 960a397 |
-| Testbench, mutants | 26 of 30, 14 of 20 in control logic | Top: 12 runs pass (16 bench items), among them two reset runs from a random and an all-ones start; mutants 30 of 30 and 20 of 20. Partition: 11 runs pass (14 items); mutants 30 of 30 and 17 of 20 (93, 96 and 99 cannot be seen at the ports, specification section 11.4) | `release_1` | 960a397 |
+| Testbench, mutants | 26 of 30, 14 of 20 in control logic | Top: 12 runs pass (16 bench items), among them two reset runs from a random and an all-ones start; mutants 30 of 30 and 20 of 20. Partition: 11 runs pass (14 items); mutants 30 of 30 and 17 of 20 (survivors 93, 96 and 99; the partition's own testbench, added after the release, catches 96 and 99, and 93 cannot be seen at the ports, specification section 11.4) | `release_1` | 960a397 |
 | Coverage | 90% of lines and of branches | Top: 982 of 985 lines, 348 of 349 branches (99.7%). Partition: 272 of 272 lines, 81 of 81 branches | `release_1` | 960a397 |
 | Partition utilization | 62% | 62.5% at placement, 64.9% after repair | `release_1` | 960a397 |
 | Outline | fixed at RTL freeze | 376.704 x 442.800 um (166,805 um2) top, 168.264 x 168.480 um (28,349 um2) partition | `release_1` | 960a397 |
@@ -43,7 +43,7 @@ figure, with the run that gave it (records in `runs/`) and its commit.
 | SLVT share | at most 32% | 0% (the flow reads RVT and LVT only) | `release_1` | 960a397 |
 | Static IR drop | 1% partition, 2% top | Partition 0.62% (VDD) and 0.63% (VSS) in sign-off. Top, by the project's drop script: 1.54% (VDD) and 0.73% (VSS); sign-off's check reads 3.86% (VDD) and 3.05% (VSS) with each partition's current lumped at the middle of its pins (open, tool fault; the top's own cells 1.92% and 1.28%) | `release_1` | 960a397 |
 | Power | none | 545.4 mW at TT, workload run (estimate: the SRAMs have typical-only models) | `release_1` | 960a397 |
-| Cells | about 62,000 a partition, 32,000 top, 60 SRAMs; corrected from trial synthesis to 26,683, about 51,700 and 76 SRAMs | 26,571 a partition and 52,258 top in the synthesized netlists (sign-off's count); 35,400 and 79,875 placed cells after layout, fill and taps not counted | `release_1` | 960a397 |
+| Cells | about 62,000 a partition, 32,000 top, 60 SRAMs; corrected from trial synthesis to 26,683, about 51,700 and 76 SRAMs | 26,571 a partition and 52,258 top in the synthesized netlists (sign-off's count); 35,400 and 79,875 placed cells in the final layouts, without fill and tap cells (38,962 and 91,316 with taps, the flow's figure; specification section 1 breaks them down) | `release_1` | 960a397 |
 | SRAMs | 60 planned, 76 corrected | 76 (9 a bank at 10 ways, 4 line buffer) | `release_1` | 960a397 |
 
 ## Sign-off
@@ -76,7 +76,7 @@ f5f8cdc, and both outlines are fixed in the floorplan scripts.
 `make handoff`, after `make signoff`, builds the views that SoC
 integration takes into `build/handoff/`: the slice GDS that sign-off
 judged, LEF abstracts and Liberty views at SS, TT and FF of both levels,
-netlists, SPEF, SDC per mode, the flat timing reports, and the generated
+netlists, SPEF, SDC per mode and corner, the flat timing reports, and the generated
 pin order (`doc/stash_slice_pin_order.txt`) and partition port budgets
 (`doc/filter_part_port_budgets.txt`). It reads each view back and fails
 where one is missing, empty or unreadable; in run `release_1` it ended in
