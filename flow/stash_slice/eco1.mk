@@ -18,7 +18,9 @@ stash_slice_eco1_env = $(subst BLOCK_BUILD='$(STASH_SLICE_BUILD)',BLOCK_BUILD='$
         stash_slice_eco1-gds stash_slice_eco1-routed-picture stash_slice_eco1-route-check \
         stash_slice_eco1-equiv stash_slice_eco1-equiv-selftest stash_slice_eco1-signoff
 
-stash_slice_eco1: stash_slice_eco1-gds stash_slice_eco1-route-check stash_slice_eco1-equiv
+# The stage, its router and slack check and its proof; the GDS merge needs
+# the partition's GDS and comes with sign-off.
+stash_slice_eco1: stash_slice_eco1-layout stash_slice_eco1-route-check stash_slice_eco1-equiv
 
 # ---------------------------------------------------------------------------
 # Patched copy of the sources
@@ -58,7 +60,7 @@ stash_slice_eco1-layout: stash_slice-finish
 	            $(ECO1_BUILD)/final/final.v $(ECO1_BUILD)/final/final.figures \
 	  -- env $(stash_slice_eco1_env) $(PNR) $(STASH_SLICE_FLOW)/eco1.tcl
 
-stash_slice_eco1-gds: stash_slice_eco1-layout stash_slice-gds
+stash_slice_eco1-gds: stash_slice_eco1-layout filter_part-gds
 	$(STAGE) --name stash_slice_eco1-gds \
 	  --stamp $(ECO1_BUILD)/gds.stamp --log $(ECO1_BUILD)/final/gds.log \
 	  --inputs $(ECO1_BUILD)/final/final.def $(STASH_SLICE_PART_GDS) scripts/stream_gds.py \
@@ -117,5 +119,5 @@ stash_slice_eco1-equiv-selftest: stash_slice_eco1-layout stash_slice-synth
 # ---------------------------------------------------------------------------
 # Sign-off of the ECO'd top
 # ---------------------------------------------------------------------------
-stash_slice_eco1-signoff: stash_slice_eco1 stash_slice_eco1-routed-picture filter_part-signoff
+stash_slice_eco1-signoff: stash_slice_eco1 stash_slice_eco1-gds stash_slice_eco1-routed-picture filter_part-signoff
 	$(SIGNOFF) run signoff/stash_slice_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/stash_slice_eco1
