@@ -89,6 +89,13 @@ filter_part-view-%: filter_part-finish
 	  --outputs $(call filter_part_view_file,$*) \
 	  -- env $(filter_part_env) VIEW=$* $(PNR) $(FILTER_PART_FLOW)/abstract.tcl
 
+# The three timing views write and read one view SDC in the abstract folder,
+# so they run one after another under make -j. Side by side, the fast view
+# once read that file while the slow view's session was writing it, and came
+# out without its clock (run release_3).
+filter_part-view-fast: filter_part-view-slow
+filter_part-view-typical: filter_part-view-fast
+
 # ---------------------------------------------------------------------------
 # Picture of the placed partition
 # ---------------------------------------------------------------------------
