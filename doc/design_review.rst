@@ -193,12 +193,17 @@ settings crossing, so its specification was worked through in the same way
 before the patch was written. It gave the findings of the next table. The
 run named in the last column is the ECO's own: ``clear`` is the bench run of
 the patched copy, and the proof is the equivalence check of the ECO'd
-netlist.
+netlist. The outcome of E1-1 cannot be seen at the ports, because the cycle
+that applies a clear is internal: the ``clear`` run checks that each
+counter loses events up to one point and counts them from the next, but a
+design that counts the event of that cycle on top of the clear also passes
+it. An assertion in the register block would cover it, and is not yet
+written.
 
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
 | ID     | Failing case                               | Severity  | Fix                                      | Covered by                     | Status                       |
 +========+============================================+===========+==========================================+================================+==============================+
-| E1-1   | A counter event in the cycle that applies  | moderate  | The clear wins: the counter loads 0 in   | ``clear``: event in the        | passes (run ``clear``)       |
+| E1-1   | A counter event in the cycle that applies  | moderate  | The clear wins: the counter loads 0 in   | ``clear``: event in the        | open: not seen at the ports  |
 |        | the clear had no defined outcome: it could |           | that cycle and the event is lost. An     | capture cycle and one cycle    |                              |
 |        | be counted or lost, and software could not |           | event one cycle later is counted.        | later, for each counter.       |                              |
 |        | tell how many events a cleared count       |           |                                          |                                |                              |

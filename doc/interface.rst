@@ -606,9 +606,9 @@ request are the following.
 | Read soon after the clear                | A read may return the value from before the      |
 |                                          | clear until 64 cycles of ``clk_fabric`` after    |
 |                                          | the write's data phase: up to 32 for the         |
-|                                          | transfer and up to 32 for the snapshot. From     |
-|                                          | then on every read returns the count since the   |
-|                                          | clear                                            |
+|                                          | transfer, a wait for an open one included, and   |
+|                                          | up to 32 for the snapshot. From then on every    |
+|                                          | read returns the count since the clear           |
 +------------------------------------------+--------------------------------------------------+
 
 9. Static, scan and partition ports

@@ -30,3 +30,19 @@ stash_slice,setup_slack_ns,0.009615
 stash_slice,synth_cells,52258
 stash_slice,timed_endpoints,46121
 stash_slice,wire_length_um,1.08851e+06
+stash_slice_eco1,bench_hint_rate_pct,99
+stash_slice_eco1,bench_stash_latency_cycles,9
+stash_slice_eco1,bench_update_rate_pct,100
+stash_slice_eco1,cell_area_um2,10767.9
+stash_slice_eco1,core_area_um2,165039
+stash_slice_eco1,die_area_um2,166805
+stash_slice_eco1,excepted_endpoints,574
+stash_slice_eco1,exceptions,15
+stash_slice_eco1,hold_slack_ns,0.006772
+stash_slice_eco1,max_delays_ns,10.833
+stash_slice_eco1,period_ns,0.833
+stash_slice_eco1,power_mw,545.446
+stash_slice_eco1,setup_slack_ns,0.009617
+stash_slice_eco1,synth_cells,51455
+stash_slice_eco1,timed_endpoints,46147
+stash_slice_eco1,wire_length_um,1.08936e+06

@@ -8,7 +8,10 @@ and evict messages keep the filter current, and a fill into a full set sends a
 back-invalidation. The top level `stash_slice` holds the intake, a 128-line
 buffer, the race tracker, the mesh interfaces and the AHB-Lite registers, and
 four copies of the hardened partition `filter_part`, each with two filter banks
-of 256 sets by 10 ways. The die is 376.704 x 442.800 um.
+of 256 sets by 10 ways. The die is 376.704 x 442.800 um. Functional ECO 1
+adds the register `CLEAR`, which clears the error flag and the counters
+without a mesh reset, and sets the `ID` version to 0x02 (datasheet section
+8.5); it is made on the released top, and the partition stays as released.
 
 <img src="doc/images/stash_slice_routed.png" width="320" alt="Routed top level: four partitions in the north, the band with the line buffer in the south">
 
@@ -21,6 +24,24 @@ release, gave the same verdicts and figures (run `release_2`). Verdicts: the par
 PASS); the top `stash_slice` is not (SIGNOFF OPEN, its static drop check on
 a tool row). `doc/release.rst` lists the hand-off views, the open row and
 what was and was not run.
+
+**ECO 1, for release 1.1.** `make signoff` now rebuilds the 1.0 databases,
+applies ECO 1 and signs off the ECO'd top; `make signoff-1.0` still signs
+off the released top. The ECO's figures below come from runs
+`stash_slice_eco1_1` and `stash_slice_eco1_signoff_1` on the build of this
+work tree (records in `runs/`). Release 1.1 is not declared yet: its first
+`make signoff` from a clean checkout (run `release_3`) was stopped when its
+partition timing view came out broken by a race between the view stages,
+which is now fixed, and the clean run is still to be made.
+
+| ECO 1 target | Limit | Measured | Run |
+|---|---|---|---|
+| Start cells kept | ports, pins, pin order, outline, placement | 0 changes in each (frozen check) | `stash_slice_eco1_1` |
+| Cells added, removed, moved; nets rerouted | 190 to 250, 0, 0; 300 to 500 (specification section 13.3) | 200, 0, 0; 438 | `stash_slice_eco1_1` |
+| Equivalence | proved against the patched RTL, fails against 1.0 | proved; not equivalent against 1.0 | `stash_slice_eco1_1` |
+| Slack, worst of SS, TT, FF in both modes | 0 | setup +9.62 ps, hold +6.77 ps (unchanged from 1.0); ECO endpoints setup +41.08 ps, hold +12.74 ps | `stash_slice_eco1_1` |
+| Throughput and latency on the patched RTL | 99 and 99 per 100 cycles, 9 cycles | 99 hints, 100 updates, 9 | `stash_slice_eco1_signoff_1` |
+| Whole sign-off of the ECO'd top | SIGNOFF PASS | SIGNOFF FAIL on `ir` alone (29 checks passed): the drop check's tool fault of release 1.0, 3.86% and 3.05%, whose pending row named only the released top; the row for the ECO's configuration is now added | `stash_slice_eco1_signoff_1` |
 
 ## Targets and results
 
@@ -89,23 +110,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the reference model's tests, the sign-off command's lock, design and
-bench checks at both levels with the top's mutants and coverage, the
-four-state reset check, the flows of both levels through the finish with
-their router and equivalence checks, the floorplan and SRAM keep-out checks,
-the early sign-off of both placed layouts, the feed point check, the
-project's drop script on the routed top and its self-test, the self-tests of
-the project's own checks, the SLVT share and the partition's scan shift.
-It finished in 18 minutes (1,099 s) from a clean clone of commit 960a397
-with an empty build folder and an empty HOME, niced on 8 of the 15 cores
-beside the `make signoff` of run `release_1`. `make signoff` runs both
-flows, the whole sign-off of both levels and the project's own checks of
-the final layouts (scan shift, flat timing, clock insertion and skew, SLVT
-share, the top's drop, the floorplan checks, the four-state reset check);
-from a clean checkout it took 2 h 20 min with `make -j3 signoff THREADS=8
-SIGNOFF_JOBS=8`. `make handoff` then builds the hand-off views. `make
-model` runs the two protocol models, outside CI; it needs the model checker
-rumur (the distribution's `rumur` package).
+It runs the reference model's tests of the released and the patched
+sources, the sign-off command's lock, design and bench checks at both
+levels with mutants at both levels and the top's coverage, the same checks
+with mutants and coverage on the copy that ECO 1's patch makes, the
+four-state reset check of both copies, the flows of both levels through the
+finish with their router and equivalence checks, the ECO 1 stage with its
+router check, its proof against the patched RTL and the proof's self-test
+against the released RTL, the floorplan and SRAM keep-out checks, the early
+sign-off of both placed layouts, the feed point check, the project's drop
+script on the routed top and its self-test, the self-tests of the project's
+own checks, the SLVT share and the partition's scan shift. It finished in
+32 minutes (1,893 s) from a clean clone of commit 6db9ab6 with an empty
+build folder and an empty HOME, niced on 8 of the 15 cores. `make signoff`
+runs both flows and the ECO, the whole sign-off of the partition and of the
+ECO'd top and the project's own checks of the final layouts (scan shift,
+flat timing, clock insertion and skew, SLVT share, the top's drop, the
+floorplan checks, the four-state reset check); for release 1.0 it took
+2 h 20 min from a clean checkout with `make -j3 signoff THREADS=8
+SIGNOFF_JOBS=8`. `make signoff-1.0` does the same for the released top.
+`make handoff` then builds the hand-off views, of the ECO'd slice and the
+released partition. `make model` runs the two protocol models, outside CI;
+it needs the model checker rumur (the distribution's `rumur` package).
 
 The build needs the installed `signoff` command, the sign-off of this
 project, and the synthesis, layout, simulation and equivalence tools that
@@ -121,7 +147,10 @@ be a link to a folder elsewhere.
   verification
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/integration.rst`: the integration notes for the SoC
-- `doc/release.rst`: the release note of release 1.0
+- `doc/release.rst`: the release note of release 1.0, and the state of
+  release 1.1
+- `eco/`: the patch of functional ECO 1 (RTL, reference model, testbench),
+  which make applies to a copy of the sources
 - `doc/coverage.rst`: line and branch coverage of the RTL
 - `model/README.rst`: the protocol models and what they found
 - `runs/`: the run table and a record of each run that decided something
