@@ -202,6 +202,30 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      end
    end
  
+@@ -403,4 +419,23 @@
+                                        inject_bit_b_next, inject_bit_a_next, way_disable_next, target_enable_next})
+   );
+ 
++  // ------------------------------------------------------------------------
++  // Clear checks: a clear wins over an event of its own mesh cycle, so each
++  // group it names reads zero in the next cycle whatever was counted.
++  // ------------------------------------------------------------------------
++  clear_ecc_wins_a : assert property (
++    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
++    clear_ecc |=> (ecc_corrected == '0) && (ecc_uncorrected == '0) && !ecc_error
++  ) else $error("ahb_regs: ECC group not zero after a clear");
++
++  clear_race_wait_wins_a : assert property (
++    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
++    clear_race_wait |=> (race_waits == '0)
++  ) else $error("ahb_regs: RACE_WAIT not zero after a clear");
++
++  clear_ack_stray_wins_a : assert property (
++    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
++    clear_ack_stray |=> (stray_acks == '0)
++  ) else $error("ahb_regs: ACK_STRAY not zero after a clear");
++
+ endmodule
 diff -ruN a/rtl/settings_cdc.sv b/rtl/settings_cdc.sv
 --- a/rtl/settings_cdc.sv
 +++ b/rtl/settings_cdc.sv
@@ -358,7 +382,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
      first_accept_cycle  = -1;
      trigger_ack_id      = -1;
      hint_key_last       = -1;
-@@ -2585,13 +2596,15 @@
+@@ -2585,13 +2596,17 @@
  
    // Start a reset at a random point within the next fabric cycle. A point
    // within 20 ps of a mesh rising edge is moved off it, so that the edge
@@ -367,16 +391,21 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +  // as $realtime / 1ps, because Verilator rounds $realtime * 1000.0 to whole
 +  // nanoseconds.
    task automatic reset_at_random(bit mesh, bit fabric);
-     int delay_ps;
-     int phase_ps;
+-    int delay_ps;
+-    int phase_ps;
      @(posedge clk_fabric);
-     delay_ps = rng.below(FABRIC_PS - 80) + 20;
+-    delay_ps = rng.below(FABRIC_PS - 80) + 20;
 -    phase_ps = (int'($realtime * 1000.0) + delay_ps - (mesh_ps - mesh_ps / 2)) % mesh_ps;
++    reset_after(mesh, fabric, rng.below(FABRIC_PS - 80) + 20);
++  endtask
++
++  task automatic reset_after(bit mesh, bit fabric, int delay_ps);
++    int phase_ps;
 +    phase_ps = (int'($realtime / 1ps) + delay_ps - (mesh_ps - mesh_ps / 2)) % mesh_ps;
      if (phase_ps < 20 || phase_ps > mesh_ps - 20) begin
        delay_ps += 40;
      end
-@@ -2863,7 +2876,7 @@
+@@ -2863,7 +2878,7 @@
      access_expect(1'b1, REG_CTRL, 32'h0, 3'd1, 1'b1);
      access_expect(1'b0, REG_ID, 32'h0, 3'd1, 1'b1);
      access_expect(1'b0, REG_ID, 32'h0, 3'd3, 1'b1);
@@ -385,7 +414,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
      access_expect(1'b0, 8'h80, 32'h0, 3'd2, 1'b1);
      access_expect(1'b0, 8'hFC, 32'h0, 3'd2, 1'b1);
      access_expect(1'b1, REG_ID, 32'h0, 3'd2, 1'b1);
-@@ -2873,12 +2886,16 @@
+@@ -2873,12 +2888,16 @@
      access_expect(1'b1, REG_RACE_WAIT, 32'h5, 3'd2, 1'b1);
      access_expect(1'b1, REG_ACK_STRAY, 32'h5, 3'd2, 1'b1);
  
@@ -403,7 +432,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
      // An idle transfer is ignored
      fabric_edge();
      ahb_hsel   = 1'b1;
-@@ -2996,6 +3013,621 @@
+@@ -2996,6 +3015,632 @@
    endtask
  
    // ===========================================================================
@@ -796,6 +825,8 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    int                   first_cleared;
 +    int                   latest;
 +    int                   applied;
++    int                   offset;
++    int                   pick;
 +    bit                   error;
 +
 +    start_up();
@@ -812,7 +843,12 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +
 +    // Each group alone, in pairs and together, with bits 31:3 set at random
 +    order = '{3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
-+    order.shuffle();
++    for (int i = 6; i > 0; i--) begin
++      pick        = rng.below(i + 1);
++      mask        = order[i];
++      order[i]    = order[pick];
++      order[pick] = mask;
++    end
 +    foreach (order[i]) begin
 +      arm_events();
 +      expect_counts($sformatf("events armed for mask %0d", order[i]));
@@ -857,8 +893,8 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    // A clear in the cycle of an event
 +    clear_sweep(counted_from);
 +
-+    // A write while a transfer is open: a stray acknowledge just after that
-+    // transfer applies, as placed by the sweep, is cleared by the next one
++    // CLEAR while a transfer is open. A stray acknowledge just after that
++    // transfer applies, as placed by the sweep, is cleared by the next one.
 +    arm_events();
 +    expect_counts("events armed for a CLEAR behind a settings write");
 +    fabric_edge();
@@ -878,8 +914,8 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    send_stray_ack();
 +    expect_counts("CLEAR while a transfer was open");
 +
-+    // Two writes before the next transfer, applied once: events after them
-+    // stay through a later transfer
++    // Two writes before the next transfer, applied once. Events after them
++    // stay through a later transfer.
 +    arm_events();
 +    expect_counts("events armed for two CLEAR writes");
 +    mask  = 3'(1) << rng.below(3);
@@ -911,8 +947,8 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +             CLEAR_BOUND);
 +    expect_counts("reads behind a clear");
 +
-+    // Fabric reset alone, with a write ignored while it is held and a clear
-+    // owed behind an open transfer when it starts: no counter changes
++    // Fabric reset alone changes no counter. A write while it is held is
++    // ignored, and a clear owed behind an open transfer is dropped.
 +    arm_events();
 +    expect_counts("events armed for a fabric reset");
 +    reg_write(REG_CTRL, 32'(model[0].target_en));
@@ -942,15 +978,17 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    wait_fabric_cycle(data_end + CLEAR_BOUND);
 +    expect_counts($sformatf("CLEAR of %0d in the first cycle after a fabric reset", mask));
 +
-+    // A fabric reset in each cycle of a clear's transfer: every group
-+    // cleared or none
++    // Fabric reset at six points of each cycle of a clear's transfer, which
++    // clears every group or none
 +    applied = 0;
-+    for (int offset = 0; offset < 12; offset++) begin
++    for (int trial = 0; trial < 48; trial++) begin
++      offset = trial / 6;
 +      arm_events();
 +      expect_counts($sformatf("events armed for a fabric reset %0d cycles after a CLEAR", offset));
 +      write_clear(32'h7, data_end);
 +      fabric_cycles(offset);
-+      reset_at_random(1'b0, 1'b1);
++      @(posedge clk_fabric);
++      reset_after(1'b0, 1'b1, 20 + (trial % 6) * 260);
 +      fabric_cycles(CLEAR_BOUND);
 +      fabric_cycles(SETTLE_CYCLES);
 +      read_counts(counts);
@@ -962,11 +1000,11 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +      end
 +      take_counts(counts);
 +    end
-+    $display("NOTE fabric reset in a clear's transfer: applied %0d times in 12", applied);
++    $display("NOTE fabric reset in a clear's transfer: applied %0d times in 48", applied);
 +
-+    // Mesh reset alone, with a clear owed behind an open transfer: ERROR
-+    // during it, counters cleared, and events after it counted through a
-+    // later transfer. The first write after it may be refused.
++    // Mesh reset alone, with a clear owed behind an open transfer. Accesses
++    // get ERROR during it, the counters are cleared, and an event after it
++    // stays through the next transfer. The first write after it may be refused.
 +    arm_events();
 +    expect_counts("events armed for a mesh reset");
 +    reg_write(REG_CTRL, 32'(model[0].target_en));
@@ -985,14 +1023,14 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    join
 +    wait_until_ready();
 +    expect_counts("after a mesh reset");
-+    prepare_event_sets();
-+    arm_events();
++    send_stray_ack();
++    wait_quiet();
 +    reg_write(REG_CTRL, 32'(model[0].target_en));
 +    fabric_cycles(CLEAR_BOUND);
-+    expect_counts("events after a mesh reset");
++    expect_counts("an event after a mesh reset, then a settings transfer");
 +
-+    // A read during a mesh reset, then both resets with the first write
-+    // after them, which may be refused
++    // A read during a mesh reset, then both resets with a clear owed when
++    // they start and the first write after them, which may be refused
 +    fork
 +      reset_at_random(1'b1, 1'b0);
 +      begin
@@ -1001,6 +1039,8 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +      end
 +    join
 +    wait_until_ready();
++    reg_write(REG_CTRL, 32'(model[0].target_en));
++    write_clear(32'h7, data_end);
 +    fork
 +      reset_at_random(1'b1, 1'b1);
 +      begin
@@ -1011,11 +1051,11 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
 +    join
 +    wait_until_ready();
 +    expect_counts("after both resets");
-+    prepare_event_sets();
-+    arm_events();
++    send_stray_ack();
++    wait_quiet();
 +    reg_write(REG_CTRL, 32'(model[0].target_en));
 +    fabric_cycles(CLEAR_BOUND);
-+    expect_counts("events after both resets");
++    expect_counts("an event after both resets, then a settings transfer");
 +    release_all_acks();
 +    ack_hold = 1'b0;
 +    drain();
@@ -1025,7 +1065,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
    // Test: credits
    // ===========================================================================
    task automatic test_credits();
-@@ -3291,8 +3923,8 @@
+@@ -3291,8 +3936,8 @@
      end
      if (test_name != "ecc") begin
        reg_read(REG_ECC_CORR, value);
@@ -1036,7 +1076,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
        end
      end
      reg_read(REG_STATUS, value);
-@@ -3402,6 +4034,7 @@
+@@ -3402,6 +4047,7 @@
        "workload": limit_ns = 60000;
        "resets":   limit_ns = 60000;
        "ecc":      limit_ns = 80000;
@@ -1044,7 +1084,7 @@ diff -ruN a/tb/stash_slice_tb.sv b/tb/stash_slice_tb.sv
        default:    limit_ns = 25000;
      endcase
      fork
-@@ -3419,6 +4052,7 @@
+@@ -3419,6 +4065,7 @@
        "ecc":      test_ecc();
        "resets":   test_resets();
        "regs":     test_regs();
