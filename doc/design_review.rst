@@ -196,18 +196,24 @@ the patched copy, and the proof is the equivalence check of the ECO'd
 netlist. The outcome of E1-1 cannot be seen at the ports, because the cycle
 that applies a clear is internal: the ``clear`` run checks that each
 counter loses events up to one point and counts them from the next, but a
-design that counts the event of that cycle on top of the clear also passes
-it. An assertion in the register block would cover it, and is not yet
-written.
+design that counts the event of that cycle on top of the clear passes that
+check. The register block of the patched copy therefore asserts the
+outcome (``clear_ecc_wins_a``, ``clear_race_wait_wins_a`` and
+``clear_ack_stray_wins_a``): in the mesh cycle after a clear, each group
+that it names reads zero. With any one of ``RACE_WAIT``, ``ECC_CORR`` or
+``ACK_STRAY`` counting the event of the clear's cycle on top of the clear,
+the ``clear`` run fails on that group's assertion and the other 15 runs
+pass (run stash_slice_eco1_probe_1).
 
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
 | ID     | Failing case                               | Severity  | Fix                                      | Covered by                     | Status                       |
 +========+============================================+===========+==========================================+================================+==============================+
-| E1-1   | A counter event in the cycle that applies  | moderate  | The clear wins: the counter loads 0 in   | ``clear``: event in the        | open: not seen at the ports  |
-|        | the clear had no defined outcome: it could |           | that cycle and the event is lost. An     | capture cycle and one cycle    |                              |
-|        | be counted or lost, and software could not |           | event one cycle later is counted.        | later, for each counter.       |                              |
-|        | tell how many events a cleared count       |           |                                          |                                |                              |
-|        | holds.                                     |           |                                          |                                |                              |
+| E1-1   | A counter event in the cycle that applies  | moderate  | The clear wins: the counter loads 0 in   | ``clear``: event in the        | passes (run ``clear``; a     |
+|        | the clear had no defined outcome: it could |           | that cycle and the event is lost. An     | capture cycle and one cycle    | design that counts on top    |
+|        | be counted or lost, and software could not |           | event one cycle later is counted.        | later, for each counter; the   | fails, run                   |
+|        | tell how many events a cleared count       |           |                                          | register block asserts that    | stash_slice_eco1_probe_1)    |
+|        | holds.                                     |           |                                          | each group reads 0 after a     |                              |
+|        |                                            |           |                                          | clear.                         |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
 | E1-2   | A clear owed at a mesh reset was sent      | moderate  | Owed clear bits are dropped while the    | ``clear``: clear owed at a     | passes (run ``clear``)       |
 |        | after it, with the settings that the mesh  |           | mesh domain is seen in reset, and by a   | mesh reset, events counted     |                              |

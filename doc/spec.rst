@@ -1414,11 +1414,22 @@ section 8.5 cases of the datasheet in a new run, ``clear``: each group
 alone, in pairs and together, a write of zero, reads and ERROR cases, a
 clear in the cycle of an event and one cycle before it, a write while a
 transfer is open, two writes before a transfer, the bound on a read after
-the clear, a fabric reset in each cycle of a clear's transfer, a mesh reset
-with a clear owed, and a write in the first cycle after each reset. The
+the clear, a fabric reset at six points in each of the eight fabric cycles
+that follow a clear's data phase (48 trials), a mesh reset with a clear
+owed, and a write in the first cycle after each reset. Because the cycle
+that applies a clear is internal, the register block of the patched copy
+asserts its outcome: in the mesh cycle after a clear, each group that it
+names reads zero, whatever event came in the same cycle. The
 sign-off design check allows 12 bench runs, so ``clear`` (slice 45) takes
 the place of the ``mixed`` run on slice 45; the ``mixed`` run on slice 0
 and the other ten runs stay. The sustained workload still measures 99
 hints and 100 updates per 100 cycles and a latency of 9 cycles on the
 patched RTL (``signoff run signoff/stash_slice_eco1.toml --only
 lock,design,bench``).
+
+The patched testbench also times its resets from ``$realtime / 1ps``. The
+release 1.0 bench takes ``$realtime * 1000.0``, which the sign-off
+command's simulator evaluates in whole nanoseconds (a five-line probe gave
+1000 for 1.234 ns, and 1234 from the division), so its guard against a
+reset on a mesh clock edge does not act there. The release 1.0 bench is
+left as released.

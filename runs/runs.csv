@@ -97,3 +97,4 @@ handoff_2,both,hand-off SDC per mode and corner without the helper (12 files rea
 stash_slice_eco1_1,stash_slice,functional ECO 1 on the released routed top (198 cells and 2 repair buffers added; 0 moved; 438 nets rerouted; equivalence proved; frozen pass),10,9.6,0.0,6.8,0,0,11101.6,91516,10413,4
 release_3,both,make signoff of release 1.1 from a clean checkout of 633aaf8 (stopped at 72 min: the partition fast view read its SDC while the slow view wrote it and has no arcs; ECO stage and 21 checks of the top had passed),10,,,,,,,,,
 stash_slice_eco1_signoff_1,stash_slice,whole sign-off of the ECO'd top (FAIL on ir alone: the tool row named only the released top; 29 passed; own checks of the ECO'd layout pass),10,9.6,0.0,6.8,0,0,10767.9,,10413,4
+stash_slice_eco1_probe_1,stash_slice,clear assertions on three bad designs (the clear run fails on the changed group's assertion; the other 15 runs pass),10,,,,,,,,,
