@@ -586,7 +586,11 @@ request are the following.
 | the clear                                | later is counted. For ``ecc``, an uncorrectable  |
 |                                          | read in that cycle leaves ``ecc_error`` at 0     |
 +------------------------------------------+--------------------------------------------------+
-| Two writes before the next transfer      | Their bits are ORed and applied together, once   |
+| Two writes before the next transfer      | Their bits are ORed and applied together, once.  |
+|                                          | This arises only while a transfer is open or in  |
+|                                          | the 6 cycles of ``clk_fabric`` after it closes,  |
+|                                          | since at other times a write starts a transfer   |
+|                                          | in the next cycle                                |
 +------------------------------------------+--------------------------------------------------+
 | Write while a transfer is open           | Owed, and applied by the next transfer. The open |
 |                                          | transfer carries only clears owed before it      |
@@ -608,7 +612,10 @@ request are the following.
 |                                          | the write's data phase: up to 32 for the         |
 |                                          | transfer, a wait for an open one included, and   |
 |                                          | up to 32 for the snapshot. From then on every    |
-|                                          | read returns the count since the clear           |
+|                                          | read returns the count since the clear. Before   |
+|                                          | then a read may return either value, so software |
+|                                          | that needs the count since the clear waits the   |
+|                                          | 64 cycles                                        |
 +------------------------------------------+--------------------------------------------------+
 
 9. Static, scan and partition ports
