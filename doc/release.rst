@@ -15,7 +15,8 @@ the final layouts of both levels. Every figure of this release comes from one
 ``make signoff`` and one ``make handoff`` from a clean checkout of commit
 960a397, with an empty build folder and an empty HOME (run ``release_1``,
 ``runs/release_1.rst``). Later commits change only documents and run
-records.
+records, until release 1.1 (section 6), the current release, which adds
+functional ECO 1 on this release's routed top.
 
 +-----------------------+-------------------------------------------------------------+
 | Level                 | Verdict of its whole sign-off run in ``release_1``          |
@@ -96,7 +97,8 @@ back and every other view unchanged (run handoff_2).
 3. Open rows of the pending list
 ================================
 
-``signoff/pending`` holds one row.
+``signoff/pending`` holds one row for release 1.0, and a second with the
+same cause for release 1.1 (section 6.3).
 
 +---------------------+-------------------------------+--------------------------------------------+
 | Row                 | Figure in ``release_1``       | Cause                                      |
@@ -172,9 +174,24 @@ empty HOME (``runs/release_1.rst``):
 ==============
 
 Release 1.1 is the slice with functional ECO 1 ("Whitney-SF stash slice:
-specification", section 13), on the partition of release 1.0. It is not
-declared yet, because no ``make signoff`` from a clean checkout has run to
-its end on the ECO. This section gives its state.
+specification", section 13), on the partition of release 1.0. Every figure
+of this release comes from one ``make signoff`` and one ``make handoff``
+from a clean checkout of commit c5dcb64, with an empty build folder and an
+empty HOME (run ``release_4``, ``runs/release_4.rst``). Later commits
+change only documents and run records.
+
++-----------------------+-------------------------------------------------------------+
+| Level                 | Verdict of its whole sign-off run in ``release_4``          |
++=======================+=============================================================+
+| ``filter_part``       | SIGNOFF PASS: 28 checks passed, 6 not applicable            |
++-----------------------+-------------------------------------------------------------+
+| ``stash_slice`` with  | SIGNOFF OPEN: 29 checks passed, ``ir`` open on a tool row,  |
+| ECO 1                 | 4 not applicable                                            |
++-----------------------+-------------------------------------------------------------+
+
+The partition is signed off. The ECO'd top is not: its static drop check
+stays open on the row ``stash_slice_eco1:ir`` of ``signoff/pending``
+(section 6.3), and only SIGNOFF PASS is signed off.
 
 6.1 What changes
 ----------------
@@ -194,46 +211,68 @@ stays buildable, and ``make signoff-1.0`` signs it off.
 
 ``make handoff`` builds the views of section 2 for the ECO'd slice, from the
 ECO stage (``build/stash_slice_eco1``) and its sign-off run, and takes the
-partition's views from release 1.0's build. The slice's pins, pin order and
-outline are those of release 1.0, so its LEF differs only in its
-obstructions, if at all. ``make handoff`` has not yet run on the ECO'd
-slice.
+partition's views from release 1.0's build. In run release_4 it ended in
+HANDOFF PASS after 645 s: every file present and not empty, the Liberty
+views of both levels read back at SS, TT and FF, the twelve SDC files
+written back unchanged with no helper sourced, and the slice's view of the
+path to ``mesh_stash_valid`` within the stated tolerance of flat timing in
+all eight comparisons. Against release 1.0's views (run release_2), the
+slice's LEF, its pin table, the pin order and the port budgets are
+byte-equal, and so is every partition view but the SPEF files, which differ
+in their date line alone. The slice's GDS, netlist, SPEF and Liberty views
+change with the ECO's cells.
 
 6.3 Open rows
 -------------
 
-The pending list is that of release 1.0: the row ``stash_slice:ir`` (section
-3) stands for the ECO'd top as well, whose supply grid and partitions are
-unchanged. It was tried again on the ECO'd top in run
-stash_slice_eco1_signoff_1 (the same 3.8629% and 3.0523%; the row ``stash_slice_eco1:ir`` now lists it for the ECO's configuration). Review finding E1-8 is open and
-accepted: the 13 new flops are not on a scan chain, so scan patterns do not
-reach the clear logic.
+``signoff/pending`` holds two rows, both the drop check's tool fault of
+section 3: ``stash_slice:ir`` for the release 1.0 top and
+``stash_slice_eco1:ir`` for the ECO'd top, whose supply grid and partitions
+are unchanged. Run release_4 read the same 3.8629% (VDD, 27 mV at u_part2)
+and 3.0523% (VSS, 21.4 mV at u_part3) on the ECO'd top; the project's drop
+script stands in at 1.537% and 0.732%.
 
-6.4 What was run and what was not
----------------------------------
+Review finding E1-8 is open and accepted: the 13 new flops are not on a
+scan chain, so scan patterns do not reach the clear logic.
 
-Run on the ECO, in the build of the work tree (records in ``runs/``):
+6.4 What was run
+----------------
 
-- The ECO stage and its proof (run stash_slice_eco1_1): 200 cells added,
-  none moved, no router violation, equivalence with the patched RTL proved
-  and its self-test against the release 1.0 RTL failing as it must; the
-  frozen check passes; slack at every corner and mode as in release 1.0.
-- The ECO'd top's whole sign-off run (run stash_slice_eco1_signoff_1):
-  29 checks passed (bench, coverage and mutants of the patched copy, gatesim, equiv, rtl, frozen, slack, clocks, drc, lvs, power, goals and the rest), and ``ir`` failed with the tool fault's figures, because the pending row then named only the released top's configuration, so the verdict was SIGNOFF FAIL.
-- The own checks of the ECO'd layout: flat timing at SS and FF in both
-  modes, clock insertion and skew, scan shift of both levels, the top's
-  drop script, the SLVT share, the feed points, the floorplan and keep-out
-  checks and the four-state reset check of the patched copy, all passing.
-- ``.ci/run`` from clean clones with an empty HOME: it failed on 633aaf8
-  at the ECO's GDS merge, and passed on 6db9ab6 (1,893 s) and
-  on 4c34ecf (1,731 s).
+From a clean checkout of commit c5dcb64, with an empty build folder and an
+empty HOME (``runs/release_4.rst``):
 
-Not run yet:
+- ``make signoff`` (2 h 3 min): both flows from synthesis to GDS, the ECO
+  stage with its proof, the partition's whole sign-off run (SIGNOFF PASS),
+  the ECO'd top's whole sign-off run (SIGNOFF OPEN on ``ir``; frozen,
+  goals, slack, clocks, drc, lvs and the bench, coverage and mutants of the
+  patched copy among the 29 that pass), and the project's own checks of
+  the ECO'd layout: flat timing at SS and FF in both modes (SS setup
+  +10.64 ps, FF hold +6.77 ps), clock insertion and skew (587.93 ps and
+  53.05 ps at SS), scan shift of both levels, the top's drop script, the
+  SLVT share, the feed points, the floorplan and keep-out checks and the
+  four-state reset check of the patched copy. All of the own checks pass.
+- ``make handoff`` (645 s): HANDOFF PASS.
+- ``make signoff-1.0`` in the same build, after the two above: section 6 of
+  the run's record.
+- ``.ci/run`` from a clean clone of the same commit with an empty HOME:
+  passed in 1,583 s.
 
-- ``make signoff`` from a clean checkout to its end. Run release_3 on
-  633aaf8 was stopped when its partition fast view came out without arcs
-  (a race between the view stages under ``make -j3``, now fixed), so its
-  ECO'd top started from a different release 1.0 top.
-- ``make handoff`` of the ECO'd slice, and its self-test.
-- The release 1.0 top's sign-off by ``make signoff-1.0`` since the ECO
-  landed; its databases rebuild equal to run release_1's.
+Run on the ECO before this release, in the work tree's build: the ECO
+stage (run stash_slice_eco1_1, whose ECO'd layout run release_4 rebuilt
+byte for byte), its whole sign-off run (run stash_slice_eco1_signoff_1,
+the same figures) and the clear assertions on three bad designs (run
+stash_slice_eco1_probe_1).
+
+6.5 What was not run
+--------------------
+
+- The items of section 5 hold for this release too, with the drc check
+  judging its own sample of the ECO'd top's windows.
+- ``make handoff-selftest`` and ``make model`` did not run on this
+  release's build; they last ran on run release_1's. The ECO changes no
+  message of the protocol models.
+- The 13 new flops are not on a scan chain, so no scan test reaches them
+  (finding E1-8).
+- Only ``RACE_WAIT``, ``ECC_CORR`` and ``ACK_STRAY`` were made to count on
+  top of a clear in the probe; ``ECC_UNCORR`` and ``STATUS.ecc_error``
+  share the ECC group's assertion.

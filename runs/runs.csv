@@ -73,7 +73,7 @@ stash_slice_route_3,stash_slice,global route repair,10,-5.7,-24.8,22.9,0,,10818.
 stash_slice_route_3,stash_slice,detailed route,10,-4.2,-4.8,23.3,0,0,10818.9,87867,10400,4
 stash_slice_route_3,stash_slice,eco,10,2.7,0.0,8.0,0,0,10895.2,88855,10400,4
 filter_part_signoff_1,filter_part,sign-off (whole run; SIGNOFF PASS),10,0.8,0.0,1.2,0,0,5192.8,,5011,18
-flat_1,both,flat timing SS FF func scan (clock: insertion 574.9 ps SS, skew 34.6 ps SS and 54.8 ps FF),10,6.7,0.0,7.7,0,0,,,,
+flat_1,both,flat timing SS FF func scan (clock: insertion 574.9 ps SS; skew 34.6 ps SS and 54.8 ps FF),10,6.7,0.0,7.7,0,0,,,,
 stash_slice_signoff_1,stash_slice,sign-off (whole run; gatesim electrical ir fail),10,,,,0,,,,10400,4
 stash_slice_route_4,stash_slice,global route,10,-29.1,-410.5,-4.5,0,,9488.2,74681,10400,4
 stash_slice_route_4,stash_slice,global route repair,10,-2.9,-14.0,11.2,0,,10947.6,89575,10400,4
@@ -81,7 +81,7 @@ stash_slice_route_4,stash_slice,detailed route,10,8.2,0.0,12.8,0,0,10947.6,89575
 stash_slice_route_4,stash_slice,eco,10,7.5,0.0,7.9,0,0,11081.4,91311,10400,4
 stash_slice_signoff_2,stash_slice,sign-off (whole run; not ended at the record: 13 checks passed),10,,,,0,,,,10400,4
 stash_slice_route_5,stash_slice,eco,10,7.5,0.0,7.7,0,0,11081.7,91316,10400,4
-flat_2,both,flat timing SS FF func scan (clock: insertion 587.7 ps SS, skew 52.8 ps SS and 41.4 ps FF; scan shift 10 chains pass),10,10.6,0.0,6.8,0,0,,,,
+flat_2,both,flat timing SS FF func scan (clock: insertion 587.7 ps SS; skew 52.8 ps SS and 41.4 ps FF; scan shift 10 chains pass),10,10.6,0.0,6.8,0,0,,,,
 stash_slice_signoff_3,stash_slice,sign-off (whole run ended; FAIL: clocks sdc constrained exceptions timed out; open: ir electrical),10,9.6,0.0,7.1,0,0,10747.7,,10400,4
 stash_slice_signoff_4,stash_slice,sign-off (stopped by out-of-memory after 71 min; electrical 13 of 13 by --only run on route_5),10,,,,0,,,,10400,4
 stash_slice_audit_1,stash_slice,constraint audit cost (search from a port 6 to 11 s on the routed top; cause in the command),10,,,,,,,,,
@@ -98,3 +98,4 @@ stash_slice_eco1_1,stash_slice,functional ECO 1 on the released routed top (198 
 release_3,both,make signoff of release 1.1 from a clean checkout of 633aaf8 (stopped at 72 min: the partition fast view read its SDC while the slow view wrote it and has no arcs; ECO stage and 21 checks of the top had passed),10,,,,,,,,,
 stash_slice_eco1_signoff_1,stash_slice,whole sign-off of the ECO'd top (FAIL on ir alone: the tool row named only the released top; 29 passed; own checks of the ECO'd layout pass),10,9.6,0.0,6.8,0,0,10767.9,,10413,4
 stash_slice_eco1_probe_1,stash_slice,clear assertions on three bad designs (the clear run fails on the changed group's assertion; the other 15 runs pass),10,,,,,,,,,
+release_4,both,make signoff and make handoff of release 1.1 from a clean checkout of c5dcb64 (partition SIGNOFF PASS; ECO'd top SIGNOFF OPEN on ir alone with 29 passed; own checks pass; HANDOFF PASS),10,9.6,0.0,6.8,0,0,10767.9,,10413,4
