@@ -55,7 +55,19 @@ does not count them. Their results are used by every read of the filter,
 and the ``ecc`` run checks single-bit correction and double-bit detection
 through the injection register.
 
-4. Not measured
+4. Patched copy of functional ECO 1
+===================================
+
+The same check runs on the copy of the sources that ECO 1's patch makes
+(``signoff/stash_slice_eco1.toml``), where the ``clear`` run takes the
+place of the ``mixed`` run on slice 45. In the whole sign-off run of
+release 1.1 (run release_4, commit c5dcb64) it covered 994 of 997 lines
+(99.7%) and 363 of 364 branches (99.7%). The uncovered code is the same
+``default`` item of the send state machine, at lines 130 to 132 of the
+patched ``settings_cdc``, for the reason of section 3; every line and
+branch that the patch adds is covered.
+
+5. Not measured
 ===============
 
 Toggle and expression coverage are not measured, and neither are the gate
