@@ -252,8 +252,10 @@ empty HOME (``runs/release_4.rst``):
   SLVT share, the feed points, the floorplan and keep-out checks and the
   four-state reset check of the patched copy. All of the own checks pass.
 - ``make handoff`` (645 s): HANDOFF PASS.
-- ``make signoff-1.0`` in the same build, after the two above: section 6 of
-  the run's record.
+- ``make signoff-1.0`` in the same build, after the two above (2 h 4 min):
+  the partition SIGNOFF PASS and the release 1.0 top SIGNOFF OPEN on
+  ``ir``, with run release_1's figures, and its own checks passing
+  (section 6 of the run's record).
 - ``.ci/run`` from a clean clone of the same commit with an empty HOME:
   passed in 1,583 s.
 

@@ -20,8 +20,7 @@ layout viewer set), one after the other::
 HANDOFF PASS (645 s). The signoff command was version 1.6d. The run left
 ``runs/signoff.csv`` and the generated pin order and port budgets under
 ``doc/`` byte-identical to the committed files (``git status`` clean
-after both commands). The section on ``make signoff-1.0`` gives the third
-command's result.
+after each command). Section 6 gives the third command's result.
 
 1. Verdicts
 ===========
@@ -165,8 +164,25 @@ make them.
 6. ``make signoff-1.0``
 =======================
 
-``make signoff-1.0`` started in the same build at 20:00:56, after the two
-commands above, and was still running when this record was first written.
+``make signoff-1.0`` ran in the same build after the two commands above,
+from 20:00:56 to 22:04:55 with exit status 0 (7,439 s). It runs the
+partition's whole sign-off again (20:01 to 20:11, SIGNOFF PASS with 28
+checks, every figure as before, into the same run folder), the release 1.0
+top's whole run (20:11 to 21:47) and the own checks on the release 1.0
+layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS filter_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN stash_slice (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The release 1.0 top gave the figures of run release_1: setup +9.62 ps and
+hold +6.77 ps in sign-off, the drop check 3.8629% and 3.0523% on its tool
+row ``stash_slice:ir``, 545.4 mW; flat timing SS setup +10.64 ps and FF hold
++6.77 ps; insertion at most 587.68 ps (SS) and 363.44 ps (FF), skew
+52.80 ps and 41.44 ps; scan shift, the drop script, the SLVT share and the
+four-state reset check pass. ``runs/signoff.csv`` was left unchanged.
 
 7. Not run
 ==========

@@ -31,7 +31,8 @@ was and was not run.
 unchanged `rtl/`, `tb/` and flow scripts, and `make signoff-1.0` signs it
 off. Its figures come from commit 960a397 (run `release_1`, repeated on
 e72adc7 as run `release_2`, records in `runs/`): the partition SIGNOFF
-PASS, the top SIGNOFF OPEN on the same drop check.
+PASS, the top SIGNOFF OPEN on the same drop check. `make signoff-1.0` in
+run `release_4`'s build gave the same verdicts and figures.
 
 | ECO 1 target | Limit | Measured | Run |
 |---|---|---|---|
