@@ -7,6 +7,12 @@ THREADS ?= 8
 PYTHON  ?= python3
 STAGE   := $(PYTHON) scripts/stage.py
 
+# Speed grade: empty for the releases at 1.2 GHz, 1300 for the grade at
+# 1.3 GHz, whose build folders, flow settings, constraints and sign-off
+# configurations carry the suffix _1300.
+GRADE ?=
+G     := $(if $(GRADE),_$(GRADE))
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -19,7 +25,8 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-VT_FLAVOURS  := RVT LVT
+# The grade reads the SLVT cells too, for the paths that need them.
+VT_FLAVOURS  := RVT LVT $(if $(GRADE),SLVT)
 CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
 
 corner_libs = $(foreach vt,$(VT_FLAVOURS), \
@@ -54,7 +61,7 @@ kit_env = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CEL
 
 all: filter_part filter_part-layout
 
-check: check-model check-function check-reset check-layout check-own
+check: check-model check-function check-reset check-layout check-layout-1300 check-own
 
 # Release 1.1: the top with functional ECO 1. signoff-1.0 signs off the
 # released top as it was.
@@ -112,7 +119,7 @@ check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
 # The top's final layout and its configuration, by default the released
 # top's; signoff-own-eco1 gives the ECO'd top's.
 TOP_FINAL_DEF ?= $(STASH_SLICE_BUILD)/final/final.def
-TOP_CONFIG    ?= signoff/stash_slice.toml
+TOP_CONFIG    ?= signoff/stash_slice$(G).toml
 
 feed-points-check: stash_slice-finish
 	$(PYTHON) scripts/feed_points.py $(TOP_FINAL_DEF) $(TOP_CONFIG)
@@ -121,8 +128,8 @@ feed-points-check: stash_slice-finish
 # each partition's current spread along its pins; the self-test keeps only
 # the lowest feed row and must fail on the drop.
 TOP_DROP = $(PYTHON) scripts/top_drop.py --def $(TOP_FINAL_DEF) \
-  --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef --power runs/signoff.csv \
-  --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) --limits signoff/stash_slice.limits.toml
+  --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef --power runs/signoff.csv $(if $(G),--power-name filter_part$(G)) \
+  --rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(TECH_LEF) --limits signoff/stash_slice$(G).limits.toml
 
 top-drop: stash_slice-finish
 	$(TOP_DROP)
@@ -134,11 +141,11 @@ top-drop-selftest: stash_slice-finish
 
 # Sign-off's drop at the top's worst partition node split by layer, and the
 # worst drop at the top's own cells, from the drop files of a sign-off run
-DROP_RUN ?= $(BUILD)/signoff/stash_slice
+DROP_RUN ?= $(BUILD)/signoff/stash_slice$(G)
 
 drop-split:
 	$(PYTHON) scripts/drop_split.py $(DROP_RUN)/ir --lef $(FILTER_PART_BUILD)/abstract/filter_part.lef \
-	  --limits signoff/stash_slice.limits.toml
+	  --limits signoff/stash_slice$(G).limits.toml
 
 # Checks of the layouts run beside the top's sign-off; flat timing, the clock
 # check and the top's drop read its parasitics and its power, so they wait
@@ -186,6 +193,47 @@ signoff-own-eco1-timing: stash_slice_eco1-signoff
 	$(MAKE) top-drop $(ECO1_OWN)
 	$(MAKE) flat-timing $(ECO1_OWN)
 	$(MAKE) clock-check $(ECO1_OWN)
+
+# ---------------------------------------------------------------------------
+# Speed grade 1300
+# ---------------------------------------------------------------------------
+# Release 1.1's function at a 769 ps mesh clock: both levels built again
+# from the patched copy of ECO 1's sources, in build folders, flow settings,
+# constraints and sign-off configurations of their own (suffix _1300). Each
+# target below runs the grade's targets of the same name in a second make
+# with GRADE=1300, which every make it starts inherits.
+.PHONY: signoff-1.1 signoff-1300 check-layout-1300 grade-signoff grade-check-layout \
+        grade-own grade-own-layout grade-own-timing
+
+signoff-1.1: filter_part-signoff stash_slice_eco1-signoff signoff-own-eco1
+
+signoff-1300:
+	$(MAKE) GRADE=1300 grade-signoff
+
+# The grade's flows through detailed routing, with their router checks,
+# equivalence proofs, floorplan checks and early sign-off
+check-layout-1300:
+	$(MAKE) GRADE=1300 grade-check-layout
+
+grade-signoff: filter_part-signoff stash_slice-signoff grade-own
+
+grade-check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-final-keepout-check \
+                    filter_part-early stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early
+
+# The project's own checks on the grade's layouts: the released ones, on the
+# grade's files
+grade-own: grade-own-layout grade-own-timing
+
+grade-own-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
+                  feed-points-check check-reset-eco1 filter_part-finish stash_slice-finish
+	$(MAKE) vt-check
+	$(MAKE) scan-shift SCAN_LEVEL=partition
+	$(MAKE) scan-shift SCAN_LEVEL=top
+
+grade-own-timing: stash_slice-signoff
+	$(MAKE) top-drop
+	$(MAKE) flat-timing
+	$(MAKE) clock-check
 
 clean:
 	rm -rf $(BUILD)/filter_part

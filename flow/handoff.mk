@@ -2,27 +2,28 @@
 # handoff.mk : hand-off views of the slice and its partition
 # ===========================================================================
 
-HANDOFF_BUILD     := $(BUILD)/handoff
+HANDOFF_BUILD     := $(BUILD)/handoff$(G)
 HANDOFF_CHECK     := $(HANDOFF_BUILD)/check
 HANDOFF_FLOW      := flow/handoff
-HANDOFF           := $(PYTHON) scripts/handoff.py
+HANDOFF           := $(PYTHON) scripts/handoff.py $(if $(G),--suffix $(G))
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_SRAM_LIBS  = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
 
-# The slice is the top with ECO 1, and the partition is release 1.0's. The
-# released top's views come with HANDOFF_TOP_BUILD=$(BUILD)/stash_slice,
-# HANDOFF_TOP_STAGE=finish, HANDOFF_TOP_CONFIG=stash_slice and
-# HANDOFF_FLAT_DIR=$(BUILD)/flat.
-HANDOFF_TOP_BUILD  ?= $(ECO1_BUILD)
-HANDOFF_TOP_STAGE  ?= layout
-HANDOFF_TOP_CONFIG ?= stash_slice_eco1
-handoff_db = $(if $(filter stash_slice,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))/final/final.odb
+# Release 1.1: the slice is the top with ECO 1, and the partition is release
+# 1.0's. The released top's views come with
+# HANDOFF_TOP_BUILD=$(BUILD)/stash_slice, HANDOFF_TOP_STAGE=finish,
+# HANDOFF_TOP_CONFIG=stash_slice and HANDOFF_FLAT_DIR=$(BUILD)/flat. A speed
+# grade hands off both of its own levels.
+HANDOFF_TOP_BUILD  ?= $(if $(G),$(STASH_SLICE_BUILD),$(ECO1_BUILD))
+HANDOFF_TOP_STAGE  ?= $(if $(G),finish,layout)
+HANDOFF_TOP_CONFIG ?= $(if $(G),stash_slice$(G),stash_slice_eco1)
+handoff_db = $(if $(filter stash_slice,$(1)),$(HANDOFF_TOP_BUILD),$(FILTER_PART_BUILD))/final/final.odb
 
 # Sign-off's parasitics of each level and the flat timing reports, as the
 # flat timing script takes them
 HANDOFF_PART_SPEF_DIR ?= $(FLAT_PART_SPEF_DIR)
 HANDOFF_TOP_SPEF_DIR  ?= $(BUILD)/signoff/$(HANDOFF_TOP_CONFIG)/parasitics
-HANDOFF_FLAT_DIR      ?= $(BUILD)/flat_eco1
+HANDOFF_FLAT_DIR      ?= $(if $(G),$(FLAT_BUILD),$(BUILD)/flat_eco1)
 
 # The register-to-port path of the slice that is timed on its Liberty view
 # and flat, at the corners of flat timing
@@ -70,7 +71,7 @@ handoff_macro_libs = $(if $(filter filter_part,$(1)),$(KIT_LIB_DIR)/fakeram_256x
 handoff_write_sdc = env HANDOFF_LEFS='$(TECH_LEF) $(CELL_LEFS) $(call handoff_macro_lefs,$(1))' \
   HANDOFF_LIBS='$(call handoff_corner_libs,$(3)) $(call handoff_macro_libs,$(1),$(3))' \
   HANDOFF_NETLIST=$(HANDOFF_BUILD)/$(1)/$(1).v HANDOFF_DESIGN=$(1) \
-  HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)/$(2).sdc \
+  HANDOFF_SPEF=$(HANDOFF_BUILD)/$(1)/$(1)_$(3).spef HANDOFF_SDC=constraints/$(1)$(G)/$(2).sdc \
   HANDOFF_OUT=$(call handoff_sdc,$(1),$(2),$(3)) HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(HANDOFF_FLOW)/write_sdc.tcl
 
@@ -110,9 +111,9 @@ handoff_liberty = env HANDOFF_DB=$(call handoff_db,$(1)) \
   $(PNR) $(HANDOFF_FLOW)/timing_view.tcl
 
 handoff-liberty: handoff-lef
-	$(HANDOFF) sdc --in constraints/filter_part/func.sdc \
+	$(HANDOFF) sdc --in constraints/filter_part$(G)/func.sdc \
 	  --out $(HANDOFF_CHECK)/filter_part_view.sdc --drop set_driving_cell set_load
-	$(HANDOFF) sdc --in constraints/stash_slice/func.sdc \
+	$(HANDOFF) sdc --in constraints/stash_slice$(G)/func.sdc \
 	  --out $(HANDOFF_CHECK)/stash_slice_view.sdc --drop set_driving_cell set_load
 	$(call handoff_liberty,filter_part,SS,$(KIT_LIB_DIR)/fakeram_256x64.lib)
 	$(call handoff_liberty,filter_part,TT,$(KIT_LIB_DIR)/fakeram_256x64.lib)
@@ -126,22 +127,25 @@ handoff-liberty: handoff-lef
 # ---------------------------------------------------------------------------
 # Both tables are committed under doc/, so a changed one is copied there.
 handoff_constraints = env HANDOFF_DB=$(FILTER_PART_BUILD)/final/final.odb \
-  HANDOFF_SDC=constraints/filter_part/$(1).sdc \
+  HANDOFF_SDC=constraints/filter_part$(G)/$(1).sdc \
   HANDOFF_LIBS='$(SLOW_LIBS) $(KIT_LIB_DIR)/fakeram_256x64.lib' \
   HANDOFF_OUT=$(HANDOFF_CHECK)/filter_part_$(1)_as_read.sdc HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
   $(PNR) $(HANDOFF_FLOW)/constraints.tcl
 
-HANDOFF_TABLES := filter_part_port_budgets.txt stash_slice_pin_order.txt
+# A speed grade keeps the slice's pin order, so its table must equal the
+# committed one, and the grade's partition budgets have a table of their own.
+HANDOFF_TABLES := filter_part$(G)_port_budgets.txt $(if $(G),,stash_slice_pin_order.txt)
 
 handoff-tables: handoff-liberty
 	$(call handoff_constraints,func)
 	$(call handoff_constraints,scan)
 	$(PYTHON) scripts/port_budgets.py --pins $(HANDOFF_BUILD)/filter_part/filter_part.pins.tsv \
-	  --mode func constraints/filter_part/func.sdc $(HANDOFF_CHECK)/filter_part_func_as_read.sdc \
-	  --mode scan constraints/filter_part/scan.sdc $(HANDOFF_CHECK)/filter_part_scan_as_read.sdc \
-	  --out $(HANDOFF_BUILD)/doc/filter_part_port_budgets.txt
+	  --mode func constraints/filter_part$(G)/func.sdc $(HANDOFF_CHECK)/filter_part_func_as_read.sdc \
+	  --mode scan constraints/filter_part$(G)/scan.sdc $(HANDOFF_CHECK)/filter_part_scan_as_read.sdc \
+	  --out $(HANDOFF_BUILD)/doc/filter_part$(G)_port_budgets.txt
 	$(PYTHON) scripts/pin_order.py --pins $(HANDOFF_BUILD)/stash_slice/stash_slice.pins.tsv \
 	  --out $(HANDOFF_BUILD)/doc/stash_slice_pin_order.txt
+	$(if $(G),cmp $(HANDOFF_BUILD)/doc/stash_slice_pin_order.txt doc/stash_slice_pin_order.txt)
 	@for table in $(HANDOFF_TABLES); do \
 	  if ! cmp -s $(HANDOFF_BUILD)/doc/$$table doc/$$table; then \
 	    cp $(HANDOFF_BUILD)/doc/$$table doc/$$table; echo "handoff: doc/$$table written anew"; \
@@ -209,7 +213,7 @@ handoff-readback: handoff-tables
 	$(call handoff_read_modes,stash_slice,SS)
 	$(call handoff_read_modes,stash_slice,TT)
 	$(call handoff_read_modes,stash_slice,FF)
-	$(HANDOFF) sdc --in constraints/stash_slice/func.sdc \
+	$(HANDOFF) sdc --in constraints/stash_slice$(G)/func.sdc \
 	  --out $(HANDOFF_CHECK)/stash_slice_compare.sdc --drop set_driving_cell
 	$(HANDOFF) wrapper --netlist $(HANDOFF_BUILD)/stash_slice/stash_slice.v --top stash_slice \
 	  --out $(HANDOFF_CHECK)/stash_slice_wrapper.v

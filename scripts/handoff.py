@@ -114,12 +114,15 @@ def check_stage(record, folder, level, stage, outputs, inputs=()):
             record.check(good, f"{level} {stage}", f"{path} {state}")
 
 
-# The slice's sign-off configuration; an ECO'd slice has its own.
+# The slice's sign-off configuration; an ECO'd slice has its own. A speed
+# grade adds its suffix to the build folders, constraint folders and
+# configurations of both levels.
 TOP_CONFIG = {"name": TOP}
+GRADE = {"suffix": ""}
 
 
 def signoff_config(level):
-    name = TOP_CONFIG["name"] if level == TOP else level
+    name = TOP_CONFIG["name"] if level == TOP else level + GRADE["suffix"]
     return tomllib.loads((ROOT / "signoff" / f"{name}.toml").read_text())
 
 
@@ -138,7 +141,7 @@ def files(arguments):
     out = Path(arguments.out)
     build = Path(arguments.build)
     record = Record(out / "check" / "files.tsv")
-    folder = {level: build / level for level in LEVELS}
+    folder = {level: build / (level + GRADE["suffix"]) for level in LEVELS}
     if arguments.top_build:
         folder[TOP] = Path(arguments.top_build)
     final = {level: folder[level] / "final" for level in LEVELS}
@@ -193,7 +196,7 @@ def files(arguments):
         record.check(bool(modes), f"{level} modes", " ".join(mode.get("name", "?") for mode in modes))
         for mode in modes:
             sources = mode.get("sdc", [])
-            wanted = f"constraints/{level}/{mode['name']}.sdc"
+            wanted = f"constraints/{level}{GRADE['suffix']}/{mode['name']}.sdc"
             record.check(sources == [wanted] and present(ROOT / wanted), f"{level} SDC {mode['name']}",
                          f"sign-off reads {' '.join(sources)}, the SDC step {wanted}")
 
@@ -833,6 +836,7 @@ def line_tolerance(detail):
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--suffix", default="", help="a speed grade's suffix of folders and configurations, such as _1300")
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("files", help="check the final files against their stages and copy them")
@@ -875,6 +879,7 @@ def main():
     command.add_argument("--port", required=True)
 
     arguments = parser.parse_args()
+    GRADE["suffix"] = arguments.suffix
     TOP_CONFIG["name"] = getattr(arguments, "top_config", TOP)
     action = {"files": files, "sdc": sdc, "wrapper": wrapper, "loads": loads, "judge": judge,
               "self-test": self_test}[arguments.command]

@@ -2,10 +2,10 @@
 # filter_part.mk : filter partition stages
 # ===========================================================================
 
-FILTER_PART_BUILD := $(BUILD)/filter_part
-FILTER_PART_FLOW  := flow/filter_part
+FILTER_PART_BUILD := $(BUILD)/filter_part$(G)
+FILTER_PART_FLOW  := flow/filter_part$(G)
 FILTER_PART_RTL   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/filter_part.json"))["files"]))')
-FILTER_PART_SDC   := constraints/filter_part/func.sdc
+FILTER_PART_SDC   := constraints/filter_part$(G)/func.sdc
 FILTER_PART_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FILTER_PART_SRAM_LIBS := $(KIT_LIB_DIR)/fakeram_256x64.lib
 
@@ -103,9 +103,9 @@ filter_part-picture: filter_part-place
 	$(STAGE) --name filter_part-picture \
 	  --stamp $(FILTER_PART_BUILD)/picture.stamp --log $(FILTER_PART_BUILD)/picture/picture.log \
 	  --inputs $(FILTER_PART_BUILD)/place/place.def flow/lib/picture.tcl \
-	  --outputs doc/images/filter_part_placed.png \
+	  --outputs doc/images/filter_part$(G)_placed.png \
 	  -- env $(filter_part_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(FILTER_PART_BUILD)/place/place.def' \
-	  PICTURE_FILE=doc/images/filter_part_placed.png PICTURE_WIDTH=600 \
+	  PICTURE_FILE=doc/images/filter_part$(G)_placed.png PICTURE_WIDTH=600 \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl
 
 # ---------------------------------------------------------------------------
@@ -174,9 +174,9 @@ filter_part-routed-picture: filter_part-finish
 	$(STAGE) --name filter_part-routed-picture \
 	  --stamp $(FILTER_PART_BUILD)/routed-picture.stamp --log $(FILTER_PART_BUILD)/picture/routed.log \
 	  --inputs $(FILTER_PART_BUILD)/final/final.def flow/lib/routed_picture.tcl \
-	  --outputs doc/images/filter_part_routed.png \
+	  --outputs doc/images/filter_part$(G)_routed.png \
 	  -- env $(filter_part_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(FILTER_PART_BUILD)/final/final.def' \
-	  PICTURE_FILE=doc/images/filter_part_routed.png PICTURE_WIDTH=500 \
+	  PICTURE_FILE=doc/images/filter_part$(G)_routed.png PICTURE_WIDTH=500 \
 	  $(OPENROAD) -no_init -exit flow/lib/routed_picture.tcl
 
 filter_part-layout: filter_part-gds filter_part-routed-picture
@@ -185,7 +185,7 @@ filter_part-layout: filter_part-gds filter_part-routed-picture
 # Router violations and slack against the open items
 # ---------------------------------------------------------------------------
 filter_part-route-check: filter_part-finish
-	$(PYTHON) scripts/check_route.py --design filter_part --pending tb/pending --pending signoff/pending \
+	$(PYTHON) scripts/check_route.py --design filter_part$(G) --pending tb/pending --pending signoff/pending \
 	  $(FILTER_PART_BUILD)/final/final.figures
 
 # ---------------------------------------------------------------------------
@@ -214,11 +214,11 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
 filter_part-signoff: filter_part-layout filter_part-route-check filter_part-equiv
-	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/filter_part
+	$(SIGNOFF) run signoff/filter_part$(G).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/filter_part$(G)
 
 filter_part-signoff-timing: filter_part-layout
-	$(SIGNOFF) run signoff/filter_part.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,parasitics \
-	  --out $(BUILD)/signoff/filter_part_timing
+	$(SIGNOFF) run signoff/filter_part$(G).toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks,parasitics \
+	  --out $(BUILD)/signoff/filter_part$(G)_timing
 
 # ---------------------------------------------------------------------------
 # Floorplan targets and early sign-off of the placed partition
@@ -235,5 +235,5 @@ filter_part-final-keepout-check: filter_part-finish
 	  --settings $(FILTER_PART_FLOW)/setup.tcl --pending signoff/pending --key floorplan_partition --only keepout
 
 filter_part-early: filter_part-place
-	$(SIGNOFF) run signoff/filter_part.toml --early $(FILTER_PART_BUILD)/place/place.def \
-	  --out $(BUILD)/signoff_early/filter_part
+	$(SIGNOFF) run signoff/filter_part$(G).toml --early $(FILTER_PART_BUILD)/place/place.def \
+	  --out $(BUILD)/signoff_early/filter_part$(G)

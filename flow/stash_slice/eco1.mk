@@ -5,7 +5,7 @@
 ECO1_BUILD := $(BUILD)/stash_slice_eco1
 ECO1_SRC   := $(ECO1_BUILD)/src
 ECO1_PATCH := eco/eco1.patch
-ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(STASH_SLICE_RTL))
+ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(STASH_SLICE_RTL_FILES))
 
 # Every file that the patch may change, in the released tree
 ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv model/*.py tests/*.py) design.json \

@@ -2,13 +2,13 @@
 # stash_slice.mk : stash slice top-level stages
 # ===========================================================================
 
-STASH_SLICE_BUILD := $(BUILD)/stash_slice
-STASH_SLICE_FLOW  := flow/stash_slice
-STASH_SLICE_SDC   := constraints/stash_slice/func.sdc
+STASH_SLICE_BUILD := $(BUILD)/stash_slice$(G)
+STASH_SLICE_FLOW  := flow/stash_slice$(G)
+STASH_SLICE_SDC   := constraints/stash_slice$(G)/func.sdc
 
 # The top's RTL without the partition, whose Liberty view stands in for it,
 # but with the package and wrappers that both levels use.
-STASH_SLICE_RTL := $(shell $(PYTHON) -c 'import json, re; \
+STASH_SLICE_RTL_FILES := $(shell $(PYTHON) -c 'import json, re; \
   top = json.load(open("design.json"))["files"]; \
   block = json.load(open("designs/filter_part.json")); \
   own = [name for name in top if name not in block["files"]]; \
@@ -16,6 +16,10 @@ STASH_SLICE_RTL := $(shell $(PYTHON) -c 'import json, re; \
   module = lambda name: (re.findall(r"^module\s+(\w+)", open(name).read(), re.M) or [""])[0]; \
   print(" ".join(name for name in top if name in own or module(name) != block["top"] and \
     (not module(name) or re.search(r"\b%s\b" % module(name), text))))')
+
+# A speed grade is built from release 1.1's function: the patched copy of
+# ECO 1's sources
+STASH_SLICE_RTL := $(if $(GRADE),$(addprefix $(BUILD)/stash_slice_eco1/src/,$(STASH_SLICE_RTL_FILES)),$(STASH_SLICE_RTL_FILES))
 
 # Partition views, from the partition's placed design unless given
 STASH_SLICE_PART_VIEWS ?= $(FILTER_PART_BUILD)/abstract
@@ -42,7 +46,7 @@ stash_slice: stash_slice-place stash_slice-picture stash_slice-floorplan-check
 # ---------------------------------------------------------------------------
 # Synthesis, with the partition as a hardened block
 # ---------------------------------------------------------------------------
-stash_slice-synth: $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-lef filter_part-view-slow)
+stash_slice-synth: $(if $(GRADE),stash_slice_eco1-src) $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-lef filter_part-view-slow)
 	$(STAGE) --name stash_slice-synth \
 	  --stamp $(STASH_SLICE_BUILD)/synth.stamp --log $(STASH_SLICE_BUILD)/synth/synth.log \
 	  --inputs $(STASH_SLICE_RTL) $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) $(STASH_SLICE_PART_LIB) $(SYNTH_TOOL_FILES) \
@@ -154,9 +158,9 @@ stash_slice-routed-picture: stash_slice-finish
 	$(STAGE) --name stash_slice-routed-picture \
 	  --stamp $(STASH_SLICE_BUILD)/routed-picture.stamp --log $(STASH_SLICE_BUILD)/picture/routed.log \
 	  --inputs $(STASH_SLICE_BUILD)/final/final.def flow/lib/routed_picture.tcl \
-	  --outputs doc/images/stash_slice_routed.png \
+	  --outputs doc/images/stash_slice$(G)_routed.png \
 	  -- env $(stash_slice_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(STASH_SLICE_BUILD)/final/final.def' \
-	  PICTURE_FILE=doc/images/stash_slice_routed.png PICTURE_WIDTH=500 \
+	  PICTURE_FILE=doc/images/stash_slice$(G)_routed.png PICTURE_WIDTH=500 \
 	  $(OPENROAD) -no_init -exit flow/lib/routed_picture.tcl
 
 stash_slice-layout: stash_slice-gds stash_slice-routed-picture
@@ -165,7 +169,7 @@ stash_slice-layout: stash_slice-gds stash_slice-routed-picture
 # Router violations and slack against the open items
 # ---------------------------------------------------------------------------
 stash_slice-route-check: stash_slice-finish
-	$(PYTHON) scripts/check_route.py --design stash_slice --pending signoff/pending \
+	$(PYTHON) scripts/check_route.py --design stash_slice$(G) --pending signoff/pending \
 	  $(STASH_SLICE_BUILD)/final/final.figures
 
 # ---------------------------------------------------------------------------
@@ -192,7 +196,7 @@ stash_slice-equiv: stash_slice-finish
 # Sign-off
 # ---------------------------------------------------------------------------
 stash_slice-signoff: stash_slice-layout stash_slice-route-check stash_slice-equiv filter_part-signoff
-	$(SIGNOFF) run signoff/stash_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/stash_slice
+	$(SIGNOFF) run signoff/stash_slice$(G).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/stash_slice$(G)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed top
@@ -205,8 +209,8 @@ stash_slice-floorplan-check: stash_slice-place
 # Early sign-off of the constraints on the placed top
 # ---------------------------------------------------------------------------
 stash_slice-early: stash_slice-place filter_part-abstract
-	signoff run signoff/stash_slice.toml --early $(STASH_SLICE_BUILD)/place/place.def \
-	  --out $(BUILD)/signoff_early/stash_slice
+	signoff run signoff/stash_slice$(G).toml --early $(STASH_SLICE_BUILD)/place/place.def \
+	  --out $(BUILD)/signoff_early/stash_slice$(G)
 
 # ---------------------------------------------------------------------------
 # Picture of the placed top
@@ -215,7 +219,7 @@ stash_slice-picture: stash_slice-place
 	$(STAGE) --name stash_slice-picture \
 	  --stamp $(STASH_SLICE_BUILD)/picture.stamp --log $(STASH_SLICE_BUILD)/picture/picture.log \
 	  --inputs $(STASH_SLICE_BUILD)/place/place.def flow/lib/picture.tcl \
-	  --outputs doc/images/stash_slice_placed.png \
+	  --outputs doc/images/stash_slice$(G)_placed.png \
 	  -- env $(stash_slice_env) QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(STASH_SLICE_BUILD)/place/place.def' \
-	  PICTURE_FILE=doc/images/stash_slice_placed.png PICTURE_WIDTH=600 \
+	  PICTURE_FILE=doc/images/stash_slice$(G)_placed.png PICTURE_WIDTH=600 \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl
