@@ -63,9 +63,10 @@ all: filter_part filter_part-layout
 
 check: check-model check-function check-reset check-layout check-layout-1300 check-own
 
-# Release 1.1: the top with functional ECO 1. signoff-1.0 signs off the
-# released top as it was.
-signoff: filter_part-signoff stash_slice_eco1-signoff signoff-own-eco1
+# Release 2.0, speed grade 1300, is the newest. signoff-1.1 signs off the
+# top with functional ECO 1 at 1.2 GHz, and signoff-1.0 the released top as
+# it was.
+signoff: signoff-1300
 
 signoff-1.0: filter_part-signoff stash_slice-signoff signoff-own
 
@@ -203,7 +204,7 @@ signoff-own-eco1-timing: stash_slice_eco1-signoff
 # target below runs the grade's targets of the same name in a second make
 # with GRADE=1300, which every make it starts inherits.
 .PHONY: signoff-1.1 signoff-1300 check-layout-1300 grade-signoff grade-check-layout \
-        grade-own grade-own-layout grade-own-timing
+        grade-own grade-own-layout grade-own-timing handoff handoff-1.1 handoff-1300 handoff-selftest-1300
 
 signoff-1.1: filter_part-signoff stash_slice_eco1-signoff signoff-own-eco1
 
@@ -214,6 +215,18 @@ signoff-1300:
 # equivalence proofs, floorplan checks and early sign-off
 check-layout-1300:
 	$(MAKE) GRADE=1300 grade-check-layout
+
+# The hand-off of the newest release, the grade's, after make signoff.
+# handoff-1.1 gives release 1.1's views, after make signoff-1.1.
+handoff: handoff-1300
+
+handoff-1300:
+	$(MAKE) GRADE=1300 handoff-views
+
+handoff-selftest-1300:
+	$(MAKE) GRADE=1300 handoff-selftest
+
+handoff-1.1: handoff-views
 
 grade-signoff: filter_part-signoff stash_slice-signoff grade-own
 

@@ -35,12 +35,12 @@ handoff_corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,ty
 handoff_view        = $(HANDOFF_BUILD)/$(1)/$(1)_$(2).lib
 handoff_sdc         = $(HANDOFF_BUILD)/$(1)/$(1)_$(2)_$(3).sdc
 
-.PHONY: handoff handoff-files handoff-sdc handoff-lef handoff-liberty handoff-tables handoff-readback \
+.PHONY: handoff-views handoff-files handoff-sdc handoff-lef handoff-liberty handoff-tables handoff-readback \
         handoff-selftest
 
 # The steps run one after the other, so that one layout or timing session
 # runs at a time.
-handoff: handoff-readback
+handoff-views: handoff-readback
 	$(HANDOFF) judge --out $(HANDOFF_BUILD) --port $(HANDOFF_CHECK_PORT) \
 	  --corners $(HANDOFF_CORNERS) --flat-corners $(HANDOFF_FLAT_CORNERS) --top-config $(HANDOFF_TOP_CONFIG)
 

@@ -92,4 +92,5 @@ reason = "the partition's clock gates open on scan_en, so scan_mode is a port fo
 # Power
 # ---------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+# The workload runs at the grade's mesh period
+workload = "+test=workload +period_ns=0.769"

@@ -134,7 +134,8 @@ reason = "lockup latch where chain 9 passes from the fabric domain's flops to th
 # Power
 # ---------------------------------------------------------------------------
 [power]
-workload = "test=workload,seed=1"
+# The workload runs at the grade's mesh period
+workload = "+test=workload +seed=1 +period_ns=0.769"
 
 # The SoC's straps feed the slice where they cross its M7 straps, on a
 # 40 um grid.
