@@ -217,6 +217,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -droute_end_iter $route_end_iteration \
     -verbose 1
   set drc_total [drc_count $stage_dir/eco.drc.rpt]
+  # A second round once left a ring on a net that it routed again, which
+  # the final wiring check counts (run stash_slice_1300_route_2).
+  flow_hook eco_wiring
 
   # The database goes out before extraction, which drops the router's patches.
   write_db $stage_dir/eco.odb
