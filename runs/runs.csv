@@ -99,3 +99,6 @@ release_3,both,make signoff of release 1.1 from a clean checkout of 633aaf8 (sto
 stash_slice_eco1_signoff_1,stash_slice,whole sign-off of the ECO'd top (FAIL on ir alone: the tool row named only the released top; 29 passed; own checks of the ECO'd layout pass),10,9.6,0.0,6.8,0,0,10767.9,,10413,4
 stash_slice_eco1_probe_1,stash_slice,clear assertions on three bad designs (the clear run fails on the changed group's assertion; the other 15 runs pass),10,,,,,,,,,
 release_4,both,make signoff and make handoff of release 1.1 from a clean checkout of c5dcb64 (partition SIGNOFF PASS; ECO'd top SIGNOFF OPEN on ir alone with 29 passed; own checks pass; HANDOFF PASS),10,9.6,0.0,6.8,0,0,10767.9,,10413,4
+filter_part_1300_trial_1,filter_part,trial at 769 ps to the ECO (intake ports miss setup by 18.4 ps),10,-18.4,-18.7,0.4,0,0,5196.7,39478,5011,18
+filter_part_1300_clock_1,filter_part,ECO with leaves of at most 35 um (chosen; sign-off timing passes),10,0.3,0.0,1.1,0,0,5103.2,38402,5011,18
+stash_slice_1300_route_1,stash_slice,ECO of the grade's top (slew repair with the test mode free; wiring hook),10,3.7,0.0,8.0,0,0,10983.1,91792,10413,4
