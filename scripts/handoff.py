@@ -559,7 +559,7 @@ def expected_files(corners, flat_corners, modes):
         names += [f"{level}/{level}_{corner}.spef" for corner in corners]
         names += [f"{level}/{level}_{mode}_{corner}.sdc" for mode in level_modes(level) for corner in corners]
     names.append(f"{TOP}/{TOP}.gds")
-    names += ["doc/filter_part_port_budgets.txt", "doc/stash_slice_pin_order.txt", "flat/summary.csv"]
+    names += [f"doc/{PART}{GRADE['suffix']}_port_budgets.txt", "doc/stash_slice_pin_order.txt", "flat/summary.csv"]
     reports = [f"{check}_{group}.rpt" for check in ("setup", "hold") for group in FLAT_GROUPS]
     for corner in flat_corners:
         for mode in modes:
