@@ -63,10 +63,11 @@ all: filter_part filter_part-layout
 
 check: check-model check-function check-reset check-layout check-layout-1300 check-own
 
-# Release 2.0, speed grade 1300, is the newest. signoff-1.1 signs off the
-# top with functional ECO 1 at 1.2 GHz, and signoff-1.0 the released top as
-# it was.
-signoff: signoff-1300
+# Release 1.1, the top with functional ECO 1 at 1.2 GHz, is the newest
+# declared release; signoff-1.0 signs off the released top as it was.
+# signoff-1300 builds and signs off speed grade 1300, which is not declared
+# as release 2.0 while its slice pins differ from release 1.1's.
+signoff: signoff-1.1
 
 signoff-1.0: filter_part-signoff stash_slice-signoff signoff-own
 
@@ -216,9 +217,9 @@ signoff-1300:
 check-layout-1300:
 	$(MAKE) GRADE=1300 grade-check-layout
 
-# The hand-off of the newest release, the grade's, after make signoff.
-# handoff-1.1 gives release 1.1's views, after make signoff-1.1.
-handoff: handoff-1300
+# The hand-off of the newest declared release, 1.1, after make signoff.
+# handoff-1300 gives the grade's views, after make signoff-1300.
+handoff: handoff-1.1
 
 handoff-1300:
 	$(MAKE) GRADE=1300 handoff-views
