@@ -246,3 +246,73 @@ pass (run stash_slice_eco1_probe_1).
 |        | Stuck-at faults in the clear logic are not |           | release keep their order and length.     | (chains unchanged).            | 1.1                          |
 |        | reached by scan patterns.                  |           |                                          |                                |                              |
 +--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+
+5. Speed grade 1300
+===================
+
+Speed grade 1300 runs release 1.1's function at a 1.3 GHz mesh clock
+("Whitney-SF stash slice: specification", section 14). It changes the
+architecture's budgets, so its plan was worked through in the same way,
+against the requirements and the released architecture, for faults against
+its budgets at 769 ps. It gave the findings of the next table, and the
+fixes are part of the specification's section 14. The status column gives
+the run that covers each finding.
+
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| ID     | Failing case                               | Severity  | Fix                                      | Covered by                     | Status                       |
++========+============================================+===========+==========================================+================================+==============================+
+| G-1    | A boundary split of about 590 ps at the    | serious   | The partition keeps its released shares, | The grade's partition          | closed: the partition's      |
+|        | top and 160 ps in the partition shared out |           | 190 ps for its inputs and 180 ps for its | sign-off, setup and hold at    | sign-off passes its ports at |
+|        | 750 of the 769 ps and cut the partition's  |           | outputs. The top side takes 579 and 589  | its ports at every corner.     | every corner, setup +1.19 ps |
+|        | share by about 20 ps. The partition's      |           | ps, which the partition's sign-off       | Flat timing per instance at SS | and hold +0.21 ps, and flat  |
+|        | worst path, an input port to its intake    |           | configuration holds as its port budgets  | and FF.                        | timing per instance passes   |
+|        | register at +0.84 ps setup and +1.16 ps    |           | (``input_ns`` 0.579, ``output_ns``       |                                | at SS and FF (run release_5) |
+|        | hold in release 1.1, went to about -19 ps. |           | 0.589). The whole 64 ps falls on the top |                                |                              |
+|        | Making it 19 ps faster at SS makes it      |           | side and inside each level.              |                                |                              |
+|        | about 12 ps faster at FF, so hold failed   |           |                                          |                                |                              |
+|        | by about 11 ps.                            |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| G-2    | The budgets inside the slice's ports (414  | moderate  | The budgets inside the slice are given   | Port items of the grade's top  | closed: the top's sign-off   |
+|        | ps west, 324 ps east) left out the 5% OCV  |           | net of that OCV, which leaves 385 ps     | sign-off at SS. Port paths of  | passes every port item at    |
+|        | on the port register's clock, which the    |           | west, 295 ps east and 862 ps on the AHB  | flat timing.                   | SS, and the port paths of    |
+|        | mean-arrival reference does not share,     |           | ports.                                   |                                | flat timing pass (run        |
+|        | about 29 ps on 588 ps of insertion. An     |           |                                          |                                | release_5)                   |
+|        | east intake path sized to 324 ps failed by |           |                                          |                                |                              |
+|        | about 29 ps.                               |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| G-3    | Placing the result queues beside the       | moderate  | Registers stay in their places in the    | Placed trial at 769 ps with    | closed: the path from +10.64 |
+|        | partition pins moved the wire of the worst |           | pipeline and no stage is added. The hop  | the path's report before and   | ps at 833 ps to -53.36 ps at |
+|        | flat path (``u_part0`` ``rsp_valid`` to    |           | gains from repeaters sized and placed    | after. ``latency`` run of the  | 769 ps before, +5.91 ps      |
+|        | its result queue register, about -53 ps at |           | for it, partition pins and receiving     | testbench, 9 cycles.           | after, with no stage added   |
+|        | 769 ps) onto the next stage, the pick      |           | logic that face each other, SLVT by      |                                | (run                         |
+|        | among the banks, which reads the queues    |           | slack, and logic moved off the capture   |                                | stash_slice_1300_route_1);   |
+|        | and whose own limit also falls by 64 ps.   |           | side into the next stage.                |                                | latency 9 cycles (run        |
+|        | The spare cycle that could take it is      |           |                                          |                                | release_5)                   |
+|        | already the second route stage, so the     |           |                                          |                                |                              |
+|        | latency is at its limit of 9 cycles.       |           |                                          |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+| G-4    | The outlines are kept, and at placement    | moderate  | SLVT before upsizing, hold buffers       | Floorplan check on the grade's | closed: 62.3% at placement,  |
+|        | the partition already holds 62.5% against  |           | counted, and a trial placement at 769 ps | placed partition. Die area     | within the check's 2 points, |
+|        | the 62% planned, so about 8% more standard |           | before the clock tree. If it does not    | goals of the grade's sign-off. | with the locked die area     |
+|        | cell area uses up the 2 points that the    |           | fit, the outline is derived again at     |                                | goals met (runs              |
+|        | floorplan check allows. Upsizing, repair   |           | 62%, and the grade's die area goals      |                                | filter_part_1300_trial_1 and |
+|        | and hold buffers at 769 ps can take that.  |           | stand as a listed miss until the limits  |                                | release_5)                   |
+|        |                                            |           | follow the new outline.                  |                                |                              |
++--------+--------------------------------------------+-----------+------------------------------------------+--------------------------------+------------------------------+
+
+Run release_5 found one more fault of the grade, outside the plan's
+budgets, which stays open: the grade's top floorplan places the slice pins
+anew on the grade's netlist, so each edge keeps its pins but 1,287 of the
+1,390 stood up to 29.6 um from release 1.1's places, and the hand-off
+stopped on the pin order table. The plan keeps the pin positions as
+released; the fix is to place the slice pins at the released places in the
+grade's top floorplan and to close timing again. The grade is not released
+until then.
+
+Finding E1-8 of section 4 is closed for the grade, which places and
+stitches every flop of the patched RTL afresh: the top's chains 8 and 9
+hold 5,204 and 5,205 flops, 13 more than release 1.1's, and the scan shift
+check passes on every chain of both levels (run release_5). The four flops
+of the two reset synchronizers stay off the chains at every release, since
+no ASAP7 scan flop has an asynchronous reset (specification, section 6). It
+stays open, accepted, for release 1.1.

@@ -314,8 +314,9 @@ because the SRAMs have typical-only models.
 9. Hand-off views
 =================
 
-``make handoff`` builds every view into ``build/handoff/`` from the final
-databases of both levels, and fails where a view is missing, empty or does
+``make handoff-1.1`` (``make handoff`` up to release 1.1) builds every view
+of release 1.1 into ``build/handoff/`` from the final databases of both
+levels, and fails where a view is missing, empty or does
 not read back. The next table lists the views.
 
 +----------------------+------------------+----------------------------------------------------+
@@ -396,3 +397,119 @@ which leave the registers behind some gates without a clock while the scan
 enable is held, so the written reference register differs from that of
 sign-off's own session. Its clock arrives at most 2.4 ps from the one that
 sign-off used (run handoff_2), against the 10 ns shift period.
+
+10. Speed grade 1300
+====================
+
+10.1 What the SoC sees
+----------------------
+
+Speed grade 1300 is the slice for the SoC's faster part, with the function
+of release 1.1 and the mesh clock at 1.3 GHz ("Whitney-SF stash slice:
+specification", section 14). It was to be released as 2.0, and is not:
+its slice pins do not yet stand where release 1.1's do. Module, port, clock
+and mode names are those of release 1.1, and so are the outline of
+376.704 x 442.800 um, the edge and layer of every pin, the routing layers,
+the supply pins and the rows of the SoC's feed straps (sections 2.3 and 5).
+In run release_5, 1,287 of the 1,390 slice pins stood up to 29.6 um from
+their places in ``doc/stash_slice_pin_order.txt``, since the grade's top
+floorplan placed them anew on its own netlist, and the hand-off stopped on
+that table. Until the grade places its pins at the released places, the
+SoC floorplan cannot take it in place of release 1.1.
+
+10.2 Clocks and port budgets
+----------------------------
+
+``clk_mesh`` runs at 1.3 GHz, a period of 769 ps, and ``clk_fabric`` stays
+at 600 MHz (1,666 ps). The grade's SDC files, one for each mode and corner
+as in section 9, set the mesh clock period to 769 ps in functional mode,
+and bound ``rst_mesh_n``, ``rst_fabric_n``, ``strap_slice_id`` and the
+crossings between the clocks to one mesh period of 769 ps. Scan mode keeps
+its 10 ns shift on both clocks and the tester's 3 ns on each side of every
+port. Each edge leaves the SoC side the share of the period in the next
+table, counted as in section 4.1.
+
++--------------------+----------------+--------------------+--------------------------------------------+
+| Edge and ports     | Clock          | Outside share      | Slice's share                              |
++====================+================+====================+============================================+
+| West (``br_*``)    | ``clk_mesh``   | 330 ps of 769 ps   | 439 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| East (``mesh_*``)  | ``clk_mesh``   | 420 ps of 769 ps   | 349 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| South (``ahb_*``)  | ``clk_fabric`` | 750 ps of 1,666 ps | 916 ps, less 25 ps of clock uncertainty    |
++--------------------+----------------+--------------------+--------------------------------------------+
+| South (``scan_*``) | ``clk_mesh``,  | 231 ps of 769 ps   | Chain ends only, with ``scan_in[9]``       |
+| functional mode    | ``clk_fabric`` |                    | counted 500 ps from the fabric registers   |
++--------------------+----------------+--------------------+--------------------------------------------+
+
+The partition keeps its released shares. In functional mode every input
+leaves 190 ps inside the partition and 579 ps at the top, every output
+180 ps inside and 589 ps at the top, and hold needs 0 ps outside. Scan mode
+keeps the budgets of section 4.2.
+
+10.3 Hand-off views
+-------------------
+
+``make handoff-1300``, after ``make signoff-1300``, builds the grade's
+views into ``build/handoff_1300/`` from its own final databases, reads them back as
+section 9 describes, and fails unless the slice's pin order equals the
+committed ``doc/stash_slice_pin_order.txt`` of release 1.1. The grade's
+partition port budgets are generated into
+``doc/filter_part_1300_port_budgets.txt``. The next table gives where the
+views differ from those of release 1.1.
+
++----------------------+--------------------+--------------------------------------------------------+
+| View                 | Levels             | In the grade                                           |
++======================+====================+========================================================+
+| GDS                  | slice              | The kit's SLVT cell library merged beside the RVT and  |
+|                      |                    | LVT ones                                               |
++----------------------+--------------------+--------------------------------------------------------+
+| LEF abstract         | slice              | Outline, pin edges and layers of release 1.1; pin      |
+|                      |                    | places differ (section 10.1)                           |
++----------------------+--------------------+--------------------------------------------------------+
+| LEF abstract         | partition          | The grade's, with every pin where release 1.1's        |
+|                      |                    | stands (each pin's first shape compared). The SoC does |
+|                      |                    | not see them.                                          |
++----------------------+--------------------+--------------------------------------------------------+
+| Liberty, SS, TT, FF  | slice, partition   | Timed at 769 ps from the grade's routed netlists and   |
+|                      |                    | parasitics                                             |
++----------------------+--------------------+--------------------------------------------------------+
+| Netlist              | slice, partition   | SLVT cells beside RVT and LVT, at most 32% of the      |
+|                      |                    | cells at each level, so a timing session of the SoC    |
+|                      |                    | must read the kit's SLVT Liberty files too             |
++----------------------+--------------------+--------------------------------------------------------+
+| SDC                  | slice, partition   | One file for each mode and corner, with the values of  |
+|                      |                    | section 10.2                                           |
++----------------------+--------------------+--------------------------------------------------------+
+
+The drop figures rest on the release's SRAM powers scaled by the access
+rate, 3.25 mW for each ``fakeram_256x64`` and 5.42 mW for each
+``fakeram7_64x256``, with the shares of section 5 unchanged.
+
+10.4 Figures
+------------
+
+The next table gives the grade's figures for the SoC beside their limits,
+from the grade's release run.
+
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| Figure                             | Limit            | Released figure    | Grade 1300 (run release_5)                   |
++====================================+==================+====================+==============================================+
+| Insertion over both levels, SS and | 645 ps           | Section 3.2        | 586.68 ps (SS), 364.27 ps (FF)               |
+| FF                                 |                  |                    |                                              |
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| Skew over both levels, SS and FF   | 120 ps           | Section 3.2        | 59.39 ps (SS), 46.74 ps (FF)                 |
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| Static drop, partition and top     | 1.0% and 2.0%    | Section 5          | 0.736% in the partition's sign-off; 1.665%   |
+|                                    |                  |                    | (VDD) and 0.793% (VSS) at the top by the     |
+|                                    |                  |                    | project's drop script, 4.1853% and 3.3069%   |
+|                                    |                  |                    | in sign-off's lumped check (open, tool row)  |
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| SLVT share, partition and top      | 32%              | 0% (run release_4) | 21.2% and 16.1%                              |
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| Power at TT, estimate              | None             | Section 8          | 591.2 mW, 131.6 mW a partition, workload run |
+|                                    |                  |                    | at 769 ps                                    |
++------------------------------------+------------------+--------------------+----------------------------------------------+
+| Liberty view against flat timing   | Tolerance of     | Section 9          | within 0.69 ps at SS and 0.23 ps at FF       |
+|                                    | section 9        |                    |                                              |
++------------------------------------+------------------+--------------------+----------------------------------------------+

@@ -1,13 +1,224 @@
 .. ===========================================================================
-.. release.rst : releases 1.0 and 1.1 of the stash slice
+.. release.rst : releases 1.0, 1.1 and 2.0 of the stash slice
 .. ===========================================================================
 
-=============================================
-Whitney-SF stash slice: releases 1.0 and 1.1
-=============================================
+=================================================
+Whitney-SF stash slice: releases 1.0, 1.1 and 2.0
+=================================================
 
-1. What is released
-===================
+1. Speed grade 1300, not declared as release 2.0
+================================================
+
+Speed grade 1300 ("Whitney-SF stash slice: specification", section 14) is
+built and judged but not released: its hand-off stopped because the
+slice's pins do not stand where release 1.1's do (section 1.4), so release
+1.1 stays the newest release. The grade implements release 1.1's function, the
+frozen RTL with ECO 1's patch, again at a mesh clock of 769 ps (1.3 GHz) at
+SS, 0.63 V and 100 C. Both levels are synthesized, placed and routed again,
+and the outlines, the slice's ports and pin order and the one partition
+build placed four times were to stay as in release 1.1. Every figure of the
+grade comes from one ``make signoff`` and one ``make handoff`` from a clean
+checkout of commit 9c34685, with an empty build folder and an empty HOME
+(run release_5).
+
+The verdicts of the grade's whole sign-off runs are given in the next table.
+
++-----------------------+-------------------------------------------------------------+
+| Level                 | Verdict of its whole sign-off run in run release_5          |
++=======================+=============================================================+
+| ``filter_part``,      | SIGNOFF PASS, 28 checks passed                              |
+| grade 1300            |                                                             |
++-----------------------+-------------------------------------------------------------+
+| ``stash_slice``,      | SIGNOFF OPEN, 28 checks passed, ``ir`` open on its tool row |
+| grade 1300            | ``stash_slice_1300:ir``                                     |
++-----------------------+-------------------------------------------------------------+
+
+The grade's partition is signed off and its top is not, as in releases 1.0
+and 1.1: the top's static drop check lumps each partition's current at the
+middle of its supply pins and reads 4.1853% (VDD) and 3.3069% (VSS)
+against 2%, and the project's drop script, with the current spread along
+the pins, stands in at 1.665% and 0.793%. The project's own checks of both
+layouts pass.
+
+1.1 What changes
+----------------
+
+The grade changes no source of release 1.1. Its files stand beside the
+released ones, as the next table shows, and each sign-off configuration
+includes the locked limits file of its own name.
+
++------------------------+------------------------------------+------------------------------------+
+| Item                   | Partition                          | Top                                |
++========================+====================================+====================================+
+| Sign-off configuration | ``signoff/filter_part_1300.toml``  | ``signoff/stash_slice_1300.toml``  |
++------------------------+------------------------------------+------------------------------------+
+| Build folder           | ``build/filter_part_1300``         | ``build/stash_slice_1300``         |
++------------------------+------------------------------------+------------------------------------+
+| Flow settings          | ``flow/filter_part_1300``          | ``flow/stash_slice_1300``          |
++------------------------+------------------------------------+------------------------------------+
+| Constraints            | ``constraints/filter_part_1300``   | ``constraints/stash_slice_1300``   |
++------------------------+------------------------------------+------------------------------------+
+
+The constraints differ from those of release 1.1 only in the mesh period and
+the values derived from it, and synthesis reads the SLVT library beside RVT
+and LVT (specification, sections 14.2 and 14.3). The names of modules,
+ports, clocks and modes do not change, and the testbench and its runs are
+those of release 1.1, unchanged. An RTL change after ECO 1's patch, which
+the specification allows only where a placed path report shows the need
+(section 14.3): none was needed.
+
+1.2 How it is built and judged
+------------------------------
+
+``make signoff-1300`` builds
+both levels of the grade from the patched copy of the sources to GDS, runs
+the whole sign-off of each level on its grade configuration, and runs the
+project's own checks on the final layouts: the floorplan and SRAM keep-out
+checks, the feed points, the four-state reset check of the patched copy,
+the SLVT share, scan shift of both levels, the top's drop script, flat
+timing over both levels and clock insertion and skew. At commit 9c34685,
+``make signoff`` and ``make handoff`` ran the grade; since the grade is not
+released, they run release 1.1 again (``make signoff-1.1`` and ``make
+handoff-1.1``). ``make handoff-1300`` builds the grade's views (section
+1.4). The
+checks of every landing (``make check``) also run
+``make check-layout-1300``, which takes both levels of the grade through
+detailed routing with their router checks, equivalence proofs, floorplan
+checks and early sign-off. ``make signoff-1.0`` keeps release 1.0
+(section 2).
+
+The limits are those of release 1.1 at the shorter period, with the SRAM
+power of the drop limits scaled by the access rate (specification,
+section 14.2). Only SIGNOFF PASS is signed off.
+
+1.3 Figures
+-----------
+
+The next table gives each target against the grade's measured figure, all
+from run release_5.
+
++--------------------------------+------------------------------+--------------------------------------------------+
+| Target                         | Limit                        | Measured                                         |
++================================+==============================+==================================================+
+| Mesh clock, SS 0.63 V 100 C    | 769 ps                       | 769 ps in both sign-off configurations and in    |
+|                                |                              | flat timing                                      |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Setup and hold slack           | 0 ps                         | Partition +1.19 ps setup and +0.21 ps hold in    |
+|                                |                              | sign-off, worst of SS, TT and FF in both modes.  |
+|                                |                              | Top +4.35 ps and +2.66 ps, 42 of 42 items. Flat  |
+|                                |                              | over both levels +5.91 ps setup at SS and +5.70  |
+|                                |                              | ps hold at FF, every group met                   |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Hint throughput                | 99 per 100 cycles            | 99 hints and 100 updates per 100 cycles, run     |
+|                                |                              | workload on the patched copy                     |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Latency, hint to stash         | at most 9 cycles             | 9 cycles                                         |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Testbench and mutants          | 26 of 30, 14 of 20 in        | Top 16 bench items pass, mutants 100% and 100%   |
+|                                | control logic                | in control logic. Partition 14 items through the |
+|                                |                              | top's bench, mutants 100% and 85% in control     |
+|                                |                              | logic by that bench alone (survivor 93, as in    |
+|                                |                              | release 1.1)                                     |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Coverage                       | 90% of lines and of branches | Top 99.7% of lines and 99.7% of branches,        |
+|                                |                              | partition 100% and 100%                          |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Partition utilization          | 62%                          | 62.3% at placement (floorplan check), 64.2%      |
+|                                |                              | after repair                                     |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Outline                        | fixed at RTL freeze          | 376.704 x 442.800 um and 168.264 x 168.480 um,   |
+|                                |                              | as released; die area goals met at both levels   |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Channels between partitions    | at most 12 um                | 11.98 um between the columns, 12.00 um between   |
+|                                |                              | the rows                                         |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Aspect                         | at most 1.2                  | 1.175                                            |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Clock insertion from the       | at most 645 ps               | 586.68 ps at SS and 364.27 ps at FF over both    |
+| corner pin                     |                              | levels                                           |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Clock skew over both levels    | at most 120 ps               | 59.39 ps at SS and 46.74 ps at FF                |
++--------------------------------+------------------------------+--------------------------------------------------+
+| SLVT share                     | at most 32%                  | 21.2% of the partition's cells (7,389 of 34,840) |
+|                                |                              | and 16.1% of the top's (12,914 of 80,351)        |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Static IR drop                 | 1% partition, 2% top         | Partition 0.736% in sign-off. Top 1.665% (VDD)   |
+|                                |                              | and 0.793% (VSS) by the project's drop script;   |
+|                                |                              | sign-off's check 4.1853% and 3.3069% with each   |
+|                                |                              | partition's current lumped (open, tool row)      |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Power                          | none                         | 591.2 mW at TT in the workload run at 769 ps,    |
+|                                |                              | 131.6 mW a partition (estimate: the SRAMs have   |
+|                                |                              | typical-only models)                             |
++--------------------------------+------------------------------+--------------------------------------------------+
+| Cells                          | about 62,000 a partition and | 26,396 a partition and 50,788 top in the         |
+|                                | 32,000 top, corrected from   | synthesized netlists; 34,840 and 80,351 placed,  |
+|                                | trial synthesis to 26,683    | without fill and tap cells                       |
+|                                | and about 51,700             |                                                  |
++--------------------------------+------------------------------+--------------------------------------------------+
+| SRAMs                          | 60 planned, 76 corrected     | 76                                               |
++--------------------------------+------------------------------+--------------------------------------------------+
+
+1.4 Views
+---------
+
+``make handoff-1300`` (``make handoff`` at commit 9c34685) builds the views
+of section 3 for both levels of the grade into ``build/handoff_1300/``,
+from the grade's final layouts and sign-off runs, and reads each back. In
+run release_5 it stopped at its pin order check: the slice's pin order
+table, generated from the grade's final database, differs from release
+1.1's committed ``doc/stash_slice_pin_order.txt``. Each edge holds the same
+pins as in release 1.1, but 1,287 of the 1,390 stand elsewhere, up to 29.6
+um from their released places, because the grade's top floorplan placed its
+pins anew on its own netlist instead of at the released places. The SoC
+floorplan therefore cannot take the grade unchanged, and the grade is not
+released. The partition's pins stand where release 1.1's do.
+
+The remaining steps then ran in the same tree with that check left out
+(``make GRADE=1300 -o handoff-tables handoff-views``): the LEF, SDC and
+Liberty read-backs and the comparison of the slice's Liberty view with flat
+timing passed, and the judge failed on one item only, the partition port
+budget table, which it sought under release 1.1's name. With the judge of
+commit b6d4ab4, which takes the grade's name, the same views give HANDOFF
+PASS (170 items). ``make handoff-selftest-1300`` then passed: every
+damaged view failed its read-back. The view of ``mesh_stash_valid``
+matched flat timing within 0.7 ps at SS and 0.3 ps at FF. The grade's
+partition port budgets are in ``doc/filter_part_1300_port_budgets.txt``.
+
+1.5 Open rows
+-------------
+
+``signoff/pending`` holds one row for the grade, ``stash_slice_1300:ir``,
+the static drop check's tool fault (4.1853% and 3.3069% against 2%), with
+the project's drop script standing in at 1.665% and 0.793%.
+
+1.6 What was run
+----------------
+
+From a clean checkout of commit 9c34685, with an empty build folder and an
+empty HOME (run release_5):
+
+- ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=8`` (then ``make
+  signoff-1300``): exit status 0 in 8,707 s. The partition SIGNOFF PASS, the
+  top SIGNOFF OPEN on ``ir``, every own check passed.
+- ``make handoff THREADS=8`` (then ``make handoff-1300``): stopped at the
+  pin order check after 611 s, as section 1.4 says.
+- ``make handoff-selftest-1300``: failed at first, since the hand-off had
+  stopped before its read-backs, and passed once they had run.
+- ``make model``: passed (121 s).
+- ``.ci/run`` from a clean clone of the same commit with an empty HOME,
+  niced beside the release run: passed in 2,231 s.
+
+1.7 What was not run
+--------------------
+
+``make signoff-1.1`` and ``make signoff-1.0`` were not run on the grade's
+commits. Their layouts were rebuilt at commit 62559c6 and came out
+byte-equal to run release_4's (run release_5, section 6). No attempt has yet
+been made to place the grade's slice pins at the released places.
+
+2. Release 1.0
+==============
 
 Release 1.0 is the stash slice ``stash_slice`` with its four copies of the
 hardened partition ``filter_part``, at RTL freeze (commit f5f8cdc) and on
@@ -15,8 +226,11 @@ the final layouts of both levels. Every figure of this release comes from one
 ``make signoff`` and one ``make handoff`` from a clean checkout of commit
 960a397, with an empty build folder and an empty HOME (run ``release_1``,
 ``runs/release_1.rst``). Later commits change only documents and run
-records, until release 1.1 (section 6), the current release, which adds
-functional ECO 1 on this release's routed top.
+records, until release 1.1 (section 7), which adds functional ECO 1 on this
+release's routed top. The release 1.0 top still builds from the unchanged
+``rtl/``, ``tb/`` and flow scripts, and ``make signoff-1.0`` signs it off.
+
+The verdicts of its whole sign-off runs are given in the next table.
 
 +-----------------------+-------------------------------------------------------------+
 | Level                 | Verdict of its whole sign-off run in ``release_1``          |
@@ -28,21 +242,25 @@ functional ECO 1 on this release's routed top.
 +-----------------------+-------------------------------------------------------------+
 
 The partition is signed off. The top is not: its static drop check stays
-open on the row of ``signoff/pending`` that section 3 gives, and only SIGNOFF
+open on the row of ``signoff/pending`` that section 4 gives, and only SIGNOFF
 PASS is signed off.
 
-2. Hand-off views
+3. Hand-off views
 =================
 
-Build them from a clean checkout with::
+Release 1.1's views are built from a clean checkout with::
 
-    make signoff     # both flows, both whole sign-off runs, own checks
-    make handoff     # the views below, into build/handoff/
+    make signoff-1.1     # both flows, the ECO, both whole sign-off runs, own checks
+    make handoff-1.1     # the views below, into build/handoff/
 
-``make handoff`` takes its GDS, netlists and parasitics from the databases
-and the sign-off runs that ``make signoff`` leaves in ``build/``, and fails
-where any view is missing, empty or does not read back. The integration
-notes (``doc/integration.rst``, section 9) say how each view is read back.
+At the commits of releases 1.0 and 1.1 these targets were ``make signoff``
+and ``make handoff``, and they are so again; at commit 9c34685 those two
+ran speed grade 1300 (section 1.2). The hand-off target takes
+its GDS, netlists and parasitics from the databases and the sign-off runs
+that the sign-off target leaves in ``build/``, and fails where any view is
+missing, empty or does not read back. The integration notes ("Whitney-SF
+stash slice: integration notes", section 9) say how each view is read back.
+The views are the files of the next table.
 
 +-------------------------------------------+----------------------------------------------+
 | File under ``build/handoff/``             | View                                         |
@@ -94,11 +312,12 @@ session that has no helper, as section 9 of the integration notes says. On
 release_1's databases it ended in HANDOFF PASS with all twelve files read
 back and every other view unchanged (run handoff_2).
 
-3. Open rows of the pending list
+4. Open rows of the pending list
 ================================
 
 ``signoff/pending`` holds one row for release 1.0, and a second with the
-same cause for release 1.1 (section 6.3).
+same cause for release 1.1 (section 7.4). The row of release 1.0 is given
+in the next table.
 
 +---------------------+-------------------------------+--------------------------------------------+
 | Row                 | Figure in ``release_1``       | Cause                                      |
@@ -123,8 +342,8 @@ same cause for release 1.1 (section 6.3).
 The row was tried again with the sign-off command of this release (1.6d),
 which gave the same figures as the earlier version.
 
-4. What was run for this release
-================================
+5. What was run for release 1.0
+===============================
 
 From a clean checkout of commit 960a397, with an empty build folder and an
 empty HOME (``runs/release_1.rst``):
@@ -151,8 +370,8 @@ empty HOME (``runs/release_1.rst``):
   error; each of the three faulty variants fails), with the model checker
   rumur 2025.02.02 from the distribution's package.
 
-5. What was not run
-===================
+6. What was not run for release 1.0
+===================================
 
 - The drc check judged 342 of the top's 1,710 windows and 58 of the
   partition's 289, by its own sampling.
@@ -170,15 +389,19 @@ empty HOME (``runs/release_1.rst``):
 - The top is not signed off: only SIGNOFF PASS is, and its ``ir`` row
   stays open.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is the slice with functional ECO 1 ("Whitney-SF stash slice:
 specification", section 13), on the partition of release 1.0. Every figure
 of this release comes from one ``make signoff`` and one ``make handoff``
 from a clean checkout of commit c5dcb64, with an empty build folder and an
-empty HOME (run ``release_4``, ``runs/release_4.rst``). Later commits
-change only documents and run records.
+empty HOME (run ``release_4``, ``runs/release_4.rst``). Until the work on
+speed grade 1300 (section 1) began, later commits changed only documents
+and run records. ``make signoff-1.1`` and ``make handoff-1.1`` name the
+same targets as ``make signoff`` and ``make handoff``.
+
+The verdicts of its whole sign-off runs are given in the next table.
 
 +-----------------------+-------------------------------------------------------------+
 | Level                 | Verdict of its whole sign-off run in ``release_4``          |
@@ -191,9 +414,9 @@ change only documents and run records.
 
 The partition is signed off. The ECO'd top is not: its static drop check
 stays open on the row ``stash_slice_eco1:ir`` of ``signoff/pending``
-(section 6.3), and only SIGNOFF PASS is signed off.
+(section 7.4), and only SIGNOFF PASS is signed off.
 
-6.1 What changes
+7.1 What changes
 ----------------
 
 The top gains the write-only register ``CLEAR`` at 0x24, whose bits clear
@@ -202,14 +425,61 @@ the ECC group, ``RACE_WAIT`` and ``ACK_STRAY`` without a mesh reset, and
 section 8.5). The change is made on the released routed top by the ECO
 script, with 198 cells and 2 repair buffers added in free sites and no
 start cell moved, removed or resized. The RTL, model and testbench change
-is the patch in ``eco/``. All four partition instances keep the release 1.0
-build of ``filter_part``, its GDS, abstract and views. The release 1.0 top
-stays buildable, and ``make signoff-1.0`` signs it off.
+is the patch in ``eco/``, which make applies to a copy, so ``rtl/`` stays at
+RTL freeze (commit f5f8cdc). Both outlines stay fixed in the floorplan
+scripts. All four partition instances keep the release 1.0 build of
+``filter_part``, its GDS, abstract and views. The release 1.0 top stays
+buildable, and ``make signoff-1.0`` signs it off.
 
-6.2 Views
+7.2 Targets of the ECO
+----------------------
+
+The next table gives the ECO's own targets against what run ``release_4``
+and the ECO's earlier runs measured. The limits on the size of the change
+are those of the specification, section 13.3.
+
++----------------------+----------------------+--------------------------+------------------------------+
+| ECO 1 target         | Limit                | Measured                 | Run                          |
++======================+======================+==========================+==============================+
+| Start cells kept     | Ports, pins, pin     | 0 changes in each        | ``release_4``                |
+|                      | order, outline,      | (frozen check)           |                              |
+|                      | placement            |                          |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+| Cells added, removed | 190 to 250, 0 and 0  | 200, 0 and 0             | ``release_4``                |
+| and moved            |                      |                          |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+| Nets rerouted        | 300 to 500           | 438                      | ``release_4``                |
++----------------------+----------------------+--------------------------+------------------------------+
+| Equivalence          | Proved against the   | Proved, and not          | ``release_4`` (proof), the   |
+|                      | patched RTL, fails   | equivalent against 1.0   | self-test in CI and in       |
+|                      | against 1.0          |                          | ``stash_slice_eco1_probe_1`` |
++----------------------+----------------------+--------------------------+------------------------------+
+| Slack, worst of SS,  | 0 ps                 | Setup +9.62 ps and hold  | ``release_4``, endpoints     |
+| TT and FF in both    |                      | +6.77 ps, as in 1.0. ECO | ``stash_slice_eco1_1``       |
+| modes                |                      | endpoints setup +41.08   |                              |
+|                      |                      | ps and hold +12.74 ps    |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+| Throughput and       | 99 and 99 per 100    | 99 hints, 100 updates, 9 | ``release_4``                |
+| latency on the       | cycles, 9 cycles     | cycles                   |                              |
+| patched RTL          |                      |                          |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+| A clear wins over an | Assertion fails on a | Fails on each of the     | ``stash_slice_eco1_probe_1`` |
+| event of its cycle   | design that counts   | three groups' bad        |                              |
+|                      | on top               | designs                  |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+| Whole sign-off of    | SIGNOFF PASS         | SIGNOFF OPEN on ``ir``   | ``release_4``                |
+| the ECO'd top        |                      | alone (29 checks         |                              |
+|                      |                      | passed), the drop        |                              |
+|                      |                      | check's tool fault of    |                              |
+|                      |                      | release 1.0 at 3.86% and |                              |
+|                      |                      | 3.05%, on the row        |                              |
+|                      |                      | ``stash_slice_eco1:ir``  |                              |
++----------------------+----------------------+--------------------------+------------------------------+
+
+7.3 Views
 ---------
 
-``make handoff`` builds the views of section 2 for the ECO'd slice, from the
+``make handoff`` builds the views of section 3 for the ECO'd slice, from the
 ECO stage (``build/stash_slice_eco1``) and its sign-off run, and takes the
 partition's views from release 1.0's build. In run release_4 it ended in
 HANDOFF PASS after 645 s: every file present and not empty, the Liberty
@@ -222,11 +492,11 @@ byte-equal, and so is every partition view but the SPEF files, which differ
 in their date line alone. The slice's GDS, netlist, SPEF and Liberty views
 change with the ECO's cells.
 
-6.3 Open rows
+7.4 Open rows
 -------------
 
 ``signoff/pending`` holds two rows, both the drop check's tool fault of
-section 3: ``stash_slice:ir`` for the release 1.0 top and
+section 4: ``stash_slice:ir`` for the release 1.0 top and
 ``stash_slice_eco1:ir`` for the ECO'd top, whose supply grid and partitions
 are unchanged. Run release_4 read the same 3.8629% (VDD, 27 mV at u_part2)
 and 3.0523% (VSS, 21.4 mV at u_part3) on the ECO'd top; the project's drop
@@ -235,29 +505,44 @@ script stands in at 1.537% and 0.732%.
 Review finding E1-8 is open and accepted: the 13 new flops are not on a
 scan chain, so scan patterns do not reach the clear logic.
 
-6.4 What was run
+7.5 What was run
 ----------------
 
 From a clean checkout of commit c5dcb64, with an empty build folder and an
 empty HOME (``runs/release_4.rst``):
 
-- ``make signoff`` (2 h 3 min): both flows from synthesis to GDS, the ECO
-  stage with its proof, the partition's whole sign-off run (SIGNOFF PASS),
-  the ECO'd top's whole sign-off run (SIGNOFF OPEN on ``ir``; frozen,
-  goals, slack, clocks, drc, lvs and the bench, coverage and mutants of the
-  patched copy among the 29 that pass), and the project's own checks of
+- ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=8`` (2 h 3 min): both flows
+  from synthesis to GDS, the ECO stage with its proof, the partition's
+  whole sign-off run (SIGNOFF PASS), the ECO'd top's whole sign-off run
+  (1 h 35 min, SIGNOFF OPEN on ``ir``), and the project's own checks of
   the ECO'd layout: flat timing at SS and FF in both modes (SS setup
   +10.64 ps, FF hold +6.77 ps), clock insertion and skew (587.93 ps and
   53.05 ps at SS), scan shift of both levels, the top's drop script, the
   SLVT share, the feed points, the floorplan and keep-out checks and the
   four-state reset check of the patched copy. All of the own checks pass.
+  The 29 checks that pass in the top's run include frozen (the ports,
+  pins, pin order, outline and placement of the released top kept), slack
+  at every corner and mode, clocks, sdc, constrained, exceptions,
+  electrical, drc, lvs, routing, power, levels and goals, and the bench,
+  coverage and mutants of the patched copy.
 - ``make handoff`` (645 s): HANDOFF PASS.
 - ``make signoff-1.0`` in the same build, after the two above (2 h 4 min):
   the partition SIGNOFF PASS and the release 1.0 top SIGNOFF OPEN on
   ``ir``, with run release_1's figures, and its own checks passing
   (section 6 of the run's record).
-- ``.ci/run`` from a clean clone of the same commit with an empty HOME:
-  passed in 1,583 s.
+- ``.ci/run`` (``make check``) from a clean clone of the same commit with
+  an empty build folder and an empty HOME, niced on 8 of the 15 cores
+  beside run ``release_4``: passed in 1,583 s (26 minutes). At that commit
+  the test command ran the reference model's tests of the released and the
+  patched sources, the lock, design and bench checks at both levels with
+  mutants and the top's coverage, the same checks on the patched copy, the
+  four-state reset check of both copies, both flows through the finish
+  with their router and equivalence checks, the ECO 1 stage with its router
+  check, its proof and the proof's self-test against the released RTL, the
+  floorplan and SRAM keep-out checks, the early sign-off of both placed
+  layouts, the feed point check, the top's drop script and its self-test,
+  the self-tests of the project's own checks, the SLVT share and the
+  partition's scan shift.
 
 Run on the ECO before this release, in the work tree's build: the ECO
 stage (run stash_slice_eco1_1, whose ECO'd layout run release_4 rebuilt
@@ -265,10 +550,10 @@ byte for byte), its whole sign-off run (run stash_slice_eco1_signoff_1,
 the same figures) and the clear assertions on three bad designs (run
 stash_slice_eco1_probe_1).
 
-6.5 What was not run
+7.6 What was not run
 --------------------
 
-- The items of section 5 hold for this release too, with the drc check
+- The items of section 6 hold for this release too, with the drc check
   judging its own sample of the ECO'd top's windows.
 - ``make handoff-selftest`` and ``make model`` did not run on this
   release's build; they last ran on run release_1's. The ECO changes no

@@ -1433,3 +1433,286 @@ command's simulator evaluates in whole nanoseconds (a five-line probe gave
 1000 for 1.234 ns, and 1234 from the division), so its guard against a
 reset on a mesh clock edge does not act there. The release 1.0 bench is
 left as released.
+
+14. Speed grade 1300
+====================
+
+14.1 Scope
+----------
+
+The SoC's faster part runs its memory at DDR5-5200, and a quarter of that
+rate sets its mesh clock at 1.3 GHz. Speed grade 1300 is a new
+implementation of release 1.1's function for that clock, with a period of
+769 ps at SS, 0.63 V and 100 C. Its sources are the frozen RTL with ECO 1's
+patch, which make applies to a copy under ``build/stash_slice_eco1/src`` as
+it does for release 1.1 (section 13.1). Both levels are synthesized, placed
+and routed again from that copy, and the grade is to be released as 2.0. The
+names of modules, ports, clocks (``clk_mesh``, ``clk_fabric``) and modes
+(``func``, ``scan``) do not change.
+
+The grade's files stand beside the released ones, as the next table shows.
+Each sign-off configuration includes its own limits file.
+
++--------------------------+------------------------------------------+------------------------------------------+
+| Item                     | Partition                                | Top                                      |
++==========================+==========================================+==========================================+
+| Sign-off configuration   | ``signoff/filter_part_1300.toml``        | ``signoff/stash_slice_1300.toml``        |
++--------------------------+------------------------------------------+------------------------------------------+
+| Limits it includes       | ``signoff/filter_part_1300.limits.toml`` | ``signoff/stash_slice_1300.limits.toml`` |
++--------------------------+------------------------------------------+------------------------------------------+
+| Build folder             | ``build/filter_part_1300``               | ``build/stash_slice_1300``               |
++--------------------------+------------------------------------------+------------------------------------------+
+| Flow settings            | ``flow/filter_part_1300``                | ``flow/stash_slice_1300``                |
++--------------------------+------------------------------------------+------------------------------------------+
+| Constraints              | ``constraints/filter_part_1300``         | ``constraints/stash_slice_1300``         |
++--------------------------+------------------------------------------+------------------------------------------+
+
+``make signoff-1300`` builds both levels of the grade and runs the sign-off
+command and the project's own checks on them. The checks of every landing
+also run ``make check-layout-1300``, which takes both levels of the grade
+through detailed routing with their router checks, equivalence proofs,
+floorplan checks and early sign-off. The testbench and its runs are those
+of release 1.1 (section 13.4), unchanged.
+
+14.2 Budgets at 769 ps
+----------------------
+
+The grade takes 64 ps off the mesh period and keeps the port delays, the
+uncertainty and the partition's shares in picoseconds. The next table
+derives the budgets at both periods, with T the mesh period.
+
++--------------------------------------+----------------------------+------------------+------------------+
+| Item                                 | Working                    | At 833 ps        | At 769 ps        |
++======================================+============================+==================+==================+
+| Period less setup uncertainty        | T - 25                     | 808 ps           | 744 ps           |
++--------------------------------------+----------------------------+------------------+------------------+
+| West port paths inside the slice     | T - 330 - 25 - 29          | 449 ps           | 385 ps           |
++--------------------------------------+----------------------------+------------------+------------------+
+| East port paths inside the slice     | T - 420 - 25 - 29          | 359 ps           | 295 ps           |
++--------------------------------------+----------------------------+------------------+------------------+
+| AHB port paths inside the slice      | 1,666 - 750 - 25 - 29      | 862 ps           | 862 ps           |
+| (fabric clock)                       |                            |                  |                  |
++--------------------------------------+----------------------------+------------------+------------------+
+| Partition side of a boundary path,   | Kept as released           | 190 and 180 ps   | 190 and 180 ps   |
+| inputs and outputs                   |                            |                  |                  |
++--------------------------------------+----------------------------+------------------+------------------+
+| Top side of a boundary path,         | T - 190 and T - 180        | 643 and 653 ps   | 579 and 589 ps   |
+| requests and results                 |                            |                  |                  |
++--------------------------------------+----------------------------+------------------+------------------+
+| SRAM power for the drop limits,      | Scaled by the access rate, | 3 and 5 mW       | 3.25 and 5.42 mW |
+| ``fakeram_256x64`` and               | 1300 / 1200                |                  |                  |
+| ``fakeram7_64x256``                  |                            |                  |                  |
++--------------------------------------+----------------------------+------------------+------------------+
+
+The outside delays count from the mean clock arrival at the port registers
+(section 7.4). That reference does not share the 5% OCV on the port
+register's own clock, about 29 ps when taken on the largest insertion at SS
+(587.9 ps in release 1.1, run release_4), so the budgets inside the slice
+are given net of it. At 769 ps a west
+port path keeps 769 - 330 - 25 - 29 = 385 ps inside the slice and an east
+port path 769 - 420 - 25 - 29 = 295 ps. The AHB ports stay on the fabric
+clock and keep 1,666 - 750 - 25 - 29 = 862 ps. These budgets hold the pin
+buffer, the wire and any logic ahead of or behind the port register.
+
+The partition keeps its released shares, 190 ps for its inputs and 180 ps
+for its outputs (section 7.3). Its worst path in release 1.1 is an input
+port to its intake register, with +0.84 ps of setup slack and +1.16 ps of
+hold slack (run release_4). A smaller share would have to be met by a faster
+input path, and a path made faster at SS is also faster at FF. Cutting the
+input share by 20 ps would leave that path at about -19 ps, and the 19 ps
+that it must gain at SS are about 12 ps at FF, where hold would then fail by
+about 11 ps (finding G-1 of "Whitney-SF stash slice: design review"). The
+whole 64 ps therefore comes off the top side of every boundary path and off
+the paths inside each level. The top side gets 769 - 190 = 579 ps for a
+request into the partition and 769 - 180 = 589 ps for a result out of it.
+These are the port budgets of the partition's sign-off configuration
+(``input_ns`` 0.579 and ``output_ns`` 0.589) and the outside delays of its
+functional constraints. Scan mode keeps the released shares of its 10 ns
+period.
+
+The drop limits assume each SRAM's power at its access rate, which rises
+with the clock. The grade's limits take 3 x 1300 / 1200 = 3.25 mW for each
+``fakeram_256x64`` and 5 x 1300 / 1200 = 5.42 mW for each
+``fakeram7_64x256``, and keep the drop shares of section 7.6. Power at TT
+rises by about 8% with the clock, plus the leakage of the SLVT cells. It is
+reported, with no limit.
+
+The grade's constraints differ from those of release 1.1 only in the values
+of the next table.
+
++------------------------------------------------------+-----------------+-----------------+
+| Constraint                                           | Release 1.1     | Grade 1300      |
++======================================================+=================+=================+
+| Mesh clock period in ``func``                        | 833 ps          | 769 ps          |
++------------------------------------------------------+-----------------+-----------------+
+| One-period bounds on the resets, ``strap_slice_id``  | 833 ps          | 769 ps          |
+| and the clock crossings                              |                 |                 |
++------------------------------------------------------+-----------------+-----------------+
+| Outside delay of the mesh clock's ``scan_`` ports in | 250 ps          | 231 ps          |
+| ``func``, 30% of the period                          |                 |                 |
++------------------------------------------------------+-----------------+-----------------+
+| Outside delays of the partition's inputs and outputs | 643 and 653 ps  | 579 and 589 ps  |
+| in ``func``                                          |                 |                 |
++------------------------------------------------------+-----------------+-----------------+
+
+The scan mode constraints of both levels are unchanged, with a 10 ns shift
+period.
+
+14.3 Means of closure
+---------------------
+
+Every path of release 1.1 within 64 ps of its limit must gain the
+difference. The worst flat path, from ``u_part0`` ``rsp_valid`` to its result
+queue register in the band, goes from +10.64 ps at 833 ps (run release_4) to
+about -53 ps at 769 ps. No stage can be added to it, because the hint path
+already uses the plan's spare cycle as its second route stage and its
+latency is 9 cycles, the limit (section 2.2). Timing is closed with the
+following means, in this order, each used only for the paths that the ones
+before it leave open:
+
+1. Synthesis at 769 ps reads the SLVT library beside RVT and LVT and maps
+   SLVT cells where its own timing estimate needs them. After placement the
+   timing repair swaps cells between the flavours by slack, one of its
+   moves beside sizing and buffering; a swap adds no area, which the
+   partition's outline needs. SLVT leaks several times more than LVT, and
+   each level keeps at most 32% of its cells in SLVT (section 7.7).
+2. The clock tree's common trunk runs down to the branch to the four
+   partitions, so that the 5% OCV of a boundary path falls only on the short
+   branches that its launch and capture clocks do not share. Insertion stays
+   at most 645 ps and skew at most 120 ps over both levels (section 7.5).
+   Useful skew is used only within that skew limit.
+3. Boundary routes are made shorter without moving a register out of its
+   place in the pipeline. The result queues stay beside the pick and the
+   line buffer, which read them. A hop gains from repeaters sized and placed
+   for it, from partition pins and receiving logic in the band that face
+   each other, and from logic moved off the capture side of the hop into the
+   next stage. No stage is added, and the latency stays at 9 cycles.
+4. The RTL is changed only where a placed path report shows that means 1 to
+   3 cannot close a path. Such a change moves logic between stages without
+   changing latency or function, comes as a patch applied after ECO 1's, and
+   is proved by the testbench, which runs unchanged.
+
+The outlines are kept. At placement the released partition holds about
+4,880 um2 of standard cells beside 12,384 um2 of SRAM in its 27,626 um2
+core, 62.5% against the 62% planned, so about 8% more standard cell area
+uses up the 2 points that the floorplan check allows. SLVT comes before
+upsizing for that reason, since a swap adds no area, and hold buffers count
+against the same room. A trial placement of the partition at 769 ps settles
+the fit before the clock tree is built. If it does not fit, the outline is
+derived again from the grade's synthesis at 62% (section 7.1), and the
+grade's die area goals stand in ``signoff/pending`` with the trial's figures
+until the limits follow the new outline.
+
+This section states the means and their order only. What they reached is
+given in section 14.5 and in the run records.
+
+14.4 What stays as released
+---------------------------
+
+The grade keeps every item of the next table as released, so that the SoC
+floorplan takes the slice unchanged.
+
++------------------------------------+------------------------------------------------+----------------+
+| Item                               | Value                                          | Section        |
++====================================+================================================+================+
+| Die outline                        | 376.704 x 442.800 um                           | 7.2            |
++------------------------------------+------------------------------------------------+----------------+
+| Partition outline                  | 168.264 x 168.480 um                           | 7.1            |
++------------------------------------+------------------------------------------------+----------------+
+| Slice ports, pin order on each     | As release 1.1                                 | 9.1            |
+| edge and pin positions             |                                                |                |
++------------------------------------+------------------------------------------------+----------------+
+| Partition build                    | One build, placed four times at R0             | 1              |
++------------------------------------+------------------------------------------------+----------------+
+| Clock uncertainty                  | 25 ps setup, 8 ps hold                         | 5              |
++------------------------------------+------------------------------------------------+----------------+
+| Outside delays of the slice's      | West 330 ps, east 420 ps, AHB 750 ps           | 7.4            |
+| ports                              |                                                |                |
++------------------------------------+------------------------------------------------+----------------+
+| Fabric clock                       | 600 MHz, asynchronous to the mesh clock        | 5              |
++------------------------------------+------------------------------------------------+----------------+
+| Scan shift                         | 100 MHz on every scan clock                    | 5              |
++------------------------------------+------------------------------------------------+----------------+
+| Clock insertion and skew           | At most 645 ps and 120 ps over both levels     | 7.5            |
++------------------------------------+------------------------------------------------+----------------+
+| SLVT share                         | At most 32% of the cells at each level         | 7.7            |
++------------------------------------+------------------------------------------------+----------------+
+| Partition utilization              | 62%, with the 2 points that the floorplan      | 7.1            |
+|                                    | check allows                                   |                |
++------------------------------------+------------------------------------------------+----------------+
+| Channels between partitions        | At most 12 um                                  | 7.2            |
++------------------------------------+------------------------------------------------+----------------+
+| Static IR drop                     | 1% in the partition and 2% at the top          | 7.6            |
++------------------------------------+------------------------------------------------+----------------+
+| Latency                            | At most 9 cycles, uncontended                  | 2.2            |
++------------------------------------+------------------------------------------------+----------------+
+| Throughput                         | One hint and one update a cycle                | 1              |
++------------------------------------+------------------------------------------------+----------------+
+
+Partition pins may move inside the slice where a path report needs it. They
+are not seen at the slice's ports, and the one partition build, with its
+pins, still serves all four instances. Releases 1.0 and 1.1 stay buildable
+with ``make signoff-1.0`` and ``make signoff-1.1``, because the grade's flow
+settings, constraints and configurations are files of its own and it
+changes no released source.
+
+14.5 Results
+------------
+
+The grade was built from a clean checkout of commit 9c34685 by one ``make
+signoff`` and one ``make handoff``, which ran the grade at that commit (run
+release_5). The next table gives
+each means with what it did and the run that decided it.
+
++--------------------------------+----------------------------------------------------+-----------------------------+
+| Means                          | What it did                                        | Run                         |
++================================+====================================================+=============================+
+| Trial placement at 769 ps      | The partition placed at 62.3% in the released      | filter_part_1300_trial_1    |
+|                                | outline, so the die area goals stand. Its binding  |                             |
+|                                | paths were its input ports, as in release 1.1.     |                             |
++--------------------------------+----------------------------------------------------+-----------------------------+
+| 1. SLVT                        | 21.2% of the partition's cells and 16.1% of the    | release_5                   |
+|                                | top's. Returning SLVT cells with over 60 ps of     |                             |
+|                                | slack to LVT after placement was tried and left    |                             |
+|                                | more SLVT after repair, so it was not kept.        | filter_part_1300_clock_1    |
++--------------------------------+----------------------------------------------------+-----------------------------+
+| 2. Clock trees                 | The released trunk to the four partitions. The     | filter_part_1300_clock_1,   |
+|                                | partition's leaves span at most 35 um, which keeps | release_5                   |
+|                                | its intake registers in step with the port         |                             |
+|                                | reference at SS and FF. Insertion at most 586.68   |                             |
+|                                | ps (SS) and 364.27 ps (FF), skew 59.39 and 46.74   |                             |
+|                                | ps over both levels. The trees were built with no  |                             |
+|                                | useful skew asked for.                             |                             |
++--------------------------------+----------------------------------------------------+-----------------------------+
+| 3. Boundary routes             | The worst flat path of release 1.1 went from       | stash_slice_1300_route_1,   |
+|                                | -53.36 ps at 769 ps (+10.64 ps at 833 ps) to       | release_5                   |
+|                                | +5.91 ps, with its registers in place, by the      |                             |
+|                                | repair's repeaters, sizing and SLVT.               |                             |
++--------------------------------+----------------------------------------------------+-----------------------------+
+| 4. RTL change                  | None was needed.                                   |                             |
++--------------------------------+----------------------------------------------------+-----------------------------+
+
+Two changes to the top's timing ECO came from sign-off's checks. Slew
+repair runs with ``scan_mode`` free of its case analysis, since sign-off
+judged a net behind it that the flow's timer left without slew, and a net
+that the ECO's route leaves with a wiring fault is routed again once.
+
+In sign-off, the partition reads setup +1.19 ps and hold +0.21 ps, and the
+top +4.35 ps and +2.66 ps, at the worst of SS, TT and FF in both modes.
+Flat timing over both levels reads +5.91 ps of setup at SS and +5.70 ps of
+hold at FF, with every partition instance and every port group met. The
+partition's whole run ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN
+with 28 checks passed and only the static drop check open on its tool row
+(4.1853% and 3.3069% with each partition's current lumped), while the
+project's drop script reads 1.665% and 0.793% against 2%. Every flop with
+a scan twin is on a chain at both levels, the 13 flops of ECO 1 included;
+the four flops of the reset synchronizers have none (section 6).
+
+One target of section 14.4 is missed: the slice's pin places. The grade's
+top floorplan placed the slice pins anew on the grade's netlist, so each
+edge keeps its pins but 1,287 of the 1,390 stand up to 29.6 um from their
+released places, and the hand-off stopped on the pin order table (run
+release_5). The grade is therefore not released as 2.0. The partition's
+pins stand where release 1.1's do. The fix is to place the slice pins at
+the released places in the grade's top floorplan and to close timing
+again, which has not been tried.

@@ -14,6 +14,21 @@ filter_part,setup_slack_ns,0.000838
 filter_part,synth_cells,26571
 filter_part,timed_endpoints,23170
 filter_part,wire_length_um,328076
+filter_part_1300,bench_hint_rate_pct,99
+filter_part_1300,bench_stash_latency_cycles,9
+filter_part_1300,bench_update_rate_pct,100
+filter_part_1300,cell_area_um2,4999.29
+filter_part_1300,core_area_um2,27626.4
+filter_part_1300,die_area_um2,28349.1
+filter_part_1300,excepted_endpoints,0
+filter_part_1300,exceptions,4
+filter_part_1300,hold_slack_ns,0.000205
+filter_part_1300,period_ns,0.769
+filter_part_1300,power_mw,131.574
+filter_part_1300,setup_slack_ns,0.001193
+filter_part_1300,synth_cells,26396
+filter_part_1300,timed_endpoints,23170
+filter_part_1300,wire_length_um,346550
 stash_slice,bench_hint_rate_pct,99
 stash_slice,bench_stash_latency_cycles,9
 stash_slice,bench_update_rate_pct,100
@@ -30,6 +45,22 @@ stash_slice,setup_slack_ns,0.009615
 stash_slice,synth_cells,52258
 stash_slice,timed_endpoints,46121
 stash_slice,wire_length_um,1.08851e+06
+stash_slice_1300,bench_hint_rate_pct,99
+stash_slice_1300,bench_stash_latency_cycles,9
+stash_slice_1300,bench_update_rate_pct,100
+stash_slice_1300,cell_area_um2,10649.5
+stash_slice_1300,core_area_um2,165039
+stash_slice_1300,die_area_um2,166805
+stash_slice_1300,excepted_endpoints,574
+stash_slice_1300,exceptions,15
+stash_slice_1300,hold_slack_ns,0.002662
+stash_slice_1300,max_delays_ns,10.769
+stash_slice_1300,period_ns,0.769
+stash_slice_1300,power_mw,591.163
+stash_slice_1300,setup_slack_ns,0.004346
+stash_slice_1300,synth_cells,50788
+stash_slice_1300,timed_endpoints,46173
+stash_slice_1300,wire_length_um,1.06563e+06
 stash_slice_eco1,bench_hint_rate_pct,99
 stash_slice_eco1,bench_stash_latency_cycles,9
 stash_slice_eco1,bench_update_rate_pct,100
