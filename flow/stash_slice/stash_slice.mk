@@ -66,6 +66,7 @@ stash_slice-floorplan: stash_slice-synth
 	  --stamp $(STASH_SLICE_BUILD)/floorplan.stamp --log $(STASH_SLICE_BUILD)/floorplan/floorplan.log \
 	  --inputs $(STASH_SLICE_BUILD)/synth/stash_slice.v $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) \
 	           $(FLOW_LIB_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl floorplan.tcl pdn.tcl) $(PNR_TOOL_FILES) \
+	           $(if $(G),doc/stash_slice_pin_order.txt) \
 	  --outputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_BUILD)/floorplan/floorplan.def \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/floorplan.tcl
 
