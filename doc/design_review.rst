@@ -305,9 +305,10 @@ budgets, which stays open: the grade's top floorplan places the slice pins
 anew on the grade's netlist, so each edge keeps its pins but 1,287 of the
 1,390 stood up to 29.6 um from release 1.1's places, and the hand-off
 stopped on the pin order table. The plan keeps the pin positions as
-released; the fix is to place the slice pins at the released places in the
-grade's top floorplan and to close timing again. The grade is not released
-until then.
+released. The grade's top floorplan now places the slice pins at the
+released places, and the flow closes on them (run
+stash_slice_1300_pins_1); the finding stays open until a whole sign-off
+run and the hand-off pass on that layout.
 
 Finding E1-8 of section 4 is closed for the grade, which places and
 stitches every flop of the patched RTL afresh: the top's chains 8 and 9

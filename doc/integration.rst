@@ -414,8 +414,10 @@ the supply pins and the rows of the SoC's feed straps (sections 2.3 and 5).
 In run release_5, 1,287 of the 1,390 slice pins stood up to 29.6 um from
 their places in ``doc/stash_slice_pin_order.txt``, since the grade's top
 floorplan placed them anew on its own netlist, and the hand-off stopped on
-that table. Until the grade places its pins at the released places, the
-SoC floorplan cannot take it in place of release 1.1.
+that table. The grade's top floorplan now places every pin at its
+released place (run stash_slice_1300_pins_1), but that layout has not yet
+been signed off or handed off, so the SoC floorplan cannot yet take the
+grade in place of release 1.1.
 
 10.2 Clocks and port budgets
 ----------------------------

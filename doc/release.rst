@@ -214,8 +214,10 @@ empty HOME (run release_5):
 
 ``make signoff-1.1`` and ``make signoff-1.0`` were not run on the grade's
 commits. Their layouts were rebuilt at commit 62559c6 and came out
-byte-equal to run release_4's (run release_5, section 6). No attempt has yet
-been made to place the grade's slice pins at the released places.
+byte-equal to run release_4's (run release_5, section 6). Since run
+release_5, the grade's top floorplan places the slice pins at the released
+places (run stash_slice_1300_pins_1); no whole sign-off run, own checks
+over both levels or hand-off has been made on that layout.
 
 2. Release 1.0
 ==============

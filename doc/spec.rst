@@ -1713,6 +1713,10 @@ top floorplan placed the slice pins anew on the grade's netlist, so each
 edge keeps its pins but 1,287 of the 1,390 stand up to 29.6 um from their
 released places, and the hand-off stopped on the pin order table (run
 release_5). The grade is therefore not released as 2.0. The partition's
-pins stand where release 1.1's do. The fix is to place the slice pins at
-the released places in the grade's top floorplan and to close timing
-again, which has not been tried.
+pins stand where release 1.1's do. The grade's top floorplan now places
+every slice pin at its released place, from the released pin order table,
+and the flow closes again at setup +0.01 ps and hold +7.9 ps after the
+ECO, with the router, equivalence, floorplan and early sign-off checks
+passing, and sign-off's slack and electrical checks pass on it at setup
++2.61 ps and hold +6.55 ps (run stash_slice_1300_pins_1). No whole sign-off run or hand-off
+has been made on that layout yet, so the grade stays unreleased.

@@ -202,5 +202,6 @@ into an empty build folder rebuilt the partition, the released top and the
 ECO'd top of release 1.1. Their final DEFs, the partition's LEF and its
 slow Liberty view came out byte-equal to run release_4's. The grade's
 changes to shared files leave every command of the 1.0 and 1.1 targets as
-it was (``make -n`` compared before and after), and the new layout hook is
-called only by the grade's top ECO.
+it was (``make -n`` compared before and after), but for the new layout
+hook in each layout stage's list of inputs; the hook is called only by the
+grade's top ECO.

@@ -103,3 +103,4 @@ filter_part_1300_trial_1,filter_part,trial at 769 ps to the ECO (intake ports mi
 filter_part_1300_clock_1,filter_part,ECO with leaves of at most 35 um (chosen; sign-off timing passes),10,0.3,0.0,1.1,0,0,5103.2,38402,5011,18
 stash_slice_1300_route_1,stash_slice,ECO of the grade's top (slew repair with the test mode free; wiring hook),10,3.7,0.0,8.0,0,0,10983.1,91792,10413,4
 release_5,both,make signoff and make handoff of speed grade 1300 from a clean checkout of 9c34685 (partition SIGNOFF PASS; top SIGNOFF OPEN on ir alone with 28 passed; own checks pass; hand-off stopped: slice pins moved from release 1.1's places),10,4.3,0.0,2.7,0,0,10649.5,80351,10413,4
+stash_slice_1300_pins_1,stash_slice,slice pins at release 1.1's places (sign-off slack and electrical pass; no whole run),10,0.0,0.0,7.9,0,0,10936.0,90773,10413,4

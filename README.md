@@ -34,7 +34,10 @@ checks of both layouts pass. Its hand-off stopped: the slice's pins are
 placed anew by the grade's top floorplan: each edge keeps its set of pins,
 but 1,287 of the 1,390 stand up to 29.6 um from release 1.1's places, so
 the SoC floorplan cannot take the grade unchanged. The grade is therefore not released. The views read back in a
-second step past that table (`doc/release.rst`, section 1).
+second step past that table (`doc/release.rst`, section 1). The grade's
+floorplan now places the pins at the released places, and the flow closes
+on them (run `stash_slice_1300_pins_1`); the whole sign-off runs and the
+hand-off have not yet run on that layout.
 
 **Release 1.1** (commit c5dcb64, run `release_4`) and **release 1.0**
 (commit 960a397, run `release_1`): the partition SIGNOFF PASS, the top
@@ -58,7 +61,7 @@ figures as 1.1 except where a cell says otherwise.
 | Coverage | 90% of lines and of branches | Top on the patched copy 994 of 997 lines and 363 of 364 branches, 99.7% (1.0 982 of 985 and 348 of 349). Partition 272 of 272 lines and 81 of 81 branches (run `release_1`) | Top 99.7% of lines and 99.7% of branches. Partition 100% and 100% |
 | Partition utilization | 62% | 62.5% at placement, 64.9% after repair (run `release_1`, commit 960a397, unchanged in 1.1) | 62.3% at placement, 64.2% after repair |
 | Outline | fixed at RTL freeze | Top 376.704 x 442.800 um (166,805 um2), partition 168.264 x 168.480 um (28,349 um2), neither changed by the ECO (frozen check) | As 1.1: top 376.704 x 442.800 um, partition 168.264 x 168.480 um (die area goals met) |
-| Slice pins, order and places | as released (speed grade) | Frozen by the ECO (0 changes) | Missed: each edge keeps its pins, but 1,287 of 1,390 stand up to 29.6 um from release 1.1's places |
+| Slice pins, order and places | as released (speed grade) | Frozen by the ECO (0 changes) | Missed in run `release_5`: each edge keeps its pins, but 1,287 of 1,390 stand up to 29.6 um from release 1.1's places. Every pin at its released place since run `stash_slice_1300_pins_1`, not yet signed off |
 | Channels between partitions | at most 12 um | 11.98 um between the columns, 12.00 um between the rows | 11.98 um between the columns, 12.00 um between the rows |
 | Aspect | at most 1.2 | 1.175 | 1.175 |
 | Clock insertion from the corner pin | at most 645 ps | At most 587.93 ps at SS and 363.44 ps at FF over both levels at every register and SRAM clock pin (1.0 587.68 and 363.44) | At most 586.68 ps at SS and 364.27 ps at FF over both levels |
@@ -113,7 +116,7 @@ the top's drop script and the self-tests of the project's own checks run
 in it too.
 
 CI from a clean clone with an empty HOME passed on commit 9c34685 in
-2,231 s (37 min), niced beside run `release_5`; CI-FINAL
+2,231 s (37 min), niced beside run `release_5`.
 
 The other targets are given in the next table.
 
