@@ -116,7 +116,8 @@ the top's drop script and the self-tests of the project's own checks run
 in it too.
 
 CI from a clean clone with an empty HOME passed on commit 9c34685 in
-2,231 s (37 min), niced beside run `release_5`.
+2,231 s (37 min), niced beside run `release_5`, and on commit 92ff8f2,
+the last that changes what CI reads, in 1,913 s (32 min).
 
 The other targets are given in the next table.
 
