@@ -70,9 +70,17 @@ s) passed: slack at 42 of 42 items, with setup +2.61 ps and hold +6.55 ps at
 the worst corner in both modes (release_5's layout: +4.35 and +2.66 ps),
 and electrical at 13 of 13 items.
 
+The project's flat timing over both levels, with those parasitics of the
+top and the partition's of run release_5 (``make GRADE=1300 flat-timing
+FLAT_TOP_SPEF_DIR=build/signoff/stash_slice_1300_pins/parasitics``),
+passed with all 56 groups met: setup +2.59 ps at SS, from ``u_part0``
+``rsp_valid`` to ``gen_result[0]`` ``entry[248]``, hold +7.00 ps at FF in
+functional mode and +8.00 ps in scan mode, and +9.99 ps of hold inside
+each partition.
+
 5. Not run
 ==========
 
-No whole sign-off run, flat timing or clock check over both levels, scan
-shift or hand-off has been made on this layout, so the grade stays unreleased until ``make
+No whole sign-off run, clock check over both levels, scan shift or
+hand-off has been made on this layout, so the grade stays unreleased until ``make
 signoff-1300`` and ``make handoff-1300`` run on it.
