@@ -63,17 +63,13 @@ all: filter_part filter_part-layout
 
 check: check-model check-function check-reset check-layout check-layout-1300 check-own
 
-# Release 1.1, the top with functional ECO 1 at 1.2 GHz, is the newest
-# declared release; signoff-1.0 signs off the released top as it was.
-# signoff-1300 builds and signs off speed grade 1300, which is not declared
-# as release 2.0 while its slice pins differ from release 1.1's.
-signoff: signoff-1.1
-
-signoff-1.0: filter_part-signoff stash_slice-signoff signoff-own
+# The newest release at 1.2 GHz: both levels, their whole sign-off runs and
+# the project's own checks of the final layouts. signoff-1300 builds and
+# signs off speed grade 1300.
+signoff: filter_part-signoff stash_slice-signoff signoff-own
 
 include flow/filter_part/filter_part.mk
 include flow/stash_slice/stash_slice.mk
-include flow/stash_slice/eco1.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/handoff.mk
@@ -87,26 +83,21 @@ include flow/handoff.mk
 # also at the partition, whose own bench drives its credits at the limit.
 .PHONY: check-model check-function check-reset check-layout check-own
 
-check-model: stash_slice_eco1-src
-	$(PYTHON) -m pytest -q tests
-	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
+check-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 check-function:
 	$(SIGNOFF) run signoff/filter_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_filter_part
 	$(SIGNOFF) run signoff/stash_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/check_stash_slice
-	$(MAKE) stash_slice_eco1-src
-	$(SIGNOFF) run signoff/stash_slice_eco1.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/check_stash_slice_eco1
 
-check-reset: check-reset-eco1
+check-reset:
 	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py
 
 check-layout: filter_part-route-check filter_part-equiv filter_part-floorplan-check filter_part-final-keepout-check filter_part-early \
               stash_slice-route-check stash_slice-equiv stash_slice-floorplan-check stash_slice-early \
-              stash_slice-picture feed-points-check top-drop top-drop-selftest \
-              stash_slice_eco1 stash_slice_eco1-equiv-selftest
+              stash_slice-picture feed-points-check top-drop top-drop-selftest
 
 # The project's own checks, each shown to fail on a bad input. The top's
 # scan shift takes about an hour and runs with the sign-off only.
@@ -118,8 +109,7 @@ check-own: vt-check-selftest clock-check-selftest flat-timing-selftest vt-check
 # ---------------------------------------------------------------------------
 .PHONY: signoff-own feed-points-check top-drop top-drop-selftest drop-split
 
-# The top's final layout and its configuration, by default the released
-# top's; signoff-own-eco1 gives the ECO'd top's.
+# The top's final layout and its configuration
 TOP_FINAL_DEF ?= $(STASH_SLICE_BUILD)/final/final.def
 TOP_CONFIG    ?= signoff/stash_slice$(G).toml
 
@@ -168,46 +158,15 @@ signoff-own-timing: stash_slice-signoff
 	$(MAKE) clock-check
 
 # ---------------------------------------------------------------------------
-# Own checks of the ECO'd top
-# ---------------------------------------------------------------------------
-# The same checks on the layout of ECO 1, with the partition as released.
-# The floorplan checks read the placed top, which the ECO leaves as it was.
-ECO1_OWN = TOP_FINAL_DEF=$(ECO1_BUILD)/final/final.def TOP_CONFIG=signoff/stash_slice_eco1.toml \
-  VT_TOP_LAYOUT=$(ECO1_BUILD)/final/final.def SCAN_TOP_NETLIST=$(ECO1_BUILD)/final/final.v SCAN_NAME=top_eco1 \
-  FLAT_TOP_NETLIST=$(ECO1_BUILD)/final/final.v FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/stash_slice_eco1/parasitics \
-  FLAT_BUILD=$(BUILD)/flat_eco1
-
-.PHONY: signoff-own-eco1 signoff-own-eco1-layout signoff-own-eco1-timing check-reset-eco1
-
-signoff-own-eco1: signoff-own-eco1-layout signoff-own-eco1-timing
-
-check-reset-eco1: stash_slice_eco1-src
-	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/xcheck_reset.py --source $(ECO1_SRC)
-
-signoff-own-eco1-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
-                         check-reset-eco1 filter_part-finish stash_slice_eco1
-	$(MAKE) feed-points-check $(ECO1_OWN)
-	$(MAKE) vt-check $(ECO1_OWN)
-	$(MAKE) scan-shift SCAN_LEVEL=partition
-	$(MAKE) scan-shift SCAN_LEVEL=top $(ECO1_OWN)
-
-signoff-own-eco1-timing: stash_slice_eco1-signoff
-	$(MAKE) top-drop $(ECO1_OWN)
-	$(MAKE) flat-timing $(ECO1_OWN)
-	$(MAKE) clock-check $(ECO1_OWN)
-
-# ---------------------------------------------------------------------------
 # Speed grade 1300
 # ---------------------------------------------------------------------------
-# Release 1.1's function at a 769 ps mesh clock: both levels built again
-# from the patched copy of ECO 1's sources, in build folders, flow settings,
+# The same function at a 769 ps mesh clock: both levels built again from
+# the same sources, in build folders, flow settings,
 # constraints and sign-off configurations of their own (suffix _1300). Each
 # target below runs the grade's targets of the same name in a second make
 # with GRADE=1300, which every make it starts inherits.
-.PHONY: signoff-1.1 signoff-1300 check-layout-1300 grade-signoff grade-check-layout \
-        grade-own grade-own-layout grade-own-timing handoff handoff-1.1 handoff-1300 handoff-selftest-1300
-
-signoff-1.1: filter_part-signoff stash_slice_eco1-signoff signoff-own-eco1
+.PHONY: signoff-1300 check-layout-1300 grade-signoff grade-check-layout \
+        grade-own grade-own-layout grade-own-timing handoff handoff-1300 handoff-selftest-1300
 
 signoff-1300:
 	$(MAKE) GRADE=1300 grade-signoff
@@ -217,17 +176,15 @@ signoff-1300:
 check-layout-1300:
 	$(MAKE) GRADE=1300 grade-check-layout
 
-# The hand-off of the newest declared release, 1.1, after make signoff.
-# handoff-1300 gives the grade's views, after make signoff-1300.
-handoff: handoff-1.1
+# The hand-off of the newest release, after make signoff. handoff-1300
+# gives the grade's views, after make signoff-1300.
+handoff: handoff-views
 
 handoff-1300:
 	$(MAKE) GRADE=1300 handoff-views
 
 handoff-selftest-1300:
 	$(MAKE) GRADE=1300 handoff-selftest
-
-handoff-1.1: handoff-views
 
 grade-signoff: filter_part-signoff stash_slice-signoff grade-own
 
@@ -239,7 +196,7 @@ grade-check-layout: filter_part-route-check filter_part-equiv filter_part-floorp
 grade-own: grade-own-layout grade-own-timing
 
 grade-own-layout: filter_part-floorplan-check filter_part-final-keepout-check stash_slice-floorplan-check \
-                  feed-points-check check-reset-eco1 filter_part-finish stash_slice-finish
+                  feed-points-check check-reset filter_part-finish stash_slice-finish
 	$(MAKE) vt-check
 	$(MAKE) scan-shift SCAN_LEVEL=partition
 	$(MAKE) scan-shift SCAN_LEVEL=top

@@ -73,7 +73,7 @@
       "+test=regs +seed=8",
       "+test=credits +seed=9",
       "+test=mixed +slice=0 +seed=10",
-      "+test=mixed +slice=45 +seed=11",
+      "+test=clear +slice=45 +seed=13",
       "+test=resets +seed=12 +verilator+rand+reset+1"
     ]
   },

@@ -9,21 +9,16 @@ HANDOFF           := $(PYTHON) scripts/handoff.py $(if $(G),--suffix $(G))
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_SRAM_LIBS  = $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
 
-# Release 1.1: the slice is the top with ECO 1, and the partition is release
-# 1.0's. The released top's views come with
-# HANDOFF_TOP_BUILD=$(BUILD)/stash_slice, HANDOFF_TOP_STAGE=finish,
-# HANDOFF_TOP_CONFIG=stash_slice and HANDOFF_FLAT_DIR=$(BUILD)/flat. A speed
-# grade hands off both of its own levels.
-HANDOFF_TOP_BUILD  ?= $(if $(G),$(STASH_SLICE_BUILD),$(ECO1_BUILD))
-HANDOFF_TOP_STAGE  ?= $(if $(G),finish,layout)
-HANDOFF_TOP_CONFIG ?= $(if $(G),stash_slice$(G),stash_slice_eco1)
+HANDOFF_TOP_BUILD  ?= $(STASH_SLICE_BUILD)
+HANDOFF_TOP_STAGE  ?= finish
+HANDOFF_TOP_CONFIG ?= stash_slice$(G)
 handoff_db = $(if $(filter stash_slice,$(1)),$(HANDOFF_TOP_BUILD),$(FILTER_PART_BUILD))/final/final.odb
 
 # Sign-off's parasitics of each level and the flat timing reports, as the
 # flat timing script takes them
 HANDOFF_PART_SPEF_DIR ?= $(FLAT_PART_SPEF_DIR)
 HANDOFF_TOP_SPEF_DIR  ?= $(BUILD)/signoff/$(HANDOFF_TOP_CONFIG)/parasitics
-HANDOFF_FLAT_DIR      ?= $(if $(G),$(FLAT_BUILD),$(BUILD)/flat_eco1)
+HANDOFF_FLAT_DIR      ?= $(FLAT_BUILD)
 
 # The register-to-port path of the slice that is timed on its Liberty view
 # and flat, at the corners of flat timing
@@ -132,9 +127,10 @@ handoff_constraints = env HANDOFF_DB=$(FILTER_PART_BUILD)/final/final.odb \
   HANDOFF_OUT=$(HANDOFF_CHECK)/filter_part_$(1)_as_read.sdc HANDOFF_ROOT=$(CURDIR) THREADS=$(THREADS) \
   $(PNR) $(HANDOFF_FLOW)/constraints.tcl
 
-# A speed grade keeps the slice's pin order, so its table must equal the
-# committed one, and the grade's partition budgets have a table of their own.
-HANDOFF_TABLES := filter_part$(G)_port_budgets.txt $(if $(G),,stash_slice_pin_order.txt)
+# Every build keeps the slice's released pin order, so its table must equal
+# the committed one, and the grade's partition budgets have a table of their
+# own.
+HANDOFF_TABLES := filter_part$(G)_port_budgets.txt
 
 handoff-tables: handoff-liberty
 	$(call handoff_constraints,func)
@@ -145,7 +141,7 @@ handoff-tables: handoff-liberty
 	  --out $(HANDOFF_BUILD)/doc/filter_part$(G)_port_budgets.txt
 	$(PYTHON) scripts/pin_order.py --pins $(HANDOFF_BUILD)/stash_slice/stash_slice.pins.tsv \
 	  --out $(HANDOFF_BUILD)/doc/stash_slice_pin_order.txt
-	$(if $(G),cmp $(HANDOFF_BUILD)/doc/stash_slice_pin_order.txt doc/stash_slice_pin_order.txt)
+	cmp $(HANDOFF_BUILD)/doc/stash_slice_pin_order.txt doc/stash_slice_pin_order.txt
 	@for table in $(HANDOFF_TABLES); do \
 	  if ! cmp -s $(HANDOFF_BUILD)/doc/$$table doc/$$table; then \
 	    cp $(HANDOFF_BUILD)/doc/$$table doc/$$table; echo "handoff: doc/$$table written anew"; \

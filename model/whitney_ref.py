@@ -30,6 +30,14 @@ SHARED = 3
 
 STATE_NAMES = {INVALID: "INVALID", SOLE: "SOLE", OWNED: "OWNED", SHARED: "SHARED"}
 
+# Release 1.0, and the slice with functional ECO 1 (ID bits 7:0)
+VERSION_1_0 = 0x01
+VERSION_ECO_1 = 0x02
+
+CLEAR_ECC = 0x1
+CLEAR_RACE_WAIT = 0x2
+CLEAR_ACK_STRAY = 0x4
+
 
 class ModelError(Exception):
     """A request or state that the specification leaves undefined."""
@@ -180,11 +188,14 @@ class Waiter:
 # ---------------------------------------------------------------------------
 
 class WhitneyRef:
-    def __init__(self, slice_id: int = 0, ways: int = 8):
+    def __init__(self, slice_id: int = 0, ways: int = 8, version: int = VERSION_1_0):
         if not 4 <= ways <= 10:
             raise ModelError("WAYS outside 4 to 10")
+        if version not in (VERSION_1_0, VERSION_ECO_1):
+            raise ModelError("unknown version")
         self.slice_id = slice_id
         self.ways = ways
+        self.version = version
         self.rows = [[[Way() for _ in range(ways)] for _ in range(SETS)]
                      for _ in range(BANKS)]
         self.tracker = [Entry() for _ in range(TRACKER_ENTRIES)]
@@ -221,6 +232,30 @@ class WhitneyRef:
     def set_inject(self, bank: int, set_index: int, way: int, bit_a: int,
                    bit_b: int, enable: bool = True) -> None:
         self.inject = (bank, set_index, way, bit_a, bit_b) if enable else None
+
+    # -----------------------------------------------------------------------
+    # Registers
+    # -----------------------------------------------------------------------
+
+    @property
+    def id_value(self) -> int:
+        return (0x57 << 24) | (0x53 << 16) | (self.ways << 8) | self.version
+
+    def clear(self, mask: int) -> None:
+        """A CLEAR write of ECO 1, as the mesh side applies it.
+
+        Events of the cycle that applies the clear are lost, so a caller
+        serves them before this call.  Bits 31:3 are ignored."""
+        if self.version != VERSION_ECO_1:
+            raise ModelError("CLEAR is unmapped in release 1.0")
+        if mask & CLEAR_ECC:
+            self.ecc_corr = 0
+            self.ecc_uncorr = 0
+            self.ecc_error = False
+        if mask & CLEAR_RACE_WAIT:
+            self.race_wait = 0
+        if mask & CLEAR_ACK_STRAY:
+            self.ack_stray = 0
 
     # -----------------------------------------------------------------------
     # Row access

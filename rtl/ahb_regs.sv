@@ -52,8 +52,9 @@ module ahb_regs
   localparam logic [5:0]  INDEX_ECC_UNCORR = 6'h06;
   localparam logic [5:0]  INDEX_RACE_WAIT  = 6'h07;
   localparam logic [5:0]  INDEX_ACK_STRAY  = 6'h08;
+  localparam logic [5:0]  INDEX_CLEAR      = 6'h09;
 
-  localparam logic [31:0] ID_VALUE         = {8'h57, 8'h53, 8'(WAYS), 8'h01};
+  localparam logic [31:0] ID_VALUE         = {8'h57, 8'h53, 8'(WAYS), 8'h02};
 
   localparam logic [1:0]  HTRANS_NONSEQ    = 2'b10;
   localparam logic [1:0]  HTRANS_SEQ       = 2'b11;
@@ -97,8 +98,9 @@ module ahb_regs
 
   assign address_index = ahb_haddr[7:2];
   assign transfer      = ahb_hsel && ahb_hready && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
-  assign mapped        = (address_index <= INDEX_ACK_STRAY);
-  assign writable      = (address_index == INDEX_CTRL) || (address_index == INDEX_WAYDIS) || (address_index == INDEX_INJECT);
+  assign mapped        = (address_index <= INDEX_CLEAR);
+  assign writable      = (address_index == INDEX_CTRL) || (address_index == INDEX_WAYDIS) || (address_index == INDEX_INJECT)
+                      || (address_index == INDEX_CLEAR);
   assign always_open   = (address_index == INDEX_ID) || (address_index == INDEX_STATUS);
 
   assign bad_transfer = (ahb_hsize != HSIZE_WORD)
@@ -115,6 +117,7 @@ module ahb_regs
   logic phase_write_ctrl;
   logic phase_write_waydis;
   logic phase_write_inject;
+  logic phase_write_clear;
   logic waydis_decide;
   logic waydis_full_data;
   logic [WAYS-1:0] waydis_data;
@@ -124,6 +127,7 @@ module ahb_regs
   logic write_ctrl;
   logic write_waydis;
   logic write_inject;
+  logic [2:0] write_clear;
 
   // The data phase is decoded into one flag for each outcome, so that the
   // write data only passes the WAYDIS check on its way to the outputs.
@@ -135,6 +139,7 @@ module ahb_regs
       phase_write_ctrl   <= 1'b0;
       phase_write_waydis <= 1'b0;
       phase_write_inject <= 1'b0;
+      phase_write_clear  <= 1'b0;
       waydis_decide      <= 1'b0;
       waydis_full_data   <= 1'b0;
       error_second       <= 1'b0;
@@ -143,6 +148,7 @@ module ahb_regs
       phase_write_ctrl   <= accepted && !bad_transfer && ahb_hwrite && (address_index == INDEX_CTRL);
       phase_write_waydis <= accepted && !bad_transfer && ahb_hwrite && (address_index == INDEX_WAYDIS);
       phase_write_inject <= accepted && !bad_transfer && ahb_hwrite && (address_index == INDEX_INJECT);
+      phase_write_clear  <= accepted && !bad_transfer && ahb_hwrite && (address_index == INDEX_CLEAR);
       waydis_decide      <= phase_write_waydis;
       waydis_full_data   <= phase_write_waydis && (&ahb_hwdata[WAYS-1:0]);
       error_second       <= error_first;
@@ -163,6 +169,7 @@ module ahb_regs
   assign write_ctrl   = phase_write_ctrl;
   assign write_waydis = waydis_decide && !waydis_full_data;
   assign write_inject = phase_write_inject;
+  assign write_clear  = phase_write_clear ? ahb_hwdata[2:0] : 3'b000;
 
   // The outputs are forced idle from the reset itself, because the
   // synchronous reset of the phase registers would leave the first cycle of
@@ -236,6 +243,7 @@ module ahb_regs
   logic [SETTINGS_BITS-1:0] settings_word;
   logic [SETTINGS_BITS-1:0] mesh_settings;
   logic                     settings_written;
+  logic [2:0]               mesh_clear;
 
   assign settings_written = write_ctrl || write_waydis || write_inject;
 
@@ -244,18 +252,21 @@ module ahb_regs
 
   settings_cdc #(
     .WIDTH      (SETTINGS_BITS),
-    .RESET_WORD (SETTINGS_RESET)
+    .RESET_WORD (SETTINGS_RESET),
+    .PULSES     (3)
   ) u_settings_cdc (
     .clk_fabric        (clk_fabric),
     .rst_fabric_n      (rst_fabric_n),
     .mesh_reset_seen   (mesh_reset_seen),
     .fabric_word       (settings_word),
     .fabric_update     (settings_written),
+    .fabric_pulse      (write_clear),
     .clk_mesh          (clk_mesh),
     .rst_mesh_n        (rst_mesh_n),
     .fabric_reset_seen (fabric_reset_seen),
     .mesh_word         (mesh_settings),
-    .mesh_valid        (settings_valid)
+    .mesh_valid        (settings_valid),
+    .mesh_pulse        (mesh_clear)
   );
 
   assign {cfg_inject_en, cfg_inject_bank, cfg_inject_set, cfg_inject_way, cfg_inject_bit_b, cfg_inject_bit_a,
@@ -273,6 +284,11 @@ module ahb_regs
   logic [31:0] race_waits;
   logic [31:0] stray_acks;
   logic        ecc_error;
+  logic        clear_ecc;
+  logic        clear_race_wait;
+  logic        clear_ack_stray;
+
+  assign {clear_ack_stray, clear_race_wait, clear_ecc} = mesh_clear;
 
   // Events are registered first, so that the adders start from a register
   // whatever logic forms the event counts.
@@ -298,11 +314,11 @@ module ahb_regs
       stray_acks      <= '0;
       ecc_error       <= 1'b0;
     end else begin
-      ecc_corrected   <= ecc_corrected + 32'(ecc_corr_events);
-      ecc_uncorrected <= ecc_uncorrected + 32'(ecc_uncorr_events);
-      race_waits      <= race_waits + 32'(race_wait_event);
-      stray_acks      <= stray_acks + 32'(ack_stray_event);
-      ecc_error       <= ecc_error || (ecc_uncorr_events != 8'd0);
+      ecc_corrected   <= clear_ecc ? '0 : ecc_corrected + 32'(ecc_corr_events);
+      ecc_uncorrected <= clear_ecc ? '0 : ecc_uncorrected + 32'(ecc_uncorr_events);
+      race_waits      <= clear_race_wait ? '0 : race_waits + 32'(race_wait_event);
+      stray_acks      <= clear_ack_stray ? '0 : stray_acks + 32'(ack_stray_event);
+      ecc_error       <= !clear_ecc && (ecc_error || (ecc_uncorr_events != 8'd0));
     end
   end
 
@@ -402,5 +418,24 @@ module ahb_regs
     error_first |-> (settings_word == {inject_enable_next, inject_bank_next, inject_set_next, inject_way_next,
                                        inject_bit_b_next, inject_bit_a_next, way_disable_next, target_enable_next})
   );
+
+  // ------------------------------------------------------------------------
+  // Clear checks: a clear wins over an event of its own mesh cycle, so each
+  // group it names reads zero in the next cycle whatever was counted.
+  // ------------------------------------------------------------------------
+  clear_ecc_wins_a : assert property (
+    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
+    clear_ecc |=> (ecc_corrected == '0) && (ecc_uncorrected == '0) && !ecc_error
+  ) else $error("ahb_regs: ECC group not zero after a clear");
+
+  clear_race_wait_wins_a : assert property (
+    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
+    clear_race_wait |=> (race_waits == '0)
+  ) else $error("ahb_regs: RACE_WAIT not zero after a clear");
+
+  clear_ack_stray_wins_a : assert property (
+    @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
+    clear_ack_stray |=> (stray_acks == '0)
+  ) else $error("ahb_regs: ACK_STRAY not zero after a clear");
 
 endmodule

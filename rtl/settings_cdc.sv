@@ -4,6 +4,7 @@
 module settings_cdc #(
   parameter int               WIDTH      = 8,
   parameter logic [WIDTH-1:0] RESET_WORD = '0,
+  parameter int               PULSES     = 1,
   parameter int               QUIET      = 6
 ) (
   // Fabric side
@@ -12,13 +13,15 @@ module settings_cdc #(
   input  logic             mesh_reset_seen,
   input  logic [WIDTH-1:0] fabric_word,
   input  logic             fabric_update,
+  input  logic [PULSES-1:0] fabric_pulse,
 
   // Mesh side
   input  logic             clk_mesh,
   input  logic             rst_mesh_n,
   input  logic             fabric_reset_seen,
   output logic [WIDTH-1:0] mesh_word,
-  output logic             mesh_valid
+  output logic             mesh_valid,
+  output logic [PULSES-1:0] mesh_pulse
 );
 
   localparam int QUIET_BITS = $clog2(QUIET + 1);
@@ -37,9 +40,12 @@ module settings_cdc #(
   logic                   quiet_done;
   logic                   ack_seen;
   logic                   start;
+  logic [PULSES-1:0]      pulse_owed;
+  logic [PULSES-1:0]      held_pulse;
 
   logic                   request_seen;
   logic [WIDTH-1:0]       held_seen;
+  logic [PULSES-1:0]      pulse_seen;
   logic                   acknowledge;
   logic                   capture;
 
@@ -73,17 +79,30 @@ module settings_cdc #(
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       pending <= 1'b1;
-    end else if (fabric_update || mesh_reset_seen) begin
+    end else if (fabric_update || (|fabric_pulse) || mesh_reset_seen) begin
       pending <= 1'b1;
     end else if (start) begin
       pending <= 1'b0;
     end
   end
 
+  // Pulse bits ride the next send once. Both resets drop them, so that a
+  // pulse never outlives the state that it was meant for.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n || mesh_reset_seen) begin
+      pulse_owed <= '0;
+    end else if (start) begin
+      pulse_owed <= fabric_pulse;
+    end else begin
+      pulse_owed <= pulse_owed | fabric_pulse;
+    end
+  end
+
   // Held word, never reset, loaded only between handshakes
   always_ff @(posedge clk_fabric) begin
     if (start) begin
-      held_word <= fabric_word;
+      held_word  <= fabric_word;
+      held_pulse <= pulse_owed;
     end
   end
 
@@ -136,7 +155,18 @@ module settings_cdc #(
     );
   end
 
+  for (genvar bit_index = 0; bit_index < PULSES; bit_index++) begin : g_pulse_sync
+    sync_2ff u_sync (
+      .clk (clk_mesh),
+      .d   (held_pulse[bit_index]),
+      .q   (pulse_seen[bit_index])
+    );
+  end
+
   assign capture = request_seen && !acknowledge && !fabric_reset_seen;
+
+  // Pulse bits act in the capture cycle itself
+  assign mesh_pulse = capture ? pulse_seen : '0;
 
   always_ff @(posedge clk_mesh) begin
     if (!rst_mesh_n) begin
@@ -157,7 +187,7 @@ module settings_cdc #(
   // ------------------------------------------------------------------------
   held_stable_a : assert property (
     @(posedge clk_fabric) disable iff (rst_fabric_n !== 1'b1)
-    request |-> $stable(held_word)
+    request |-> $stable(held_word) && $stable(held_pulse)
   );
 
   request_after_load_a : assert property (
@@ -179,7 +209,7 @@ module settings_cdc #(
   // sender shows up here as a mismatch.
   capture_whole_a : assert property (
     @(posedge clk_mesh) disable iff (rst_mesh_n !== 1'b1)
-    capture |-> (held_seen == held_word)
+    capture |-> (held_seen == held_word) && (pulse_seen == held_pulse)
   );
 
 endmodule

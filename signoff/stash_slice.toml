@@ -68,8 +68,9 @@ lib  = { slow = "build/filter_part/abstract/filter_part_slow.lib", typical = "bu
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_counter_cdc.acknowledge", "u_regs.u_counter_cdc.held_word", "u_regs.u_counter_cdc.request",
-          "u_regs.u_settings_cdc.acknowledge", "u_regs.u_settings_cdc.held_word", "u_regs.u_settings_cdc.request"]
-reason = "settings and counter words cross bit by bit through two-stage synchronizers, behind a four-phase request and acknowledge"
+          "u_regs.u_settings_cdc.acknowledge", "u_regs.u_settings_cdc.held_word", "u_regs.u_settings_cdc.request",
+          "u_regs.u_settings_cdc.held_pulse"]
+reason = "settings and counter words, and the clear bits beside the settings, cross bit by bit through two-stage synchronizers, behind a four-phase request and acknowledge"
 
 [[crossing]]
 scheme = "reset"

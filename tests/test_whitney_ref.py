@@ -13,9 +13,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from whitney_ref import (  # noqa: E402
-    CODE_BITS, CODE_POSITIONS, CORRECTED, DATA_BITS, OWNED, SHARED, SOLE, UNCORRECTABLE,
-    Binv, Stash, WhitneyRef, addr_of, bank_of, decode, set_of, slice_of,
-    syndrome, tag_of,
+    CLEAR_ACK_STRAY, CLEAR_ECC, CLEAR_RACE_WAIT, CODE_BITS, CODE_POSITIONS, CORRECTED,
+    DATA_BITS, OWNED, SHARED, SOLE, UNCORRECTABLE, VERSION_ECO_1, Binv, ModelError, Stash,
+    WhitneyRef, addr_of, bank_of, decode, set_of, slice_of, syndrome, tag_of,
 )
 
 SLICE = 0x2D
@@ -446,3 +446,93 @@ def test_stale_owner_after_refill_under_back_invalidation(model):
     released, _ = model.ack(binv.id)
     assert released == [Stash(lines[0], 0, None)]
     assert model.hint(lines[0], txn=3) == [Stash(lines[0], 3, 9)]
+
+
+# ---------------------------------------------------------------------------
+# Clear register (ECO 1)
+# ---------------------------------------------------------------------------
+
+@pytest.fixture
+def eco_model():
+    return WhitneyRef(slice_id=SLICE, version=VERSION_ECO_1)
+
+
+def counts(model):
+    return (model.ecc_corr, model.ecc_uncorr, model.ecc_error, model.race_wait, model.ack_stray)
+
+
+def raise_counters(model):
+    """One corrected and two uncorrectable reads, one race wait, one stray."""
+    lines = full_set(model, core=9)
+    model.set_inject(BANK, SET, 5, 17, 17)
+    model.hint(lines[5])
+    model.set_inject(BANK, SET, 6, 3, 40)
+    model.hint(lines[5])
+    model.set_inject(BANK, SET, 6, 0, 0, enable=False)
+    entry = model.fill(1, line(0x400))[0]
+    assert model.hint(entry.addr) == []
+    model.ack(entry.id)
+    model.ack(entry.id)
+    assert counts(model) == (1, 2, True, 1, 1)
+    return lines
+
+
+def test_id_version_by_release():
+    assert WhitneyRef().id_value == 0x5753_0801
+    assert WhitneyRef(version=VERSION_ECO_1).id_value == 0x5753_0802
+    assert WhitneyRef(ways=4, version=VERSION_ECO_1).id_value == 0x5753_0402
+    with pytest.raises(ModelError):
+        WhitneyRef(version=3)
+
+
+def test_clear_is_unmapped_in_release_1_0(model):
+    with pytest.raises(ModelError):
+        model.clear(CLEAR_ECC)
+
+
+@pytest.mark.parametrize("mask", range(8))
+def test_clear_each_group_alone_and_together(eco_model, mask):
+    raise_counters(eco_model)
+    eco_model.clear(mask | 0xFFFF_FFF8)
+    ecc = (0, 0, False) if mask & CLEAR_ECC else (1, 2, True)
+    race = 0 if mask & CLEAR_RACE_WAIT else 1
+    stray = 0 if mask & CLEAR_ACK_STRAY else 1
+    assert counts(eco_model) == ecc + (race, stray)
+
+
+def test_clear_keeps_filter_and_settings(eco_model):
+    lines = raise_counters(eco_model)
+    eco_model.set_target_enable(False)
+    assert eco_model.set_way_disable(0b1000_0000)
+    entry = eco_model.fill(2, line(0x401))[0]
+    before = [(w.state, w.tag, w.owner, w.sharers, w.nru, w.flips) for w in eco_model.row(lines[0])]
+    eco_model.clear(CLEAR_ECC | CLEAR_RACE_WAIT | CLEAR_ACK_STRAY)
+    after = [(w.state, w.tag, w.owner, w.sharers, w.nru, w.flips) for w in eco_model.row(lines[0])]
+    assert after == before
+    assert (eco_model.target_en, eco_model.way_disable) == (False, 0b1000_0000)
+    assert eco_model.live_entries() == [entry.id]
+
+
+def test_event_in_clear_cycle_lost_and_next_counted(eco_model):
+    """Events served before the clear are those of its own cycle."""
+    lines = raise_counters(eco_model)
+    eco_model.hint(lines[5])
+    eco_model.ack(31)
+    eco_model.clear(CLEAR_ECC | CLEAR_ACK_STRAY)
+    assert counts(eco_model) == (0, 0, False, 1, 0)
+    eco_model.ack(31)
+    assert eco_model.ack_stray == 1
+
+
+def test_uncorrectable_way_sets_error_again_after_clear(eco_model):
+    lines = raise_counters(eco_model)
+    eco_model.clear(CLEAR_ECC)
+    assert eco_model.hint(lines[6]) == [Stash(lines[6], 0, None)]
+    assert counts(eco_model)[:3] == (0, 1, True)
+
+
+def test_two_clears_or_together(eco_model):
+    raise_counters(eco_model)
+    eco_model.clear(CLEAR_RACE_WAIT)
+    eco_model.clear(CLEAR_ACK_STRAY)
+    assert counts(eco_model) == (1, 2, True, 0, 0)

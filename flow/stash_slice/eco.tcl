@@ -82,8 +82,12 @@ proc buffer_port_logic {pattern buffer_cell} {
   return $count
 }
 
+# Counted with the test mode free, as slew repair runs
 proc electrical_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+  unset_case_analysis [get_ports scan_mode]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $misses
 }
 
 # The routed database passes through unchanged when setup, hold, slew and
@@ -146,7 +150,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Slew is judged on the routed wires here for the first time: the route
   # stage's repair saw global-route estimates, and a few long nets came out
   # up to 22 ps over the slow corner's 320 ps (run stash_slice_signoff_1).
+  # The test mode is held at 0 by case analysis, so the timer gives the nets
+  # that only it drives no slew, while sign-off judges their slew too: an
+  # inverter of drive 1 behind scan_mode came out at 356 ps on 75 um to
+  # three loads (run stash_slice_1300_route_1). Slew repair runs with the
+  # test mode free.
+  unset_case_analysis [get_ports scan_mode]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -hold -hold_margin $hold_margin -skip_buffer_removal
 
   # Hold repair can leave a few ends short in every round (RSZ-0064), such as
@@ -206,6 +217,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -droute_end_iter $route_end_iteration \
     -verbose 1
   set drc_total [drc_count $stage_dir/eco.drc.rpt]
+  # A second round once left a ring on a net that it routed again, which
+  # the final wiring check counts (run stash_slice_1300_route_2).
+  flow_hook eco_wiring
 
   # The database goes out before extraction, which drops the router's patches.
   write_db $stage_dir/eco.odb

@@ -177,6 +177,57 @@ set_io_pin_constraint -pin_names [get_ports scan_*]             -region [south_s
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
   -min_distance $pin_min_distance -min_distance_in_tracks
 
+# The slice keeps its released pin places, so that the SoC floorplan takes
+# a new layout unchanged. The pin placer above, run on a changed netlist,
+# moves most pins by up to about 30 um (run release_5). Each pin now takes
+# its layer's shape, as the pin placer sizes it, centred on its released
+# offset along its edge, from the released pin order table.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_box [$block getDieArea]
+set die_right [$die_box xMax]
+set sizes [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set dx [expr {[$box xMax] - [$box xMin]}]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      set name [[$box getTechLayer] getName]
+      if {[$box yMin] == 0} {
+        dict set sizes $name [list $dx $dy]
+      } elseif {[$box xMin] == 0} {
+        dict set sizes $name [list $dy $dx]
+      }
+    }
+  }
+}
+set table [open $pin_order_table]
+set placed 0
+while {[gets $table line] >= 0} {
+  if {![regexp {^(west|east|south)\s+\d+\s+(\S+)\s+(M\d)\s+([0-9.]+)$} $line -> edge name layer offset]} {
+    continue
+  }
+  lassign [dict get $sizes $layer] across depth
+  set centre [expr {round($offset * $dbu)}]
+  set low  [expr {$centre - $across / 2}]
+  set high [expr {$low + $across}]
+  switch $edge {
+    west  { set rect [list 0 $low $depth $high] }
+    east  { set rect [list [expr {$die_right - $depth}] $low $die_right $high] }
+    south { set rect [list $low 0 $high $depth] }
+  }
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  $bpin setPlacementStatus PLACED
+  odb::dbBox_create $bpin [[$block getTech] findLayer $layer] {*}$rect
+  incr placed
+}
+close $table
+puts "pins: $placed placed at their released places"
+
 # ---------------------------------------------------------------------------
 # Taps and end caps
 # ---------------------------------------------------------------------------

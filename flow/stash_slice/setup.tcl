@@ -54,6 +54,8 @@ set buffer_west_gap   24.0
 set pin_hor_layers    {M4 M6}
 set pin_ver_layers    {M5 M7}
 set pin_min_distance  2
+# The released pin order and places, which every new layout keeps
+set pin_order_table   doc/stash_slice_pin_order.txt
 set clock_pin_offset  2.0
 
 set tap_master        TAPCELL_ASAP7_75t_R

@@ -17,9 +17,7 @@ STASH_SLICE_RTL_FILES := $(shell $(PYTHON) -c 'import json, re; \
   print(" ".join(name for name in top if name in own or module(name) != block["top"] and \
     (not module(name) or re.search(r"\b%s\b" % module(name), text))))')
 
-# A speed grade is built from release 1.1's function: the patched copy of
-# ECO 1's sources
-STASH_SLICE_RTL := $(if $(GRADE),$(addprefix $(BUILD)/stash_slice_eco1/src/,$(STASH_SLICE_RTL_FILES)),$(STASH_SLICE_RTL_FILES))
+STASH_SLICE_RTL := $(STASH_SLICE_RTL_FILES)
 
 # Partition views, from the partition's placed design unless given
 STASH_SLICE_PART_VIEWS ?= $(FILTER_PART_BUILD)/abstract
@@ -46,7 +44,7 @@ stash_slice: stash_slice-place stash_slice-picture stash_slice-floorplan-check
 # ---------------------------------------------------------------------------
 # Synthesis, with the partition as a hardened block
 # ---------------------------------------------------------------------------
-stash_slice-synth: $(if $(GRADE),stash_slice_eco1-src) $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-lef filter_part-view-slow)
+stash_slice-synth: $(if $(filter $(FILTER_PART_BUILD)/abstract,$(STASH_SLICE_PART_VIEWS)),filter_part-view-lef filter_part-view-slow)
 	$(STAGE) --name stash_slice-synth \
 	  --stamp $(STASH_SLICE_BUILD)/synth.stamp --log $(STASH_SLICE_BUILD)/synth/synth.log \
 	  --inputs $(STASH_SLICE_RTL) $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) $(STASH_SLICE_PART_LIB) $(SYNTH_TOOL_FILES) \
@@ -66,7 +64,7 @@ stash_slice-floorplan: stash_slice-synth
 	  --stamp $(STASH_SLICE_BUILD)/floorplan.stamp --log $(STASH_SLICE_BUILD)/floorplan/floorplan.log \
 	  --inputs $(STASH_SLICE_BUILD)/synth/stash_slice.v $(STASH_SLICE_SDC) $(STASH_SLICE_PART_LEF) \
 	           $(FLOW_LIB_FILES) $(addprefix $(STASH_SLICE_FLOW)/,setup.tcl floorplan.tcl pdn.tcl) $(PNR_TOOL_FILES) \
-	           $(if $(G),doc/stash_slice_pin_order.txt) \
+	           doc/stash_slice_pin_order.txt \
 	  --outputs $(STASH_SLICE_BUILD)/floorplan/floorplan.odb $(STASH_SLICE_BUILD)/floorplan/floorplan.def \
 	  -- env $(stash_slice_env) $(PNR) $(STASH_SLICE_FLOW)/floorplan.tcl
 
