@@ -24,6 +24,8 @@ module binv_egress
   input  logic [EGRESS_DEPTH-1:0]                          path_queued,
   input  logic [EGRESS_DEPTH*(3+SET_BITS+TAG_BITS)-1:0]    path_line,
   input  logic                                             path_sent,
+  input  logic                                             path_hold,
+  input  logic [3+SET_BITS+TAG_BITS-1:0]                   path_sent_line,
   input  logic                                             path_pop,
   input  logic                                             path_offer_append,
   input  logic                                             path_offer_direct,
@@ -50,6 +52,7 @@ module binv_egress
   logic [TRACKER_ENTRIES-1:0][15:0]          sharers;
   logic [TRACKER_ENTRIES-1:0][5:0]           owner;
   logic [BANKS-1:0][EGRESS_DEPTH-1:0]        same_queued;
+  logic [BANKS-1:0]                          same_stage;
   logic [BANKS-1:0]                          same_release;
   logic [BANKS-1:0]                          same_check;
   logic [BANKS-1:0]                          same_new;
@@ -62,10 +65,10 @@ module binv_egress
   logic [TRACKER_ID_BITS-1:0]                round_robin;
   logic                                      send;
   logic [TRACKER_ID_BITS-1:0]                send_id;
-  logic                                      picked;
-  logic [TRACKER_ID_BITS-1:0]                picked_id;
   logic [CREDIT_BITS-1:0]                    credit;
   logic                                      credit_back;
+  logic                                      credit_ok;
+  logic                                      binv_valid;
   logic [2:0]                                send_bank;
   logic [SET_BITS-1:0]                       send_set;
   logic [TAG_BITS-1:0]                       send_tag;
@@ -97,6 +100,7 @@ module binv_egress
         same_queued[b][k] = path_queued[k]
                             && path_line[k*LINE_ID_BITS +: LINE_ID_BITS] == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
       end
+      same_stage[b]   = path_sent_line == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
       same_release[b] = release_line == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
       same_check[b]   = check_line == write_line[b*LINE_ID_BITS +: LINE_ID_BITS];
       same_new[b]     = path_offer_release ? same_release[b] : same_check[b];
@@ -109,7 +113,8 @@ module binv_egress
           written_mask[b][k] = same_queued[b][k] || (append_at[k] && same_new[b]);
         end
       end
-      written_mask[b][EGRESS_DEPTH] = (path_pop && same_queued[b][0]) || (path_offer_direct && same_new[b]);
+      written_mask[b][EGRESS_DEPTH] = (path_pop && same_queued[b][0]) || (path_offer_direct && same_new[b])
+                                      || (path_hold && same_stage[b]);
     end
   end
 
@@ -127,7 +132,7 @@ module binv_egress
             wait_mask[e][k] <= 1'b0;
           end
         end
-        wait_mask[e][EGRESS_DEPTH] <= path_pop && wait_mask[e][0];
+        wait_mask[e][EGRESS_DEPTH] <= (path_pop && wait_mask[e][0]) || (path_hold && wait_mask[e][EGRESS_DEPTH]);
         if (send && send_id == TRACKER_ID_BITS'(e)) begin
           binv_pending[e] <= 1'b0;
         end
@@ -175,7 +180,7 @@ module binv_egress
         send_id = TRACKER_ID_BITS'(e);
       end
     end
-    send = (credit != '0) && (eligible != '0);
+    send = credit_ok && (eligible != '0);
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +191,10 @@ module binv_egress
     end
   end
 
-  // Back-invalidation credits
+  // Back-invalidation credits. The credit registered at the port counts at
+  // once, so that it sends at the next edge.
+  assign credit_ok = (credit != '0) || credit_back;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_back <= 1'b0;
@@ -197,37 +205,29 @@ module binv_egress
     end
   end
 
-  // Picked entry, registered ahead of the 32-way field select
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      picked    <= 1'b0;
-      picked_id <= '0;
-    end else begin
-      picked    <= send;
-      picked_id <= send_id;
-    end
-  end
-
   // East edge registers
-  assign {send_bank, send_set, send_tag} = entry_line[picked_id*LINE_ID_BITS +: LINE_ID_BITS];
+  assign {send_bank, send_set, send_tag} = entry_line[send_id*LINE_ID_BITS +: LINE_ID_BITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_binv_valid   <= 1'b0;
+      binv_valid        <= 1'b0;
       mesh_binv_addr    <= '0;
       mesh_binv_sharers <= '0;
       mesh_binv_owner   <= '0;
       mesh_binv_id      <= '0;
     end else begin
-      mesh_binv_valid <= picked;
-      if (picked) begin
+      binv_valid <= send;
+      if (send) begin
         mesh_binv_addr    <= addr_of(strap_slice_id, send_bank, send_set, send_tag);
-        mesh_binv_sharers <= sharers[picked_id];
-        mesh_binv_owner   <= owner[picked_id];
-        mesh_binv_id      <= picked_id;
+        mesh_binv_sharers <= sharers[send_id];
+        mesh_binv_owner   <= owner[send_id];
+        mesh_binv_id      <= send_id;
       end
     end
   end
+
+  // The valid falls as soon as the reset is asserted, ahead of the edge
+  assign mesh_binv_valid = binv_valid && rst_n;
 
   // Credits and order
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(BINV_CREDITS))

@@ -15,25 +15,36 @@ module credit_return #(
 
   logic            granted;
   logic [BITS-1:0] pending;
+  logic [BITS-1:0] owed;
   logic            pulse;
+  logic            credit_q;
 
-  assign pulse = pending != '0;
+  // A take pulses its credit at the next edge unless older credits are owed
+  always_comb begin
+    if (ready && !granted) begin
+      owed = BITS'(INITIAL) + BITS'(take);
+    end else begin
+      owed = pending + BITS'(take);
+    end
+    pulse = owed != '0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted <= 1'b0;
-      pending <= '0;
-      credit  <= 1'b0;
+      granted  <= 1'b0;
+      pending  <= '0;
+      credit_q <= 1'b0;
     end else begin
-      credit <= pulse;
-      if (ready && !granted) begin
+      credit_q <= pulse;
+      pending  <= owed - BITS'(pulse);
+      if (ready) begin
         granted <= 1'b1;
-        pending <= BITS'(INITIAL) + BITS'(take) - BITS'(pulse);
-      end else begin
-        pending <= pending + BITS'(take) - BITS'(pulse);
       end
     end
   end
+
+  // The pulse falls as soon as the reset is asserted, ahead of the edge
+  assign credit = credit_q && rst_n;
 
   // Credits owed never exceed the receiver's queue
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= BITS'(INITIAL))

@@ -52,6 +52,10 @@ module hint_intake
   logic                 next_b_valid;
   logic [5:0]           next_a;
   logic [5:0]           next_b;
+  logic [6:0]           keep_a;
+  logic [6:0]           keep_b;
+  logic [6:0]           take_a;
+  logic [6:0]           take_b;
 
   // Slot choice away from the pair read at the next edge
   assign use_pair_b = read_en ? !read_pair : !candidate_a_valid;
@@ -59,8 +63,9 @@ module hint_intake
   assign hint_go    = hint_valid && bank_open[hint_bank] && slot_ok;
   assign hint_slot  = {use_pair_b, use_pair_b ? candidate_b : candidate_a};
 
-  // Handshake
-  assign br_hint_ready = slice_ready && (!hint_valid || hint_go);
+  // Handshake. Ready falls as soon as the reset is asserted, since the
+  // intake register is cleared at the next edge.
+  assign br_hint_ready = rst_n && slice_ready && (!hint_valid || hint_go);
   assign transfer      = br_hint_valid && br_hint_ready;
 
   // Intake register
@@ -109,31 +114,44 @@ module hint_intake
     end
   end
 
-  // Next candidates, from the open slots less the one taken now.
+  // Lowest open slot of a pair: the lowest group of eight with an open
+  // slot, and the lowest open slot of each group, found side by side
+  function automatic logic [6:0] first_open(logic [63:0] open);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] offset;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |open[g*8 +: 8];
+      offset[g]    = '0;
+      for (int m = 7; m >= 0; m--) begin
+        if (open[g*8 + m]) begin
+          offset[g] = 3'(m);
+        end
+      end
+    end
+    group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {|group_any, group, offset[group]};
+  endfunction
+
+  // Next candidates, from the open slots less the one taken now. Both
+  // outcomes are searched ahead of the take, which comes late in the cycle.
   // A slot freed in this cycle becomes a candidate one cycle later.
   always_comb begin
     remaining_a = slot_open[63:0];
     remaining_b = slot_open[127:64];
-    if (hint_go && !use_pair_b) begin
-      remaining_a[candidate_a] = 1'b0;
-    end
-    if (hint_go && use_pair_b) begin
-      remaining_b[candidate_b] = 1'b0;
-    end
-    next_a_valid = 1'b0;
-    next_b_valid = 1'b0;
-    next_a       = '0;
-    next_b       = '0;
-    for (int s = 63; s >= 0; s--) begin
-      if (remaining_a[s]) begin
-        next_a_valid = 1'b1;
-        next_a       = 6'(s);
-      end
-      if (remaining_b[s]) begin
-        next_b_valid = 1'b1;
-        next_b       = 6'(s);
-      end
-    end
+    remaining_a[candidate_a] = 1'b0;
+    remaining_b[candidate_b] = 1'b0;
+    keep_a = first_open(slot_open[63:0]);
+    keep_b = first_open(slot_open[127:64]);
+    take_a = first_open(remaining_a);
+    take_b = first_open(remaining_b);
+    {next_a_valid, next_a} = (hint_go && !use_pair_b) ? take_a : keep_a;
+    {next_b_valid, next_b} = (hint_go && use_pair_b) ? take_b : keep_b;
   end
 
   always_ff @(posedge clk) begin

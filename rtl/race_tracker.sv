@@ -142,9 +142,11 @@ module race_tracker
   assign store_space = !wait_valid[WAIT_SLOTS-1];
   assign store_add   = check_match && store_space;
 
-  // Entries that a waiting hint still names after this edge
+  // Entries that a hint in the tracker still names after this edge: one in
+  // a waiting place, or one at the check, stored or held there while the
+  // places are full
   always_comb begin
-    named = store_add ? matched : '0;
+    named = check_valid ? matched : '0;
     for (int i = 0; i < WAIT_SLOTS; i++) begin
       if (wait_valid[i] && !(leave && leave_index == 3'(i))) begin
         named = named | wait_mask[i];

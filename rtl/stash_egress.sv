@@ -41,6 +41,8 @@ module stash_egress
   output logic [EGRESS_DEPTH-1:0]                       path_queued,
   output logic [EGRESS_DEPTH*(3+SET_BITS+TAG_BITS)-1:0] path_line,
   output logic                                          path_sent,
+  output logic                                          path_hold,
+  output logic [3+SET_BITS+TAG_BITS-1:0]                path_sent_line,
   output logic                                          path_pop,
   output logic                                          path_offer_append,
   output logic                                          path_offer_direct,
@@ -76,6 +78,9 @@ module stash_egress
   logic                               accept;
   logic                               issue;
   logic [QUEUE_BITS-1:0]              issue_entry;
+  logic                               send;
+  logic                               stage_free;
+  logic                               stash_valid;
 
   logic                               sent_valid;
   logic [LINE_ID_BITS-1:0]            sent_line;
@@ -93,12 +98,18 @@ module stash_egress
   assign new_entry = release_valid ? {release_line, release_txn, release_slot, 1'b1, 6'd0}
                                    : {check_line, check_txn, check_slot, check_llc || !target_en, check_target};
 
-  // Issue from the queue head, else straight from the new entry
-  assign credit_ok    = credit != '0;
+  // The read stage holds the next stash with its line until a credit is
+  // free, so that a returned credit sends it at the next edge. The credit
+  // registered at the port counts at once.
+  assign credit_ok  = (credit != '0) || credit_back;
+  assign send       = sent_valid && credit_ok;
+  assign stage_free = !sent_valid || send;
+
+  // Issue to the read stage from the queue head, else straight from the new entry
   assign queue_any    = queue_valid[0];
   assign queue_head   = queue_data[QUEUE_BITS-1:0];
-  assign head_issue   = queue_any && credit_ok;
-  assign path_direct  = !queue_any && credit_ok && new_valid;
+  assign head_issue   = queue_any && stage_free;
+  assign path_direct  = !queue_any && stage_free && new_valid;
   assign path_append  = new_valid && !path_direct && (!queue_valid[EGRESS_DEPTH-1] || head_issue);
   assign path_pop     = head_issue;
   assign accept       = path_direct || path_append;
@@ -109,7 +120,7 @@ module stash_egress
   // back-invalidations. A hint that then waits leaves a mask bit on a
   // position that stays empty or takes a younger stash, which only delays.
   assign offer_valid       = release_valid || check_valid;
-  assign path_offer_direct = !queue_any && credit_ok && offer_valid;
+  assign path_offer_direct = !queue_any && stage_free && offer_valid;
   assign path_offer_append = offer_valid && !path_offer_direct && (!queue_valid[EGRESS_DEPTH-1] || head_issue);
   assign path_offer_release = release_valid;
 
@@ -129,8 +140,10 @@ module stash_egress
     .data      (queue_data)
   );
 
-  assign path_queued = queue_valid;
-  assign path_sent   = sent_valid;
+  assign path_queued    = queue_valid;
+  assign path_sent      = sent_valid;
+  assign path_hold      = sent_valid && !send;
+  assign path_sent_line = sent_line;
 
   always_comb begin
     for (int k = 0; k < EGRESS_DEPTH; k++) begin
@@ -139,8 +152,10 @@ module stash_egress
   end
 
   // Line buffer read, from registered state only. A hint that fails its
-  // check is read anyway, so that the read never waits for the match.
-  assign read_en   = credit_ok && (queue_any || release_valid || check_valid);
+  // check is read anyway, so that the read never waits for the match. The
+  // macros keep the word of their last read while the stage waits, since
+  // no other read comes until it moves.
+  assign read_en   = stage_free && (queue_any || release_valid || check_valid);
   assign read_slot = queue_any     ? queue_head[7 +: SLOT_BITS]
                    : release_valid ? release_slot
                    :                 check_slot;
@@ -155,7 +170,7 @@ module stash_egress
       credit      <= CREDIT_BITS'(STASH_CREDITS);
     end else begin
       credit_back <= mesh_stash_credit;
-      credit      <= credit + CREDIT_BITS'(credit_back) - CREDIT_BITS'(issue);
+      credit      <= credit + CREDIT_BITS'(credit_back) - CREDIT_BITS'(send);
     end
   end
 
@@ -163,7 +178,7 @@ module stash_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
-    end else begin
+    end else if (stage_free) begin
       sent_valid <= issue;
     end
   end
@@ -180,14 +195,14 @@ module stash_egress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_stash_valid  <= 1'b0;
+      stash_valid       <= 1'b0;
       mesh_stash_target <= '0;
       mesh_stash_llc    <= 1'b0;
       mesh_stash_addr   <= '0;
       mesh_stash_txn    <= '0;
     end else begin
-      mesh_stash_valid <= sent_valid;
-      if (sent_valid) begin
+      stash_valid <= send;
+      if (send) begin
         mesh_stash_target <= sent_llc ? 6'd0 : sent_target;
         mesh_stash_llc    <= sent_llc;
         mesh_stash_addr   <= addr_of(strap_slice_id, out_bank, out_set, out_tag);
@@ -199,7 +214,7 @@ module stash_egress
   // The line register loads only for a stash, and once in reset to clear it
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (sent_valid || !rst_n),
+    .enable      (send || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -212,11 +227,14 @@ module stash_egress
     end
   end
 
+  // The valid falls as soon as the reset is asserted, ahead of the edge
+  assign mesh_stash_valid = stash_valid && rst_n;
+
   // Stash credits stay within the mesh stop queue
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(STASH_CREDITS))
     else $error("stash_egress: stash credits overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> credit_ok)
-    else $error("stash_egress: stash sent without a credit");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue |-> stage_free)
+    else $error("stash_egress: read stage overwritten");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (release_take && check_valid) |-> !check_take || check_match)
     else $error("stash_egress: two entries into the stash path in one cycle");
 

@@ -623,6 +623,8 @@ module stash_slice
   logic [EGRESS_DEPTH-1:0]                  path_queued;
   logic [EGRESS_DEPTH*LINE_ID_BITS-1:0]     path_line;
   logic                                     path_sent;
+  logic                                     path_hold;
+  logic [3+SET_BITS+TAG_BITS-1:0]           path_sent_line;
   logic                                     path_pop;
   logic                                     path_offer_append;
   logic                                     path_offer_direct;
@@ -700,6 +702,8 @@ module stash_slice
     .path_queued        (path_queued),
     .path_line          (path_line),
     .path_sent          (path_sent),
+    .path_hold          (path_hold),
+    .path_sent_line     (path_sent_line),
     .path_pop           (path_pop),
     .path_offer_append  (path_offer_append),
     .path_offer_direct  (path_offer_direct),
@@ -730,6 +734,8 @@ module stash_slice
     .path_queued        (path_queued),
     .path_line          (path_line),
     .path_sent          (path_sent),
+    .path_hold          (path_hold),
+    .path_sent_line     (path_sent_line),
     .path_pop           (path_pop),
     .path_offer_append  (path_offer_append),
     .path_offer_direct  (path_offer_direct),

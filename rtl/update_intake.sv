@@ -26,44 +26,58 @@ module update_intake
 );
 
   localparam int UPDATE_BITS = 1 + 6 + 3 + SET_BITS + TAG_BITS;
+  localparam int QUEUE_DEPTH = UPD_CREDITS - 1;
 
+  logic                               input_load;
   logic                               input_valid;
   logic [UPDATE_BITS-1:0]             input_update;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [UPD_CREDITS-1:0]             queue_valid;
-  logic [UPD_CREDITS*UPDATE_BITS-1:0] queue_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                               input_taken;
+  logic                               queue_push;
+  logic                               queue_pop;
+  logic [QUEUE_DEPTH-1:0]             queue_valid;
+  logic [QUEUE_DEPTH*UPDATE_BITS-1:0] queue_data;
+  logic [UPDATE_BITS-1:0]             head;
 
-  // Input register, with the bank hash ahead of it
+  // Input register, with the bank hash ahead of it. It is the queue's
+  // newest entry, so an update can leave in the cycle after it arrives.
+  assign input_load  = mesh_upd_valid && slice_ready;
+  assign input_taken = update_take && !queue_valid[0];
+  assign queue_pop   = update_take && queue_valid[0];
+  assign queue_push  = input_valid && !input_taken && (!queue_valid[QUEUE_DEPTH-1] || queue_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= mesh_upd_valid && slice_ready;
+      input_valid <= input_load || (input_valid && !input_taken && !queue_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    input_update <= {mesh_upd_op, mesh_upd_core, bank_of(mesh_upd_addr),
-                     set_of(mesh_upd_addr), tag_of(mesh_upd_addr)};
+    if (input_load) begin
+      input_update <= {mesh_upd_op, mesh_upd_core, bank_of(mesh_upd_addr),
+                       set_of(mesh_upd_addr), tag_of(mesh_upd_addr)};
+    end
   end
 
-  // Queue of one entry per credit
+  // Older updates, one entry per credit beside the input register
   shift_fifo #(
     .WIDTH (UPDATE_BITS),
-    .DEPTH (UPD_CREDITS)
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (input_valid),
+    .push      (queue_push),
     .push_data (input_update),
-    .pop       (update_take),
+    .pop       (queue_pop),
     .valid     (queue_valid),
     .data      (queue_data)
   );
 
-  assign update_valid = queue_valid[0];
-  assign {update_op, update_core, update_bank, update_set, update_tag} = queue_data[UPDATE_BITS-1:0];
+  // Head: the oldest queued update, else the input register
+  assign head         = queue_valid[0] ? queue_data[UPDATE_BITS-1:0] : input_update;
+  assign update_valid = queue_valid[0] || input_valid;
+  assign {update_op, update_core, update_bank, update_set, update_tag} = head;
 
   credit_return #(
     .INITIAL (UPD_CREDITS)
@@ -74,5 +88,10 @@ module update_intake
     .take   (update_take),
     .credit (mesh_upd_credit)
   );
+
+  // The credits keep the input register free for every arrival
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   input_load |-> (!input_valid || input_taken || queue_push))
+    else $error("update_intake: update arrived with the intake full");
 
 endmodule
