@@ -274,17 +274,21 @@ The line buffer takes one write and one read in a cycle by putting them in
 different pairs. The read for the next cycle is known one cycle ahead, so the
 slot allocator picks a free slot in the other pair, and one in pair A when no
 read is due. When only the pair being read has free slots, the hint waits in
-the intake register. The stash egress reads a line in every cycle in which it
-holds a stash credit and has a hint at its queue head, released by the
-tracker or at the tracker check, even one that then waits in the tracker.
-A hint held at the check
-because the tracker's 8 waiting places are full therefore has its pair read
-in every cycle, and while the other pair is full the intake waits until an
-acknowledge frees a place.
+the intake register. The stash egress reads a line into its read stage in
+every cycle in which that stage is empty or sends its stash at the next edge,
+and it has a hint at its queue head, released by the tracker or at the
+tracker check, even one that then waits in the tracker. A hint held at the
+check because the tracker's 8 waiting places are full therefore has its pair
+read in every such cycle, and while the other pair is full the intake waits
+until an acknowledge frees a place. The read stage holds one stash until a
+stash credit is free. The macros keep the word of their last read until the
+next read, whatever is written in the meantime (the behaviour of the project's
+models of the macros), and no read comes while the stage waits, so the line
+stays at the macro's output.
 
 A hint holds its slot from the cycle in which it leaves the intake register to
-the edge at which its stash is issued. At most 78 slots are held at once, as
-the next table shows, so all 128 are never in use.
+the edge at which it enters the read stage. At most 78 slots are held at once,
+as the next table shows, so all 128 are never in use.
 
 +-----------------------------------------------------+--------+
 | Place                                               | Hints  |
@@ -304,11 +308,12 @@ the next table shows, so all 128 are never in use.
 A hint leaves the intake register only for a bank with fewer than 8 hints
 between the intake and the grant, because the top keeps 8 result entries a
 bank. After the grant a hint sits in the result register or its spare, waits
-in the tracker, queues in the stash egress or is issued, and the issue frees
-its slot. ``br_hint_ready`` therefore falls only when the intake register is
-still full, because its bank has no room or its pair has no free slot. With
-the stash credits withheld and the waiting places full, the intake stops at
-78 slots, when no bank has room, and pair A alone can be full.
+in the tracker, queues in the stash egress or enters the read stage, which
+frees its slot. ``br_hint_ready`` therefore falls only when the intake
+register is still full, because its bank has no room or its pair has no free
+slot. With the stash credits withheld and the waiting places full, the intake
+stops at 78 slots, when no bank has room, and pair A alone can be full. One
+more hint then waits in the read stage, whose slot is already free.
 
 4. Sizing parameter
 ===================
@@ -437,8 +442,8 @@ gives the behaviour, which the next table summarizes.
 | Both resets        | As a mesh reset, with the settings fetch held until the fabric   |
 |                    | reset has ended.                                                 |
 +--------------------+------------------------------------------------------------------+
-| Leaving scan mode  | Needs a mesh reset, because scan shift leaves the SRAM contents  |
-|                    | undefined.                                                       |
+| Leaving scan mode  | Needs both resets, because scan shift leaves the SRAM contents   |
+|                    | and the settings registers undefined.                            |
 +--------------------+------------------------------------------------------------------+
 
 Both resets must stay asserted for at least 8 cycles of ``clk_fabric``
@@ -943,9 +948,10 @@ The following rules hold between units.
    travel the same number of stages, so a hint looked up after the fill whose
    victim is its line sees that fill's entry.
 3. A tracker entry stays live, and keeps matching, until its acknowledge has
-   arrived and every hint waiting on it has left the line buffer. Waiting hints
-   go to the LLC in the order in which they were checked, ahead of any later
-   hint to the same line.
+   arrived and no hint that matched it is still in the tracker, at the check
+   or in a waiting place. Waiting hints go to the LLC in the order in which
+   they were checked, and a hint that leaves the tracker stays ahead of every
+   later hint of its line.
 4. The 32 tracker entries form one pool. A fill reserves an entry when it is
    sent to its bank and waits at the head of the update intake while none is
    free, with later updates behind it. A fill that needs no back-invalidation
