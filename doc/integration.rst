@@ -199,8 +199,9 @@ asserted. The datasheet sets no order between the two resets.
 
 ``strap_slice_id`` must hold the slice's number whenever ``rst_mesh_n`` is
 high. It may change only while the mesh reset is asserted. Scan shift
-leaves the filter SRAMs undefined, so the slice must get a mesh reset after
-scan mode is left and before any functional traffic.
+leaves the SRAM contents and the settings registers undefined, so the slice
+must get both resets after scan mode is left and before any functional
+traffic.
 
 6.2 Credit start-up
 -------------------
@@ -220,9 +221,15 @@ that reset must be as the next table gives.
 +--------------------------+--------------------------------------------+--------------------------------------------+
 | Acknowledges in          | Holds 0 credits, receives 4 pulses on      | Room for 32 pending acknowledges, one for  |
 |                          | ``mesh_ack_credit`` once the slice is      | each tracker entry, forwarded as credits   |
-|                          | ready                                      | allow                                      |
+|                          | ready                                      | allow, and for the sustained rate at most  |
+|                          |                                            | 6 cycles from a credit pulse at the        |
+|                          |                                            | slice's port to the acknowledge that it    |
+|                          |                                            | allows                                     |
 +--------------------------+--------------------------------------------+--------------------------------------------+
-| Back-invalidations out   | Slice holds 4                              | A queue of 4                               |
+| Back-invalidations out   | Slice holds 4                              | A queue of 4, and for the sustained rate   |
+|                          |                                            | at most 6 cycles from a back-invalidation  |
+|                          |                                            | at the slice's port to the credit that it  |
+|                          |                                            | returns                                    |
 +--------------------------+--------------------------------------------+--------------------------------------------+
 | Stash requests out       | Slice holds 8                              | A queue of 8, and for the full rate at     |
 |                          |                                            | most 6 cycles from a stash at the slice's  |

@@ -57,15 +57,18 @@ The mesh stop must be reset with ``rst_mesh_n``.
 2.1 Mesh reset
 --------------
 
-While the mesh domain is in reset, ``br_hint_ready`` is low, every ``mesh_*``
-output is low and every ``mesh_*`` input is ignored. After the synchronized
+From the assertion of ``rst_mesh_n``, ``br_hint_ready`` and the valid and
+credit outputs of the mesh channels are low, and their other outputs are low
+from the next rising edge of ``clk_mesh`` on. Every ``mesh_*`` input is
+ignored while the mesh domain is in reset. After the synchronized
 release, each bank writes all 256 sets with invalid entries and correct check
 bits (256 cycles, all banks at once). The mesh side then fetches the settings
 from the fabric side (section 8.3). When both have finished, the slice is
 *ready*: ``br_hint_ready`` may rise, and the slice returns the initial credits
 of its inbound channels (section 4.1). Counters, the error status bit and every
 tracker entry are cleared by the mesh reset. Scan shift leaves the SRAM
-contents undefined, so leaving scan mode also needs a mesh reset.
+contents and the settings registers undefined, so leaving scan mode needs both
+resets.
 
 2.2 Fabric reset
 ----------------
@@ -77,13 +80,17 @@ settings registers hold their reset values, and the fabric side transfers them
 to the mesh side once (section 8.3), so that the two sides agree again. A
 transfer that was open when the fabric reset began either completes or is
 abandoned, so the mesh copy holds either that word or the last one before it,
-never a mixture.
+never a mixture. The slave ignores transfers for up to 3 cycles of
+``clk_fabric`` after ``rst_fabric_n`` rises, and serves every later one.
 
 2.3 Both resets
 ---------------
 
 When both resets overlap, the slice starts as after a mesh reset, and the
-settings fetch waits until the fabric reset has ended.
+settings fetch waits until the fabric reset has ended. A fabric reset that
+begins after the mesh reset has ended, before the slice is ready, leaves the
+slice to become ready on the fetched word if its transfer completes, or else
+on the reset values that the fabric side sends after its release.
 
 3. Hint intake (west edge)
 ==========================
@@ -91,10 +98,12 @@ settings fetch waits until the fabric reset has ended.
 A hint is a 64-bit header and a 512-bit line, taken by a valid/ready handshake
 on ``clk_mesh``. A transfer takes place on a rising edge where both
 ``br_hint_valid`` and ``br_hint_ready`` are high. The source holds
-``br_hint_valid`` and the data until the transfer. ``br_hint_ready`` may fall
-only when the intake register has not moved on, because the held hint's bank
-has no room or the line buffer pair that is not being read has no free slot.
-It is low while the slice is not ready.
+``br_hint_valid`` and the data until the transfer. ``br_hint_ready`` is high
+exactly in the cycles in which the slice is ready and out of reset and the
+intake register is empty or moves its hint on at the next edge. It therefore
+falls only when the intake register has not moved on, because the held hint's
+bank has no room or the line buffer pair that is not being read has no free
+slot, and while the slice is not ready.
 
 +------------------------------+-----+-------+-----------------------------------+
 | Port                         | Dir | Width | Meaning                           |
@@ -414,7 +423,9 @@ entry for each fill when it sends the fill to its bank, and a fill waits in
 the update intake while no entry is free. A fill that needs no
 back-invalidation frees its entry again. A fill that needs one writes the
 entry with the line address. From then on, the entry is *live* until its
-acknowledge has arrived and every hint waiting on it has left the line buffer.
+acknowledge has arrived and no hint that matched it is still in the tracker,
+at the check or in a waiting place. A hint that leaves the tracker stays ahead
+of every later hint of its line.
 The back-invalidation carries the entry number as its ID.
 
 A hint is checked against every live entry after its lookup. A hint whose
@@ -433,7 +444,10 @@ The slave follows AHB-Lite with a 32-bit data bus on ``clk_fabric``. Reads and
 writes complete with no wait state, except a write to ``WAYDIS``, which takes
 one wait state while its data is checked. An ERROR response takes two cycles,
 as the protocol defines. Only word transfers (``ahb_hsize`` = 2) to word-aligned
-addresses are accepted, and any other transfer gets ERROR.
+addresses are accepted, and any other transfer gets ERROR. A ``WAYDIS`` write
+of all ones takes its wait state and then the two ERROR cycles. A transfer
+refused in its address phase (size, alignment, address, a read-only register
+or a mesh reset) gets ERROR with no wait state.
 
 +-----------------------+-----+-------+---------------------------------------+
 | Port                  | Dir | Width | Meaning                               |
@@ -524,7 +538,8 @@ continuously. A read returns a snapshot that is at most 32 cycles of
 ``INJECT`` holds the fields of the next table. While ``enable`` is 1, every
 write-back of the chosen set in the chosen bank flips bits ``bit_a`` and
 ``bit_b`` of the chosen way's codeword (bits 54:0 of the entry). Equal bit
-numbers flip one bit. Numbers above 54 flip nothing. Because every write-back
+numbers flip one bit. Numbers above 54 flip nothing, and a way number of
+``WAYS`` or more flips nothing. Because every write-back
 flips the bits again, software sets ``enable`` for exactly one write-back of the
 set and then clears it. The sweep after a mesh reset is never injected.
 
@@ -777,8 +792,9 @@ or resource.
 +--------------------------------------+-------------------------------------------------+
 | Hint against a live tracker entry    | Waits for the acknowledge, then to the LLC      |
 +--------------------------------------+-------------------------------------------------+
-| Hint against an entry whose          | Still live until its waiting hints have left:   |
-| acknowledge has arrived              | the hint waits behind them and goes to the LLC  |
+| Hint against an entry whose          | Still live while hints that matched it are in   |
+| acknowledge has arrived              | the tracker: the hint waits behind them and     |
+|                                      | goes to the LLC                                 |
 +--------------------------------------+-------------------------------------------------+
 | Hint looked up after the fill whose  | Matches the entry, which is live from the cycle |
 | victim is its line                   | after it was written                            |
@@ -787,6 +803,8 @@ or resource.
 | stash of the same line               | line that passed its tracker check earlier. A   |
 |                                      | hint still waiting on the tracker is not yet a  |
 |                                      | stash request, and goes to the LLC              |
++--------------------------------------+-------------------------------------------------+
+| Two back-invalidations of one line   | Leave in either order                           |
 +--------------------------------------+-------------------------------------------------+
 | Two fills that need an entry when    | Each waits in the update intake, in order,      |
 | none is free                         | until an entry is free                          |
