@@ -64,7 +64,8 @@ ignored while the mesh domain is in reset. After the synchronized
 release, each bank writes all 256 sets with invalid entries and correct check
 bits (256 cycles, all banks at once). The mesh side then fetches the settings
 from the fabric side (section 8.3). When both have finished, the slice is
-*ready*: ``br_hint_ready`` may rise, and the slice returns the initial credits
+*ready*, at most 264 cycles of ``clk_mesh`` after the later of the two
+releases: ``br_hint_ready`` may rise, and the slice returns the initial credits
 of its inbound channels (section 4.1). Counters, the error status bit and every
 tracker entry are cleared by the mesh reset. Scan shift leaves the SRAM
 contents and the settings registers undefined, so leaving scan mode needs both
@@ -140,7 +141,10 @@ cycle. A transfer is a cycle in which the channel's ``valid`` is high. Flow
 control is by credits: a sender may send only while it holds a credit, and
 spends one per transfer. A receiver returns one credit, as a one-cycle pulse of
 the channel's ``credit`` signal, for each transfer that it has taken out of its
-queue. Credit pulses may come in consecutive cycles.
+queue. Credit pulses may come in consecutive cycles. The slice's pulse for a
+transfer is high in the cycle that starts at the edge at which the transfer
+leaves its queue, unless older pulses are still owed, which come first, one a
+cycle.
 
 4.1 Credits after reset
 -----------------------
@@ -222,8 +226,9 @@ The mesh stop invalidates the line in every core of every group named in
 | ``mesh_ack_credit``       | out | 1     | One acknowledge credit returned      |
 +---------------------------+-----+-------+--------------------------------------+
 
-The slice takes one acknowledge out of its queue every cycle, so the mesh stop
-never waits long for an acknowledge credit. An acknowledge whose ID is not a
+The slice takes one acknowledge out of its queue every cycle, so the credit
+pulse of an acknowledge is high in the cycle that starts at the first rising
+edge after its transfer edge. An acknowledge whose ID is not a
 live entry that is waiting for its acknowledge is counted in ``ACK_STRAY`` and
 dropped.
 
@@ -526,7 +531,13 @@ reset, the fabric side sends all three to the mesh side as one held word by a
 four-phase request and acknowledge handshake. The mesh side applies the word in
 one cycle. A write made while a transfer is open is sent by the next transfer.
 A setting therefore takes effect on the mesh side some cycles after its write.
-Software that needs a known point waits 32 cycles of ``clk_fabric``.
+Software that needs a known point waits 32 cycles of ``clk_fabric``. An
+operation uses the ``WAYDIS`` and ``INJECT`` settings that the mesh side holds
+when its bank serves it, at most 66 cycles of ``clk_mesh`` after it leaves its
+intake (up to 8 operations in its bank's queue, each served at most 8 cycles
+after the one before it, and 2 cycles from service to use). A hint uses
+``CTRL.target_en`` as the mesh side holds it when the hint enters the stash
+path.
 
 The counters and ``STATUS`` cross the other way as held snapshots, refreshed
 continuously. A read returns a snapshot that is at most 32 cycles of
@@ -783,7 +794,11 @@ or resource.
 | cycle                                | the row before the fill                         |
 +--------------------------------------+-------------------------------------------------+
 | Hint and update on one line, in      | Served in the order that they reached the bank  |
-| different cycles                     | queue                                           |
+| different cycles                     | queue. With both intakes otherwise empty, an    |
+|                                      | update taken one or more cycles before a hint   |
+|                                      | is queued ahead of it, and one taken after it   |
+|                                      | is queued after it. While either intake waits,  |
+|                                      | the order is free.                              |
 +--------------------------------------+-------------------------------------------------+
 | Two hints on one line                | Stashes issued in the order the hints were      |
 |                                      | taken. Both reach one bank, which serves them   |

@@ -225,12 +225,15 @@ partitions, and setup failed by 190 ps (run stash_slice_clock_1). The
 testbench measures 9 cycles (``stash_latency_cycles`` in the ``latency`` run).
 
 An update is registered at the east edge with its bank number, which is
-computed ahead of the register. The update intake reserves a tracker entry for
-each fill when it sends the fill to its bank, and the update then follows
-steps 1 to 6. The partition reports the outcome of each fill on its
-``evict_`` ports at edge 5, either a victim to back-invalidate or an entry to
-free. The top writes the tracker entry at edge 6 and sends the
-back-invalidation at edge 7. An evict needs no entry.
+computed ahead of the register, at edge 0. That register is the newest entry
+of the update intake's queue, so an uncontended update follows steps 1 to 6 at
+the same edges as a hint taken in the same cycle. The update intake reserves a
+tracker entry for each fill when it sends the fill to its bank. The partition
+reports the outcome of each fill on its ``evict_`` ports at edge 5, either a
+victim to back-invalidate or an entry to free. The top registers the outcome
+at edge 6 and writes the tracker entry at edge 7, the back-invalidation egress
+grants the entry at edge 8, and the back-invalidation is issued at edge 9. An
+evict needs no entry.
 
 3. Memories
 ===========
