@@ -61,8 +61,14 @@ module binv_egress
   logic [EGRESS_DEPTH-1:0]                   append_at;
   logic [PATH_BITS-1:0]                      occupied;
   logic [TRACKER_ENTRIES-1:0]                eligible;
-  logic [TRACKER_ENTRIES-1:0]                eligible_ahead;
-  logic [TRACKER_ID_BITS-1:0]                round_robin;
+  logic [TRACKER_ENTRIES-1:0]                ahead;
+  logic [TRACKER_ENTRIES-1:0]                candidates;
+  logic [TRACKER_ENTRIES-1:0]                choice;
+  logic [TRACKER_ENTRIES-1:0]                grant_next;
+  logic [TRACKER_ENTRIES-1:0]                grant;
+  logic [LINE_ID_BITS-1:0]                   send_line;
+  logic [15:0]                               send_sharers;
+  logic [5:0]                                send_owner;
   logic                                      send;
   logic [TRACKER_ID_BITS-1:0]                send_id;
   logic [CREDIT_BITS-1:0]                    credit;
@@ -159,35 +165,59 @@ module binv_egress
     end
   end
 
-  // Round-robin pick of a pending entry whose older stashes have left
+  // Round-robin pick of a pending entry whose older stashes have left: the
+  // lowest eligible entry after the last one sent, else the lowest
   assign occupied = {path_sent, path_queued};
 
+  // Bits at or below each position, in five levels
+  function automatic logic [TRACKER_ENTRIES-1:0] at_or_below(logic [TRACKER_ENTRIES-1:0] bits);
+    logic [TRACKER_ENTRIES-1:0] spread;
+    spread = bits;
+    for (int step = 1; step < TRACKER_ENTRIES; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    return spread;
+  endfunction
+
+  // The pick is registered a cycle ahead as a one-hot grant, so that a send
+  // only selects the granted entry's fields. An entry stays eligible until it
+  // is sent, except that a younger stash may take a position in its wait
+  // mask, so the grant is checked again when it is sent.
   always_comb begin
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
       eligible[e] = binv_pending[e] && ((wait_mask[e] & occupied) == '0);
     end
-    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      eligible_ahead[e] = eligible[e] && (TRACKER_ID_BITS'(e) >= round_robin);
-    end
-    send_id = '0;
-    for (int e = TRACKER_ENTRIES - 1; e >= 0; e--) begin
-      if (eligible[e]) begin
-        send_id = TRACKER_ID_BITS'(e);
-      end
-    end
-    for (int e = TRACKER_ENTRIES - 1; e >= 0; e--) begin
-      if (eligible_ahead[e]) begin
-        send_id = TRACKER_ID_BITS'(e);
-      end
-    end
-    send = credit_ok && (eligible != '0);
+    send       = credit_ok && ((grant & eligible) != '0);
+    candidates = eligible & ~(send ? grant : '0);
+    choice     = ((candidates & ahead) != '0) ? (candidates & ahead) : candidates;
+    grant_next = choice & ~(at_or_below(choice) << 1);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_robin <= '0;
-    end else if (send) begin
-      round_robin <= send_id + 1'b1;
+      grant <= '0;
+      ahead <= '1;
+    end else begin
+      grant <= grant_next;
+      if (send) begin
+        ahead <= at_or_below(grant) << 1;
+      end
+    end
+  end
+
+  // Fields of the granted entry
+  always_comb begin
+    send_id      = '0;
+    send_line    = '0;
+    send_sharers = '0;
+    send_owner   = '0;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (grant[e]) begin
+        send_id      = send_id | TRACKER_ID_BITS'(e);
+        send_line    = send_line | entry_line[e*LINE_ID_BITS +: LINE_ID_BITS];
+        send_sharers = send_sharers | sharers[e];
+        send_owner   = send_owner | owner[e];
+      end
     end
   end
 
@@ -206,7 +236,7 @@ module binv_egress
   end
 
   // East edge registers
-  assign {send_bank, send_set, send_tag} = entry_line[send_id*LINE_ID_BITS +: LINE_ID_BITS];
+  assign {send_bank, send_set, send_tag} = send_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,8 +249,8 @@ module binv_egress
       binv_valid <= send;
       if (send) begin
         mesh_binv_addr    <= addr_of(strap_slice_id, send_bank, send_set, send_tag);
-        mesh_binv_sharers <= sharers[send_id];
-        mesh_binv_owner   <= owner[send_id];
+        mesh_binv_sharers <= send_sharers;
+        mesh_binv_owner   <= send_owner;
         mesh_binv_id      <= send_id;
       end
     end
@@ -232,6 +262,8 @@ module binv_egress
   // Credits and order
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= CREDIT_BITS'(BINV_CREDITS))
     else $error("binv_egress: back-invalidation credits overflow");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant))
+    else $error("binv_egress: more than one entry granted");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> binv_pending[send_id] && (wait_mask[send_id] & occupied) == '0)
     else $error("binv_egress: back-invalidation sent ahead of an older stash");
 
