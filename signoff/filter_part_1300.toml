@@ -3,9 +3,7 @@
 # speed grade 1300
 # ===========================================================================
 include = "signoff/filter_part_1300.limits.toml"
-# Release 1.1's function: the patched copy of ECO 1's sources, whose
-# partition RTL is the released one
-design  = "build/stash_slice_eco1/src/designs/filter_part.json"
+design  = "designs/filter_part.json"
 
 # ---------------------------------------------------------------------------
 # Partition bench

@@ -3,8 +3,7 @@
 # grade 1300
 # ===========================================================================
 include = "signoff/stash_slice_1300.limits.toml"
-# Release 1.1's function: the patched copy of ECO 1's sources
-design  = "build/stash_slice_eco1/src/design.json"
+design  = "design.json"
 # The functional-mode audit at SS times each of the 1,390 ports in two
 # passes, and had not finished after 180 minutes at patience 3 (run
 # stash_slice_signoff_3, about 4.5 hours estimated from its progress).
