@@ -1024,7 +1024,8 @@ Each rule and settled point is covered by the tests in the next table.
 The self-checking testbench is written from the datasheet. It drives
 ``stash_slice`` with the partitions in place, through a mesh model that keeps
 the rules of the datasheet, section 4.6, and acknowledges each
-back-invalidation 48 cycles after it leaves. Its scoreboard checks each stash
+back-invalidation 48 cycles after it leaves. The mesh model answers each
+credit loop in the next cycle unless a run sets its distance. Its scoreboard checks each stash
 target and data word, the order of stashes for each line, and that all lines
 held by a core model are tracked. It has the twelve runs of the next table,
 each with a seed of its own. The partition also has a testbench of its own,
@@ -1033,11 +1034,14 @@ which drives its ports alone (section 11.4).
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | Run          | Seed   | Stimulus                                 | Passes when                                  | Result                     |
 +==============+========+==========================================+==============================================+============================+
-| ``workload`` | 1      | Every way of every set filled first,     | ``hint_rate_pct`` and ``update_rate_pct``,   | Passes, both rates 99 to   |
-|              |        | then a hint and an update offered every  | the transfers accepted per 100 cycles over   | 100                        |
+| ``workload`` | 1      | Every way of every set filled first,     | ``hint_rate_pct`` and ``update_rate_pct``,   | Passes, both rates 100     |
+|              |        | then a hint and an update offered every  | the transfers accepted per 100 cycles over   |                            |
 |              |        | cycle for 5,000 cycles, addresses        | the last 4,000 cycles, are at least 99. Its  |                            |
 |              |        | uniform over banks and sets, updates     | activity gives the power figure.             |                            |
-|              |        | half fills and half evicts               |                                              |                            |
+|              |        | half fills and half evicts, with the     |                                              |                            |
+|              |        | mesh stop answering in the 6th cycle on  |                                              |                            |
+|              |        | all four credit loops and acknowledging  |                                              |                            |
+|              |        | 48 cycles after each back-invalidation   |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``spread``   | 2      | From the empty filter after reset,       | Every offered hint and update is accepted    | Passes                     |
 |              |        | addresses round-robin over the banks     |                                              |                            |
@@ -1047,8 +1051,14 @@ which drives its ports alone (section 11.4).
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``race``     | 4      | Three hints waiting on one entry and a   | Stashes for each line reach the LLC in issue | Passes                     |
 |              |        | fourth one cycle after its acknowledge.  | order, and the hint sees the row before the  |                            |
-|              |        | A hint and a fill on one line in one     | fill                                         |                            |
-|              |        | cycle                                    |                                              |                            |
+|              |        | A hint and a fill on one line in one     | fill. ``RACE_WAIT`` rises by 9 in case A and |                            |
+|              |        | cycle. Then nine lines with ``WAYDIS`` = | by 10 in case B, and the hint to L goes to   |                            |
+|              |        | 0x3FE back-invalidated with their        | the LLC                                      |                            |
+|              |        | acknowledges held, hints to all nine so  |                                              |                            |
+|              |        | that the ninth is held at the check with |                                              |                            |
+|              |        | the waiting places full, and a hint to a |                                              |                            |
+|              |        | line L victimized while that hint is     |                                              |                            |
+|              |        | held (cases A and B)                     |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``overflow`` | 5      | Fills that overflow sets until the pool  | Each back-invalidation address equals the    | Passes                     |
 |              |        | is empty, hints to victim lines, an      | evicted line, fills wait while no entry is   |                            |
@@ -1058,22 +1068,26 @@ which drives its ports alone (section 11.4).
 | ``ecc``      | 6      | Single-bit errors in every way of every  | ``ECC_UNCORR`` rises by 2 over two reads,    | Passes                     |
 |              |        | bank over all data bits and double-bit   | the hint goes to the LLC,                    |                            |
 |              |        | errors in every way through ``INJECT``,  | ``STATUS.ecc_error`` is set, and the filled  |                            |
-|              |        | each way read back through a             | line is back-invalidated with nothing        |                            |
-|              |        | back-invalidation, then a fill to a set  | allocated. Three flipped bits that name no   |                            |
-|              |        | whose enabled ways are all               | bit count in ``ECC_UNCORR`` only. A          |                            |
-|              |        | uncorrectable. Then three flipped bits   | miscorrected tag counts once in              |                            |
-|              |        | in every way of every bank whose         | ``ECC_CORR``, its own line then goes to the  |                            |
-|              |        | syndrome names no bit, and two sets of   | LLC and the line of the wrong tag to the     |                            |
-|              |        | three in a tag that the decoder          | recorded owner                               |                            |
-|              |        | miscorrects                              |                                              |                            |
+|              |        | each way read back through a back-       | line is back-invalidated with nothing        |                            |
+|              |        | invalidation, then a fill to a set whose | allocated. Three flipped bits that name no   |                            |
+|              |        | enabled ways are all uncorrectable. Then | bit count in ``ECC_UNCORR`` only. A          |                            |
+|              |        | three flipped bits in every way of every | miscorrected tag counts once in              |                            |
+|              |        | bank whose syndrome names no bit, and    | ``ECC_CORR``, its own line then goes to the  |                            |
+|              |        | two sets of three in a tag that the      | LLC and the line of the wrong tag to the     |                            |
+|              |        | decoder miscorrects                      | recorded owner                               |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
-| ``resets``   | 7, 12  | Each reset alone in mid-traffic and in   | Ports are quiet in reset, an access in the   | Both pass                  |
-|              |        | each cycle of a settings transfer, both  | first cycle after each reset ends behaves as |                            |
-|              |        | together, at the minimum length, the     | specified, the first hint and fill are taken |                            |
-|              |        | power-on reset from a random start state | in the cycle after ready, 8 and 4 credits    |                            |
-|              |        | (seed 7) and from all ones (seed 12),    | are pulsed, and no stale acknowledge frees   |                            |
-|              |        | and a mesh reset with back-invalidations | an entry                                     |                            |
-|              |        | outstanding                              |                                              |                            |
+| ``resets``   | 7, 12  | Each reset alone in mid-traffic and in   | Ports are quiet in reset: from the first     | Both pass                  |
+|              |        | each cycle of a settings transfer, both  | rising edge of ``clk_mesh`` with             |                            |
+|              |        | together, at the minimum length, the     | ``rst_mesh_n`` low, ``br_hint_ready`` and    |                            |
+|              |        | power-on reset from a random start state | the valid and credit outputs of the mesh     |                            |
+|              |        | (seed 7) and from all ones (seed 12),    | channels are low, and a hint taken at such   |                            |
+|              |        | and a mesh reset with back-invalidations | an edge must be stashed. The other mesh      |                            |
+|              |        | outstanding                              | outputs are low from the second edge. An     |                            |
+|              |        |                                          | access in the first cycle after each reset   |                            |
+|              |        |                                          | ends behaves as specified, the first hint    |                            |
+|              |        |                                          | and fill are taken in the cycle after ready, |                            |
+|              |        |                                          | 8 and 4 credits are pulsed, and no stale     |                            |
+|              |        |                                          | acknowledge frees an entry                   |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``regs``     | 8      | All registers, unmapped and read-only    | Reset values read back, and no ERROR         | Passes                     |
 |              |        | addresses, other sizes, ``WAYDIS`` all   | response changes anything                    |                            |
@@ -1081,24 +1095,36 @@ which drives its ports alone (section 11.4).
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``credits``  | 9      | Stash credits withheld for 1,000 cycles  | No transfer is sent without a credit, the    | Passes                     |
 |              |        | and then returned, a hint and an         | back-invalidation leaves after the older     |                            |
-|              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes. The intake stops |                            |
-|              |        | credit pulses back to back, and hints    | exactly at 78 slots and exactly when pair A  |                            |
-|              |        | bunched on a few sets. Then stash        | is full, and resumes when the credits and    |                            |
-|              |        | credits withheld with the tracker's      | the acknowledge return                       |                            |
-|              |        | waiting places full until 78 line slots  |                                              |                            |
-|              |        | are in use, and pair A filled while a    |                                              |                            |
-|              |        | waiting hint has pair B read             |                                              |                            |
+|              |        | overflowing fill in one set meanwhile,   | stash, and traffic resumes. With the read    |                            |
+|              |        | credit pulses back to back, and hints    | stage full the intake stops exactly at 78    |                            |
+|              |        | bunched on a few sets. Then stash        | slots and exactly when pair A is full, and   |                            |
+|              |        | credits withheld with the tracker's      | resumes when the credits and the acknowledge |                            |
+|              |        | waiting places full until 78 line slots  | return. Hints, updates and acknowledges at   |                            |
+|              |        | are in use, and pair A filled while a    | the 2nd cycle run at 0.99 a cycle or more,   |                            |
+|              |        | waiting hint has pair B read. Then each  | acknowledges at the 6th cycle and back-      |                            |
+|              |        | channel alone at full load with the mesh | invalidations at 0.49 or more, and the slice |                            |
+|              |        | stop at a fixed distance: stash credits  | takes at most 2 cycles of each loop          |                            |
+|              |        | in the 6th cycle after their stashes,    |                                              |                            |
+|              |        | updates in the 6th cycle after their     |                                              |                            |
+|              |        | credits, stray acknowledges in the 2nd   |                                              |                            |
+|              |        | and in the 6th cycle after their         |                                              |                            |
+|              |        | credits, and back-invalidations of fills |                                              |                            |
+|              |        | into full sets with their credits in the |                                              |                            |
+|              |        | 6th cycle                                |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
-| ``mixed``    | 10, 11 | 24 sets filled, then hints and updates   | Rebuilt back-invalidation addresses equal    | Both pass                  |
-|              |        | in 70% of the cycles for 2,000 cycles,   | the evicted lines, and at least one          |                            |
-|              |        | with ``strap_slice_id`` at 0 (seed 10)   | back-invalidation is sent                    |                            |
-|              |        | and at 45 (seed 11) and addresses of     |                                              |                            |
-|              |        | that slice                               |                                              |                            |
+| ``mixed``    | 10     | 24 sets filled, then hints and updates   | Rebuilt back-invalidation addresses equal    | Passes                     |
+|              |        | in 70% of the cycles for 2,000 cycles,   | the evicted lines, and at least one back-    |                            |
+|              |        | with ``strap_slice_id`` at 0 and         | invalidation is sent                         |                            |
+|              |        | addresses of that slice                  |                                              |                            |
++--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
+| ``clear``    | 13     | The cases of the datasheet, section 8.5, | As the datasheet states, with the register   | Passes                     |
+|              |        | with ``strap_slice_id`` at 45 (section   | block asserting each clear's outcome         |                            |
+|              |        | 13.4)                                    |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 
-The results are those of the RTL with ``WAYS`` = 10 in the simulator (run
-bench_1, with the checks added since). The twelve runs together take about
-10 to 13 s of simulation. At power-on the testbench drives both resets high
+The results are those of the repaired RTL with ``WAYS`` = 10 in the
+simulator (run bench_3). The twelve runs together take under a minute of
+simulation. At power-on the testbench drives both resets high
 at time zero and low 1 ps later, so that every asynchronously reset register
 sees the edge from any start value. The two ``resets`` runs start every
 register and memory of the design from random values (seed 7) and from all

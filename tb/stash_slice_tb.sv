@@ -133,6 +133,18 @@ module stash_slice_tb;
   localparam int IN_FLIGHT_HINTS = LINE_SLOTS + STASH_CREDITS + 16;
   localparam int SINGLE_BITS    = 12;
   localparam int STREAM_GAP     = 14;
+  localparam int TAKEN_IN_RESET_WAIT = 64;
+
+  // Mesh stop distance allowed on each credit loop, the slice's own part
+  // of a loop, and the rates that the credit counts then carry
+  localparam int MESH_STOP_LIMIT = 6;
+  localparam int ACK_FAST        = 2;
+  localparam int SLICE_PART_MAX  = 2;
+  localparam int FULL_RATE_PM    = 990;
+  localparam int HALF_RATE_PM    = 490;
+  localparam int LOOP_WARM       = 300;
+  localparam int LOOP_WINDOW     = 2000;
+  localparam int HELD_LINES      = 9;
 
   // A read returns the cleared count from 64 fabric cycles after the CLEAR
   // data phase. Events around a clear are placed in mesh cycles from a
@@ -144,10 +156,13 @@ module stash_slice_tb;
 
   // Hints that hold a line slot: up to 8 a bank from the intake to the
   // top's result queue, the result register and its spare, the tracker's
-  // 8 waiting hints and the 4 in the stash egress queue
-  localparam int BANK_HINTS     = 8;
-  localparam int WAITING_HINTS  = 8;
-  localparam int EGRESS_HINTS   = 4;
+  // 8 waiting hints and the 4 in the stash egress queue. The egress's read
+  // stage holds one more hint while no stash credit is free, whose slot is
+  // already free.
+  localparam int BANK_HINTS       = 8;
+  localparam int WAITING_HINTS    = 8;
+  localparam int EGRESS_HINTS     = 4;
+  localparam int READ_STAGE_HINTS = 1;
   localparam int SLOTS_HELD_MAX = BANKS * BANK_HINTS + 2 + WAITING_HINTS + EGRESS_HINTS;
   localparam int PAIR_SLOTS     = LINE_SLOTS / 2;
 
@@ -173,6 +188,7 @@ module stash_slice_tb;
   localparam int TRAFFIC_ROUND  = 2;
   localparam int TRAFFIC_ONE_BANK  = 3;
   localparam int TRAFFIC_BUNCH     = 4;
+  localparam int TRAFFIC_FILL      = 5;
 
   // ===========================================================================
   // Scoreboard records
@@ -306,6 +322,45 @@ module stash_slice_tb;
   int            binv_returns;
   bit            stash_hold;
   bit            binv_hold;
+  int            stash_release;
+  int            binv_release;
+
+  // Mesh stop answer distances in cycles: from a stash or back-invalidation
+  // to the credit that it returns, and from a credit pulse to the update or
+  // acknowledge that it allows. Distance 1 answers in the next cycle.
+  int            stash_distance;
+  int            binv_distance;
+  int            update_distance;
+  int            ack_distance;
+  int            stash_due [$];
+  int            binv_due [$];
+  int            update_usable [$];
+  int            ack_usable [$];
+
+  // Cycles of single transfers, for the slice's part of each credit loop
+  int            update_sent_at;
+  int            update_credit_at;
+  int            ack_driven_at;
+  int            ack_credit_at;
+  int            stash_credit_at;
+  int            binv_credit_at;
+  int            stash_issued_at;
+  int            binv_issued_at;
+  int            acks_sent;
+  int            binv_ways [$];
+
+  // Race check: hints that the model holds in the tracker's waiting
+  // places, the hint held at the check while they are full, and the hints
+  // whose check comes after it
+  int unsigned   store_serials [$];
+  int unsigned   behind_serials [$];
+  int            check_held;
+  bit            race_loose [int unsigned];
+  bit            stash_llc_seen [int unsigned];
+  logic [5:0]    stash_target_seen [int unsigned];
+
+  // Hints taken at an edge with the mesh reset asserted
+  int unsigned   reset_taken [$];
 
   // Expectations
   stash_expect_t pending_stash [$];
@@ -590,6 +645,15 @@ module stash_slice_tb;
     int bank;
     logic [ADDR_BITS-1:0] addr;
     for (int attempt = 0; attempt < 16; attempt++) begin
+      if (update_mode == TRAFFIC_FILL) begin
+        request.addr = new_line(rng.below(BANKS), rng.below(SETS));
+        request.op   = 1'b0;
+        request.core = 6'(rng.below(64));
+        if (update_allowed(request.addr, request.op)) begin
+          return 1'b1;
+        end
+        continue;
+      end
       if (update_mode == TRAFFIC_BUNCH) begin
         request.addr = new_line(bunch_bank, bunch_sets[4 + rng.below(2)]);
         request.op   = 1'b0;
@@ -642,8 +706,12 @@ module stash_slice_tb;
   // ===========================================================================
   // Mesh reset of the bench side
   // ===========================================================================
+  // Ports are judged from the first edge of a mesh reset, except at power-on,
+  // where the first two edges may come before the reset has reached every
+  // register from its random or all-ones start
   task automatic mesh_side_reset();
-    quiet_until         = cycle + 3;
+    check_taken_in_reset();
+    quiet_until         = cycle == 0 ? 3 : cycle;
     update_driving      = 1'b0;
     update_credits      = 0;
     update_pulses       = 0;
@@ -653,6 +721,15 @@ module stash_slice_tb;
     binv_credits_slice  = BINV_CREDITS;
     stash_returns       = 0;
     binv_returns        = 0;
+    stash_release       = 0;
+    binv_release        = 0;
+    stash_due.delete();
+    binv_due.delete();
+    update_usable.delete();
+    ack_usable.delete();
+    store_serials.delete();
+    behind_serials.delete();
+    check_held          = -1;
     ready_seen          = 1'b0;
     race_wait_expected  = 0;
     race_wait_doubtful  = 0;
@@ -727,26 +804,25 @@ module stash_slice_tb;
     expect_item.llc_b    = llc;
     expect_item.target_b = target;
 
-    // A live tracker entry sends the hint to the LLC after its acknowledge
     expect_item.need_acks = 0;
-    if (live_line.exists(addr)) begin
-      expect_item.llc_a     = 1'b1;
-      expect_item.target_a  = '0;
-      expect_item.llc_b     = 1'b1;
-      expect_item.target_b  = '0;
-      expect_item.need_acks = live_line[addr] + (acks_line.exists(addr) ? acks_line[addr] : 0);
-      race_wait_expected++;
-    end else if (acks_line.exists(addr) && line_clear_at.exists(addr) && cycle < line_clear_at[addr]) begin
-      race_wait_doubtful++;
-    end
     if (target_loose) begin
       loose_serial[expect_item.serial] = 1'b1;
     end
     pending_stash.push_back(expect_item);
+
+    // A hint behind one held at the race check meets the check only later
+    if (check_held >= 0 || behind_serials.size() > 0) begin
+      behind_serials.push_back(expect_item.serial);
+    end else begin
+      race_check(pending_stash.size() - 1, 1'b0);
+    end
     if (trace) begin
-      $display("TRACE %0d hint line %h txn %h expect %0d:%0d %0d:%0d waits %0d", cycle, addr,
+      expect_item = pending_stash[pending_stash.size() - 1];
+      $display("TRACE %0d hint line %h txn %h expect %0d:%0d %0d:%0d waits %0d%s", cycle, addr,
                expect_item.txn, expect_item.llc_a, expect_item.target_a, expect_item.llc_b,
-               expect_item.target_b, expect_item.need_acks);
+               expect_item.target_b, expect_item.need_acks,
+               check_held == int'(expect_item.serial) ? ", held at the check" :
+               behind_serials.size() > 0 ? ", behind the held check" : "");
     end
 
     key = key_of(addr);
@@ -767,6 +843,125 @@ module stash_slice_tb;
                      pending_stash.size()));
     end
     hint_driving = 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Race check model
+  // ===========================================================================
+  function automatic int pending_index(int unsigned serial);
+    foreach (pending_stash[i]) begin
+      if (pending_stash[i].serial == serial) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_behind(int unsigned serial);
+    foreach (behind_serials[i]) begin
+      if (behind_serials[i] == serial) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit acks_done(int index);
+    logic [ADDR_BITS-1:0] addr;
+    addr = pending_stash[index].addr;
+    return pending_stash[index].need_acks == 0 ||
+           (acks_line.exists(addr) && acks_line[addr] >= pending_stash[index].need_acks);
+  endfunction
+
+  // A hint whose line has a live entry waits for every acknowledge of the
+  // line and then goes to the LLC. It takes one of the tracker's waiting
+  // places, or stays at the check while all of them are in use.
+  function automatic void race_check(int index, bit deferred);
+    logic [ADDR_BITS-1:0] addr;
+    int unsigned          serial;
+    addr   = pending_stash[index].addr;
+    serial = pending_stash[index].serial;
+
+    // A check that comes late may meet an entry that a fill to the set is
+    // still making, so either outcome is right there
+    if (deferred) begin
+      if (!hint_allowed(addr)) begin
+        loose_serial[serial] = 1'b1;
+        race_loose[serial]   = 1'b1;
+        race_wait_doubtful++;
+        hint_clear_at[key_of(addr)] = cycle + ORDER_GUARD;
+        return;
+      end
+      hint_clear_at[key_of(addr)] = cycle + ORDER_GUARD;
+    end
+
+    if (live_line.exists(addr)) begin
+      pending_stash[index].llc_a     = 1'b1;
+      pending_stash[index].target_a  = '0;
+      pending_stash[index].llc_b     = 1'b1;
+      pending_stash[index].target_b  = '0;
+      pending_stash[index].need_acks = live_line[addr] + (acks_line.exists(addr) ? acks_line[addr] : 0);
+      race_wait_expected++;
+      if (store_serials.size() < WAITING_HINTS) begin
+        store_serials.push_back(serial);
+      end else begin
+        check_held = int'(serial);
+      end
+    end else if (acks_line.exists(addr) && line_clear_at.exists(addr) && cycle < line_clear_at[addr]) begin
+      race_wait_doubtful++;
+    end
+  endfunction
+
+  // Waiting hints leave once every acknowledge that they wait for is sent.
+  // A freed place takes the held hint, and the hints behind it then meet
+  // the check in order.
+  function automatic void race_store_update();
+    int index;
+    bit moving;
+    for (int i = store_serials.size() - 1; i >= 0; i--) begin
+      index = pending_index(store_serials[i]);
+      if (index < 0 || acks_done(index)) begin
+        store_serials.delete(i);
+      end
+    end
+    moving = 1'b1;
+    while (moving) begin
+      if (check_held >= 0 && store_serials.size() < WAITING_HINTS) begin
+        index      = pending_index(int'(check_held));
+        check_held = -1;
+        if (index >= 0 && !acks_done(index)) begin
+          store_serials.push_back(pending_stash[index].serial);
+        end
+      end else if (check_held < 0 && behind_serials.size() > 0) begin
+        index = pending_index(behind_serials.pop_front());
+        if (index >= 0) begin
+          race_check(index, 1'b1);
+        end
+      end else begin
+        moving = 1'b0;
+      end
+    end
+  endfunction
+
+  // The design has issued a hint that the model still holds
+  function automatic void race_issued(int unsigned serial);
+    foreach (store_serials[i]) begin
+      if (store_serials[i] == serial) begin
+        store_serials.delete(i);
+        break;
+      end
+    end
+    foreach (behind_serials[i]) begin
+      if (behind_serials[i] == serial) begin
+        behind_serials.delete(i);
+        loose_serial[serial] = 1'b1;
+        break;
+      end
+    end
+    if (check_held == int'(serial)) begin
+      check_held = -1;
+    end
+    race_store_update();
   endfunction
 
   // ===========================================================================
@@ -849,6 +1044,7 @@ module stash_slice_tb;
       stash_credits_slice--;
     end
     stash_returns++;
+    stash_due.push_back(cycle + stash_distance - 1);
 
     if ($isunknown({mesh_stash_target, mesh_stash_llc, mesh_stash_addr, mesh_stash_txn})) begin
       fail("stash request fields unknown");
@@ -868,7 +1064,11 @@ module stash_slice_tb;
     end
     item = pending_stash[index];
     pending_stash.delete(index);
-    stash_seen_at[item.serial] = cycle;
+    stash_seen_at[item.serial]     = cycle;
+    stash_llc_seen[item.serial]    = mesh_stash_llc;
+    stash_target_seen[item.serial] = mesh_stash_target;
+    stash_issued_at                = cycle - 1;
+    race_issued(item.serial);
 
     if (mesh_stash_txn != item.txn) begin
       fail($sformatf("stash for line %h out of order: txn %h, expected %h", addr,
@@ -947,12 +1147,14 @@ module stash_slice_tb;
     last_binv_id   = mesh_binv_id;
     last_binv_addr = addr;
     binv_seen_at[addr] = cycle;
+    binv_issued_at = cycle - 1;
     if (binv_credits_slice == 0) begin
       fail("back-invalidation sent without a credit");
     end else begin
       binv_credits_slice--;
     end
     binv_returns++;
+    binv_due.push_back(cycle + binv_distance - 1);
     if ($isunknown({mesh_binv_addr, mesh_binv_sharers, mesh_binv_owner, mesh_binv_id})) begin
       fail("back-invalidation fields unknown");
       return;
@@ -996,10 +1198,12 @@ module stash_slice_tb;
     end
 
     // Every older stash of the line has left. A hint still waiting on an
-    // older entry of the line goes to the LLC, and may be passed.
+    // older entry of the line, or behind a hint held at the race check, is
+    // not yet a stash request, and may be passed.
     foreach (pending_stash[i]) begin
       if (pending_stash[i].addr == addr && pending_stash[i].seq < item.seq &&
-          pending_stash[i].need_acks == 0) begin
+          pending_stash[i].need_acks == 0 && !is_behind(pending_stash[i].serial) &&
+          !race_loose.exists(pending_stash[i].serial)) begin
         fail($sformatf("back-invalidation of line %h passed an older stash (txn %h)", addr,
                        pending_stash[i].txn));
         break;
@@ -1042,6 +1246,8 @@ module stash_slice_tb;
     int key;
     update_credits++;
     update_pulses++;
+    update_credit_at = cycle - 1;
+    update_usable.push_back(cycle + update_distance - 1);
     if (update_credits > UPD_CREDITS) begin
       fail($sformatf("update credits reached %0d, more than the slice queue holds", update_credits));
     end
@@ -1055,6 +1261,8 @@ module stash_slice_tb;
   function automatic void take_ack_credit();
     ack_credits++;
     ack_pulses++;
+    ack_credit_at = cycle - 1;
+    ack_usable.push_back(cycle + ack_distance - 1);
     if (ack_credits > ACK_CREDITS) begin
       fail($sformatf("acknowledge credits reached %0d, more than the slice queue holds", ack_credits));
     end
@@ -1096,13 +1304,15 @@ module stash_slice_tb;
     bit              have;
     bit              wanted;
     int              key;
+    bit              usable;
     have   = 1'b0;
     wanted = update_queue.size() > 0 ||
              (update_mode != TRAFFIC_OFF && rng.chance(update_percent));
-    if (wanted && update_credits == 0) begin
+    usable = update_credits > 0 && update_usable.size() > 0 && update_usable[0] <= cycle;
+    if (wanted && !usable) begin
       update_stalls++;
     end
-    if (wanted && update_credits > 0) begin
+    if (wanted && usable) begin
       if (update_queue.size() > 0) begin
         request = update_queue.pop_front();
         have    = 1'b1;
@@ -1114,6 +1324,8 @@ module stash_slice_tb;
       update_now     = request;
       update_driving = 1'b1;
       update_credits--;
+      void'(update_usable.pop_front());
+      update_sent_at = cycle;
       updates_sent++;
       key = key_of(request.addr);
       update_busy[key]++;
@@ -1131,7 +1343,7 @@ module stash_slice_tb;
     int index;
     int id;
     index = -1;
-    if (ack_credits > 0) begin
+    if (ack_credits > 0 && ack_usable.size() > 0 && ack_usable[0] <= cycle) begin
       foreach (ack_queue[i]) begin
         if (ack_queue[i].due <= cycle) begin
           index = i;
@@ -1146,6 +1358,9 @@ module stash_slice_tb;
     id = int'(ack_queue[index].id);
     ack_queue.delete(index);
     ack_credits--;
+    void'(ack_usable.pop_front());
+    ack_driven_at = cycle;
+    acks_sent++;
     mesh_ack_valid <= 1'b1;
     mesh_ack_id    <= 5'(id);
     if (id_outstanding[id]) begin
@@ -1154,6 +1369,7 @@ module stash_slice_tb;
       acks_line[id_line[id]] = acks_line.exists(id_line[id]) ? acks_line[id_line[id]] + 1 : 1;
       line_clear_at[id_line[id]] = cycle + ORDER_GUARD;
       live_line_release(id_line[id]);
+      race_store_update();
     end
     if (id == trigger_ack_id) begin
       trigger_ack_id = -1;
@@ -1161,17 +1377,24 @@ module stash_slice_tb;
     end
   endtask
 
+  // A held return goes back early when the test releases it alone
   task automatic drive_credit_returns();
-    if (!stash_hold && stash_returns > 0) begin
+    if ((!stash_hold || stash_release > 0) && stash_returns > 0 && stash_due[0] <= cycle) begin
       stash_returns--;
       stash_credits_slice++;
+      void'(stash_due.pop_front());
+      stash_release   = stash_hold ? stash_release - 1 : stash_release;
+      stash_credit_at = cycle;
       mesh_stash_credit <= 1'b1;
     end else begin
       mesh_stash_credit <= 1'b0;
     end
-    if (!binv_hold && binv_returns > 0) begin
+    if ((!binv_hold || binv_release > 0) && binv_returns > 0 && binv_due[0] <= cycle) begin
       binv_returns--;
       binv_credits_slice++;
+      void'(binv_due.pop_front());
+      binv_release   = binv_hold ? binv_release - 1 : binv_release;
+      binv_credit_at = cycle;
       mesh_binv_credit <= 1'b1;
     end else begin
       mesh_binv_credit <= 1'b0;
@@ -1188,6 +1411,22 @@ module stash_slice_tb;
                      br_hint_ready, mesh_stash_valid, mesh_binv_valid, mesh_upd_credit,
                      mesh_ack_credit));
     end
+  endfunction
+
+  // A hint taken at an edge in reset must still be issued as a stash
+  function automatic void check_taken_in_reset();
+    int index;
+    foreach (reset_taken[i]) begin
+      index = pending_index(reset_taken[i]);
+      if (index >= 0) begin
+        fail($sformatf("hint to line %h txn %h taken at cycle %0d with rst_mesh_n low never issued",
+                       pending_stash[index].addr, pending_stash[index].txn,
+                       pending_stash[index].accepted));
+        pending_stash.delete(index);
+        race_issued(reset_taken[i]);
+      end
+    end
+    reset_taken.delete();
   endfunction
 
   // Data fields too, from the edge at which the synchronous reset acts
@@ -1212,9 +1451,16 @@ module stash_slice_tb;
         check_outputs_in_reset();
         if (br_hint_ready === 1'b1 || mesh_stash_valid === 1'b1 || mesh_binv_valid === 1'b1 ||
             mesh_upd_credit === 1'b1 || mesh_ack_credit === 1'b1) begin
-          fail($sformatf("mesh output high during mesh reset: ready %b stash %b binv %b upd_credit %b ack_credit %b",
-                         br_hint_ready, mesh_stash_valid, mesh_binv_valid, mesh_upd_credit,
-                         mesh_ack_credit));
+          fail($sformatf("mesh output high at edge %0d of a mesh reset: ready %b stash %b binv %b upd_credit %b ack_credit %b",
+                         mesh_reset_edges, br_hint_ready, mesh_stash_valid, mesh_binv_valid,
+                         mesh_upd_credit, mesh_ack_credit));
+        end
+
+        // The bridge has handed over a hint that the slice took in reset
+        if (hint_driving && br_hint_ready === 1'b1) begin
+          reset_taken.push_back(hint_now.serial);
+          accept_hint();
+          first_accept_cycle = -1;
         end
         mesh_upd_valid    <= 1'b0;
         mesh_ack_valid    <= 1'b0;
@@ -1226,6 +1472,9 @@ module stash_slice_tb;
         if (br_hint_ready === 1'b1 && !ready_seen) begin
           ready_seen       = 1'b1;
           ready_rise_cycle = cycle;
+        end
+        if (reset_taken.size() > 0 && ready_seen && cycle >= ready_rise_cycle + TAKEN_IN_RESET_WAIT) begin
+          check_taken_in_reset();
         end
         if (hint_driving && br_hint_ready === 1'b1) begin
           accept_hint();
@@ -1617,8 +1866,21 @@ module stash_slice_tb;
   endtask
 
   // ===========================================================================
+  // Mesh stop
+  // ===========================================================================
+  function automatic void mesh_stop_distances(int stash, int update, int ack, int binv);
+    stash_distance  = stash;
+    update_distance = update;
+    ack_distance    = ack;
+    binv_distance   = binv;
+  endfunction
+
+  // ===========================================================================
   // Test: workload
   // ===========================================================================
+  // The mesh stop answers at the integration notes' limits on the update
+  // and stash loops, and the acknowledge and back-invalidation loops take
+  // the same 6 cycles, within the 8 that their queues cover at 0.5 a cycle.
   task automatic test_workload();
     int start;
     int hint_rate;
@@ -1640,6 +1902,9 @@ module stash_slice_tb;
     drain();
 
     // One hint and one update offered every cycle
+    mesh_stop_distances(MESH_STOP_LIMIT, MESH_STOP_LIMIT, MESH_STOP_LIMIT, MESH_STOP_LIMIT);
+    $display("NOTE mesh stop answers in the %0dth cycle on the stash, update, acknowledge and back-invalidation loops",
+             MESH_STOP_LIMIT);
     ack_delay      = ACK_DELAY;
     start          = cycle;
     measure_from   = start + 5000 - RATE_WINDOW;
@@ -1867,6 +2132,12 @@ module stash_slice_tb;
     end
     set_way_disable('0);
 
+    // A hint held at the check while the waiting places are full
+    set_way_disable(WAY0_ONLY);
+    race_held_case(1'b0);
+    race_held_case(1'b1);
+    set_way_disable('0);
+
     // Race counter: the late hint may or may not have met the entry
     read_counter(REG_RACE_WAIT, race_count);
     if (race_count < race_wait_expected || race_count > race_wait_expected + race_wait_doubtful) begin
@@ -1875,6 +2146,169 @@ module stash_slice_tb;
     end
     if (!seen(late)) begin
       fail("hint after the acknowledge was lost");
+    end
+  endtask
+
+  // ===========================================================================
+  // Race check held while the waiting places are full
+  // ===========================================================================
+  function automatic int entry_of(logic [ADDR_BITS-1:0] addr);
+    foreach (id_outstanding[i]) begin
+      if (id_outstanding[i] && id_line[i] == addr) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit sets_empty(int bank, int first, int count);
+    for (int s = first; s < first + count; s++) begin
+      if (model[0].occupancy(bank, s) != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Only way 0 is enabled. Nine lines of one bank, in sets of their own,
+  // are back-invalidated with their acknowledges held, and hints to them
+  // follow 3 cycles apart: eight take the tracker's waiting places and the
+  // ninth is held at the check.
+  //
+  // Case A acknowledges the held hint's own entry first. Case B also has a
+  // line L of another bank, owned by core 5, hinted behind the held check
+  // and then victimized. One acknowledge frees a waiting place, which the
+  // held hint takes, so the hint to L reaches the check while L's entry is
+  // live and is held there in turn. L's acknowledge comes while it is held.
+  task automatic race_held_case(bit case_b);
+    logic [ADDR_BITS-1:0] lines [HELD_LINES];
+    int                   ids [HELD_LINES];
+    int                   serials [HELD_LINES];
+    logic [ADDR_BITS-1:0] other;
+    int                   other_serial;
+    int                   other_id;
+    int                   bank;
+    int                   other_bank;
+    int                   first_set;
+    int                   other_set;
+    int                   binv_base;
+    int                   expected;
+    int                   doubtful;
+    int                   built_for;
+    logic [31:0]          count_before;
+    logic [31:0]          count_after;
+    string                name;
+
+    name = case_b ? "B" : "A";
+    bank = rng.below(BANKS);
+    first_set = 10;
+    while (!sets_empty(bank, first_set, HELD_LINES)) begin
+      first_set = (first_set + HELD_LINES) % (SETS - HELD_LINES);
+    end
+    other_bank = (bank + 1 + rng.below(BANKS - 1)) % BANKS;
+    other_set  = rng.below(SETS);
+    while (model[0].occupancy(other_bank, other_set) != 0) begin
+      other_set = (other_set + 1) % SETS;
+    end
+    read_counter(REG_RACE_WAIT, count_before);
+    expected = race_wait_expected;
+    doubtful = race_wait_doubtful;
+
+    // Lines in way 0, then one new line into each set with acknowledges held
+    for (int i = 0; i < HELD_LINES; i++) begin
+      lines[i] = new_line(bank, first_set + i);
+      send_update(6'(i), 1'b0, lines[i]);
+    end
+    if (case_b) begin
+      other = new_line(other_bank, other_set);
+      send_update(6'd5, 1'b0, other);
+    end
+    wait_quiet();
+    ack_hold  = 1'b1;
+    binv_base = binvs_seen;
+    for (int i = 0; i < HELD_LINES; i++) begin
+      send_update(6'(20 + i), 1'b0, new_line(bank, first_set + i));
+    end
+    wait_binvs(binv_base + HELD_LINES);
+    for (int i = 0; i < HELD_LINES; i++) begin
+      ids[i] = entry_of(lines[i]);
+      if (ids[i] < 0) begin
+        fail($sformatf("case %s: line %h was not back-invalidated", name, lines[i]));
+        ids[i] = 0;
+      end
+    end
+    mesh_cycles(ORDER_GUARD);
+
+    // Hints, 3 cycles apart
+    for (int i = 0; i < HELD_LINES; i++) begin
+      serials[i] = send_hint(lines[i]);
+      mesh_cycles(3);
+    end
+
+    // The hint to L, then the fill that victimizes L
+    if (case_b) begin
+      mesh_cycles(60);
+      other_serial = send_hint(other);
+      mesh_cycles(ORDER_GUARD + 26);
+      send_update(6'd40, 1'b0, new_line(other_bank, other_set));
+      wait_binvs(binv_base + HELD_LINES + 1);
+      other_id = entry_of(other);
+      if (other_id < 0) begin
+        fail($sformatf("case B: line L %h was not back-invalidated", other));
+        other_id = 0;
+      end
+    end
+    mesh_cycles(100);
+    for (int i = 0; i < HELD_LINES; i++) begin
+      if (seen(serials[i])) begin
+        fail($sformatf("case %s: hint to line %h left before the acknowledge of its entry", name,
+                       lines[i]));
+      end
+    end
+
+    // Acknowledges
+    if (!case_b) begin
+      release_ack(ids[HELD_LINES - 1]);
+      mesh_cycles(100);
+      for (int i = 0; i < HELD_LINES - 1; i++) begin
+        release_ack(ids[i]);
+      end
+    end else begin
+      release_ack(ids[0]);
+      mesh_cycles(100);
+      release_ack(other_id);
+      mesh_cycles(100);
+      for (int i = 1; i < HELD_LINES; i++) begin
+        release_ack(ids[i]);
+      end
+    end
+    ack_hold = 1'b0;
+    drain();
+
+    // Every hint counted once, and the hint to L sent to the LLC
+    read_counter(REG_RACE_WAIT, count_after);
+    expected  = race_wait_expected - expected;
+    doubtful  = race_wait_doubtful - doubtful;
+    built_for = case_b ? HELD_LINES + 1 : HELD_LINES;
+    $display("NOTE race case %s: RACE_WAIT rose by %0d, expected %0d", name, count_after - count_before,
+             expected);
+    if (expected != built_for || doubtful != 0) begin
+      fail($sformatf("case %s: the model expects RACE_WAIT to rise by %0d (%0d doubtful), the case is built for %0d",
+                     name, expected, doubtful, built_for));
+    end
+    if (count_after - count_before != 32'(expected)) begin
+      fail($sformatf("case %s: RACE_WAIT rose by %0d, expected %0d", name, count_after - count_before,
+                     expected));
+    end
+    if (case_b) begin
+      if (!seen(other_serial)) begin
+        fail("case B: hint to line L lost");
+      end else if (!stash_llc_seen[other_serial]) begin
+        fail($sformatf("case B: hint to line L %h, live in the tracker at its check, went to core %0d and not to the LLC",
+                       other, stash_target_seen[other_serial]));
+      end else begin
+        $display("NOTE race case B: hint to line L went to the LLC");
+      end
     end
   endtask
 
@@ -3726,6 +4160,196 @@ module stash_slice_tb;
     hint_banks   = '1;
     update_banks = '1;
     test_line_slots();
+
+    // Credit loops against a slower mesh stop
+    test_credit_loops();
+  endtask
+
+  // ===========================================================================
+  // Credit loops
+  // ===========================================================================
+  task automatic loop_rate(string what, int count, int floor_pm);
+    int rate_pm;
+    rate_pm = count * 1000 / LOOP_WINDOW;
+    $display("NOTE credit loop, %s: %0d.%03d a cycle, at least %0d.%03d", what, rate_pm / 1000,
+             rate_pm % 1000, floor_pm / 1000, floor_pm % 1000);
+    if (rate_pm < floor_pm) begin
+      fail($sformatf("credit loop, %s: %0d.%03d a cycle, below %0d.%03d", what, rate_pm / 1000,
+                     rate_pm % 1000, floor_pm / 1000, floor_pm % 1000));
+    end
+  endtask
+
+  task automatic loop_part(string what, int cycles, int waited);
+    if (waited >= 100) begin
+      fail($sformatf("%s: no transfer within 100 cycles", what));
+      return;
+    end
+    $display("NOTE slice part of the %s: %0d cycles, at most %0d", what, cycles, SLICE_PART_MAX);
+    if (cycles < 0 || cycles > SLICE_PART_MAX) begin
+      fail($sformatf("slice part of the %s is %0d cycles, more than %0d", what, cycles, SLICE_PART_MAX));
+    end
+  endtask
+
+  // Stray acknowledges, one offered in every cycle
+  task automatic stray_ack_rate(int distance, int floor_pm);
+    int base;
+    int count;
+    mesh_stop_distances(1, 1, distance, 1);
+    base = acks_sent;
+    for (int i = 0; i < LOOP_WARM + LOOP_WINDOW + 64; i++) begin
+      ack_queue.push_back('{id: 5'(i), due: cycle});
+    end
+    mesh_cycles(LOOP_WARM);
+    count = acks_sent;
+    mesh_cycles(LOOP_WINDOW);
+    count = acks_sent - count;
+    ack_queue.delete();
+    mesh_cycles(2 * distance + 8);
+    stray_expected += acks_sent - base;
+    loop_rate($sformatf("acknowledges, each sent in the %0d%s cycle after its credit", distance,
+                        distance == 2 ? "nd" : "th"), count, floor_pm);
+  endtask
+
+  // Each channel alone at full load, with the mesh stop answering in a
+  // fixed cycle, then one transfer alone on each loop. Cycle n is the one
+  // that starts at rising edge n, and a loop part runs from the cycle of
+  // one transfer or pulse at the port to the cycle of the one that it
+  // allows.
+  task automatic test_credit_loops();
+    int                   base;
+    int                   count;
+    int                   binv_base;
+    int                   start;
+    int                   waited;
+
+    // Hints to random lines, stash credits in the 6th cycle after the stash
+    mesh_stop_distances(MESH_STOP_LIMIT, 1, 1, 1);
+    hint_percent = 100;
+    hint_mode    = TRAFFIC_RANDOM;
+    mesh_cycles(LOOP_WARM);
+    base = hints_accepted;
+    mesh_cycles(LOOP_WINDOW);
+    count     = hints_accepted - base;
+    hint_mode = TRAFFIC_OFF;
+    drain();
+    loop_rate("hints, each stash credit in the 6th cycle after its stash", count, FULL_RATE_PM);
+
+    // Fills of new lines, each update in the 6th cycle after its credit
+    mesh_stop_distances(1, MESH_STOP_LIMIT, 1, 1);
+    ack_delay      = 2;
+    update_percent = 100;
+    update_mode    = TRAFFIC_FILL;
+    mesh_cycles(LOOP_WARM);
+    base = updates_sent;
+    mesh_cycles(LOOP_WINDOW);
+    count       = updates_sent - base;
+    update_mode = TRAFFIC_OFF;
+    drain();
+    loop_rate("updates, each sent in the 6th cycle after its credit", count, FULL_RATE_PM);
+
+    // Acknowledges of no live entry, counted in ACK_STRAY
+    stray_ack_rate(ACK_FAST, FULL_RATE_PM);
+    stray_ack_rate(MESH_STOP_LIMIT, HALF_RATE_PM);
+    drain();
+
+    // Only way 0 enabled and one line in each of 64 sets of every bank,
+    // then fills of new lines into those sets, so that each fill
+    // back-invalidates. Back-invalidation credits in the 6th cycle.
+    set_way_disable(WAY0_ONLY);
+    binv_ways.delete();
+    for (int k = 0; k < 64; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        binv_ways.push_back(b * SETS + 4 * k + b % 4);
+        send_update(6'(rng.below(64)), 1'b0, new_line(b, 4 * k + b % 4));
+      end
+    end
+    drain();
+    mesh_stop_distances(1, 1, 1, MESH_STOP_LIMIT);
+    for (int i = 0; i < 2 * (LOOP_WARM + LOOP_WINDOW); i++) begin
+      send_update(6'(rng.below(64)), 1'b0,
+                  new_line(binv_ways[i % binv_ways.size()] / SETS, binv_ways[i % binv_ways.size()] % SETS));
+    end
+    mesh_cycles(LOOP_WARM);
+    base = binvs_seen;
+    mesh_cycles(LOOP_WINDOW);
+    count = binvs_seen - base;
+    update_queue.delete();
+    drain();
+    loop_rate("back-invalidations, each credit in the 6th cycle after its back-invalidation", count,
+              HALF_RATE_PM);
+
+    // Update at the port to its credit pulse
+    mesh_stop_distances(1, 1, 1, 1);
+    update_credit_at = -1;
+    start            = cycle;
+    send_update(6'(rng.below(64)), 1'b0, new_line(rng.below(BANKS), rng.below(SETS)));
+    waited = 0;
+    while ((update_credit_at < 0 || update_sent_at < start) && waited < 100) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    loop_part("update loop, update at the port to its credit pulse", update_credit_at - update_sent_at,
+              waited);
+    drain();
+
+    // Acknowledge at the port to its credit pulse
+    ack_credit_at = -1;
+    start         = cycle;
+    ack_queue.push_back('{id: 5'(rng.below(TRACKER_ENTRIES)), due: cycle});
+    stray_expected++;
+    waited = 0;
+    while ((ack_credit_at < 0 || ack_driven_at < start) && waited < 100) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    loop_part("acknowledge loop, acknowledge at the port to its credit pulse", ack_credit_at - ack_driven_at,
+              waited);
+    drain();
+
+    // Back-invalidation credit pulse to the back-invalidation waiting for it
+    binv_hold = 1'b1;
+    binv_base = binvs_seen;
+    for (int i = 0; i <= BINV_CREDITS; i++) begin
+      send_update(6'(rng.below(64)), 1'b0, new_line(binv_ways[i] / SETS, binv_ways[i] % SETS));
+    end
+    wait_binvs(binv_base + BINV_CREDITS);
+    mesh_cycles(100);
+    if (binvs_seen != binv_base + BINV_CREDITS) begin
+      fail($sformatf("%0d back-invalidations with %0d credits", binvs_seen - binv_base, BINV_CREDITS));
+    end
+    binv_issued_at = -1;
+    binv_release   = 1;
+    waited         = 0;
+    while (binv_issued_at < 0 && waited < 100) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    loop_part("back-invalidation loop, credit pulse to the next back-invalidation",
+              binv_issued_at - binv_credit_at, waited);
+    binv_hold = 1'b0;
+    drain();
+    set_way_disable('0);
+
+    // Stash credit pulse to the stash waiting for it
+    stash_hold = 1'b1;
+    base       = stashes_seen;
+    for (int i = 0; i <= STASH_CREDITS; i++) begin
+      void'(send_hint(new_line(i % BANKS, rng.below(SETS))));
+    end
+    wait_quiet(100);
+    if (stashes_seen != base + STASH_CREDITS) begin
+      fail($sformatf("%0d stashes with %0d stash credits", stashes_seen - base, STASH_CREDITS));
+    end
+    stash_issued_at = -1;
+    stash_release   = 1;
+    waited          = 0;
+    while (stash_issued_at < 0 && waited < 100) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    loop_part("stash loop, credit pulse to the next stash", stash_issued_at - stash_credit_at, waited);
+    stash_hold = 1'b0;
+    drain();
   endtask
 
   // ===========================================================================
@@ -3760,9 +4384,11 @@ module stash_slice_tb;
     end
   endtask
 
-  // Spend the slice's stash credits with their returns held
+  // Spend the slice's stash credits with their returns held, and fill the
+  // egress's read stage, which then waits for a credit
   task automatic spend_stash_credits();
     int serial;
+    int staged;
     stash_hold = 1'b1;
     for (int i = 0; i < STASH_CREDITS; i++) begin
       serial = send_hint(new_line(i % BANKS, rng.below(SETS)));
@@ -3770,9 +4396,15 @@ module stash_slice_tb;
     while (!seen(serial)) begin
       mesh_cycles(1);
     end
+    for (int i = 0; i < READ_STAGE_HINTS; i++) begin
+      staged = send_hint(new_line(i % BANKS, rng.below(SETS)));
+    end
     mesh_cycles(ORDER_GUARD);
     if (stash_credits_slice != 0) begin
       fail($sformatf("slice holds %0d stash credits, expected none", stash_credits_slice));
+    end
+    if (seen(staged)) begin
+      fail("stash issued with every stash credit spent");
     end
   endtask
 
@@ -4009,6 +4641,9 @@ module stash_slice_tb;
     hint_driving   = 1'b0;
     hint_banks     = '1;
     update_banks   = '1;
+    stash_hold     = 1'b0;
+    binv_hold      = 1'b0;
+    mesh_stop_distances(1, 1, 1, 1);
     mesh_side_reset();
 
     // Inputs at rest
@@ -4048,6 +4683,7 @@ module stash_slice_tb;
       "resets":   limit_ns = 60000;
       "ecc":      limit_ns = 80000;
       "clear":    limit_ns = 150000;
+      "credits":  limit_ns = 40000;
       default:    limit_ns = 25000;
     endcase
     fork
@@ -4074,6 +4710,7 @@ module stash_slice_tb;
 
     // Closing checks
     check_all_tracked();
+    check_taken_in_reset();
     if (rst_mesh_n === 1'b1 && ready_seen) begin
       check_counters();
     end
