@@ -1345,12 +1345,13 @@ release 1.0, and the slice with it is release 1.1. The partition is not
 touched: all four instances are the release 1.0 build of ``filter_part``,
 with its GDS, abstract and timing views.
 
-The release 1.0 RTL, testbench and flow scripts stay as released, so that
-make still rebuilds the 1.0 databases. The RTL, reference model and
-testbench changes form the patch ``eco/eco1.patch``, which make applies to a
-copy of the sources under ``build/stash_slice_eco1/src``. The layout change
-is the script ``flow/stash_slice/eco1.tcl``, which starts from the released
-routed top.
+The RTL, reference model and testbench changes form the patch
+``eco/eco1.patch``, and the layout change is the script
+``flow/stash_slice/eco1.tcl``, which starts from the released routed top.
+Both run at commit b9d837d, where make applies the patch to a copy of the
+release 1.0 sources. From release 1.2 on, the patch is part of the sources
+and the top is laid out anew from them, so the sections below describe
+release 1.1 as it was built.
 
 13.2 Logic
 ----------
@@ -1477,11 +1478,10 @@ left as released.
 
 The SoC's faster part runs its memory at DDR5-5200, and a quarter of that
 rate sets its mesh clock at 1.3 GHz. Speed grade 1300 is a new
-implementation of release 1.1's function for that clock, with a period of
-769 ps at SS, 0.63 V and 100 C. Its sources are the frozen RTL with ECO 1's
-patch, which make applies to a copy under ``build/stash_slice_eco1/src`` as
-it does for release 1.1 (section 13.1). Both levels are synthesized, placed
-and routed again from that copy, and the grade is to be released as 2.0. The
+implementation of the slice's function for that clock, with a period of
+769 ps at SS, 0.63 V and 100 C. Its sources are those of release 1.2. Both
+levels are synthesized, placed and routed again from them, and the grade is
+to be released as 2.0. The
 names of modules, ports, clocks (``clk_mesh``, ``clk_fabric``) and modes
 (``func``, ``scan``) do not change.
 
@@ -1507,7 +1507,7 @@ command and the project's own checks on them. The checks of every landing
 also run ``make check-layout-1300``, which takes both levels of the grade
 through detailed routing with their router checks, equivalence proofs,
 floorplan checks and early sign-off. The testbench and its runs are those
-of release 1.1 (section 13.4), unchanged.
+of release 1.2, unchanged.
 
 14.2 Budgets at 769 ps
 ----------------------
