@@ -1,16 +1,21 @@
 .. ===========================================================================
-.. release.rst : releases 1.0, 1.1 and 2.0 of the stash slice
+.. release.rst : releases 1.0, 1.1 and 1.2 and speed grade 1300
 .. ===========================================================================
 
-=================================================
-Whitney-SF stash slice: releases 1.0, 1.1 and 2.0
-=================================================
+==============================================================
+Whitney-SF stash slice: releases 1.0, 1.1 and 1.2, grade 1300
+==============================================================
+
+Release 1.2 (section 8) is the newest release. It repairs three defects of
+the top level that releases 1.0 and 1.1 carry (section 8.1). Speed grade
+1300 (section 1) is not released.
 
 1. Speed grade 1300, not declared as release 2.0
 ================================================
 
-Speed grade 1300 ("Whitney-SF stash slice: specification", section 14) is
-built and judged but not released: its hand-off stopped because the
+Speed grade 1300 ("Whitney-SF stash slice: specification", section 14) was
+built and judged on release 1.1's RTL, which carries the defects of section
+8.1, and is not released: its hand-off stopped because the
 slice's pins do not stand where release 1.1's do (section 1.4), so release
 1.1 stays the newest release. The grade implements release 1.1's function, the
 frozen RTL with ECO 1's patch, again at a mesh clock of 769 ps (1.3 GHz) at
@@ -229,8 +234,9 @@ the final layouts of both levels. Every figure of this release comes from one
 960a397, with an empty build folder and an empty HOME (run ``release_1``,
 ``runs/release_1.rst``). Later commits change only documents and run
 records, until release 1.1 (section 7), which adds functional ECO 1 on this
-release's routed top. The release 1.0 top still builds from the unchanged
-``rtl/``, ``tb/`` and flow scripts, and ``make signoff-1.0`` signs it off.
+release's routed top. Release 1.0 carries the three defects of section 8.1.
+At commit b9d837d its top still builds from that commit's ``rtl/``, ``tb/``
+and flow scripts, and ``make signoff-1.0`` signs it off there.
 
 The verdicts of its whole sign-off runs are given in the next table.
 
@@ -250,14 +256,14 @@ PASS is signed off.
 3. Hand-off views
 =================
 
-Release 1.1's views are built from a clean checkout with::
+Release 1.2's views are built from a clean checkout with::
 
-    make signoff-1.1     # both flows, the ECO, both whole sign-off runs, own checks
-    make handoff-1.1     # the views below, into build/handoff/
+    make signoff         # both flows, both whole sign-off runs, own checks
+    make handoff         # the views below, into build/handoff/
 
-At the commits of releases 1.0 and 1.1 these targets were ``make signoff``
-and ``make handoff``, and they are so again; at commit 9c34685 those two
-ran speed grade 1300 (section 1.2). The hand-off target takes
+Releases 1.0 and 1.1 built theirs with the same targets at their own
+commits, and at commit b9d837d with ``make signoff-1.1`` and ``make
+handoff-1.1``. The hand-off target takes
 its GDS, netlists and parasitics from the databases and the sign-off runs
 that the sign-off target leaves in ``build/``, and fails where any view is
 missing, empty or does not read back. The integration notes ("Whitney-SF
@@ -400,8 +406,10 @@ of this release comes from one ``make signoff`` and one ``make handoff``
 from a clean checkout of commit c5dcb64, with an empty build folder and an
 empty HOME (run ``release_4``, ``runs/release_4.rst``). Until the work on
 speed grade 1300 (section 1) began, later commits changed only documents
-and run records. ``make signoff-1.1`` and ``make handoff-1.1`` name the
-same targets as ``make signoff`` and ``make handoff``.
+and run records. Release 1.1 carries the three defects of section 8.1. At
+commit b9d837d, ``make signoff-1.1`` and ``make handoff-1.1`` build and
+judge it, with the patch, the ECO script and the sign-off configuration
+that stay in the tree, outside the build, from release 1.2 on.
 
 The verdicts of its whole sign-off runs are given in the next table.
 

@@ -1724,7 +1724,7 @@ each means with what it did and the run that decided it.
 |                                | +5.91 ps, with its registers in place, by the      |                             |
 |                                | repair's repeaters, sizing and SLVT.               |                             |
 +--------------------------------+----------------------------------------------------+-----------------------------+
-| 4. RTL change                  | None was needed.                                   |                             |
+| 4. RTL change                  | None was needed on release 1.1's RTL.              |                             |
 +--------------------------------+----------------------------------------------------+-----------------------------+
 
 Two changes to the top's timing ECO came from sign-off's checks. Slew
@@ -1753,5 +1753,13 @@ every slice pin at its released place, from the released pin order table,
 and the flow closes again at setup +0.01 ps and hold +7.9 ps after the
 ECO, with the router, equivalence, floorplan and early sign-off checks
 passing, and sign-off's slack and electrical checks pass on it at setup
-+2.61 ps and hold +6.55 ps (run stash_slice_1300_pins_1). No whole sign-off run or hand-off
-has been made on that layout yet, so the grade stays unreleased.
++2.61 ps and hold +6.55 ps (run stash_slice_1300_pins_1).
+
+The figures above are of release 1.1's RTL. On release 1.2's RTL, with the
+back-invalidation pick registered a cycle ahead for this period, the
+grade's flows close at setup +5.5 ps and hold +7.4 ps after the ECO, with
+every slice pin at its released place and the router, equivalence,
+floorplan and early sign-off checks passing, and sign-off's slack and
+electrical checks pass at setup +5.29 ps and hold +6.29 ps (run
+stash_slice_1300_repair_1). No whole sign-off run or hand-off has been made
+on that layout, so the grade stays unreleased.
