@@ -104,3 +104,6 @@ filter_part_1300_clock_1,filter_part,ECO with leaves of at most 35 um (chosen; s
 stash_slice_1300_route_1,stash_slice,ECO of the grade's top (slew repair with the test mode free; wiring hook),10,3.7,0.0,8.0,0,0,10983.1,91792,10413,4
 release_5,both,make signoff and make handoff of speed grade 1300 from a clean checkout of 9c34685 (partition SIGNOFF PASS; top SIGNOFF OPEN on ir alone with 28 passed; own checks pass; hand-off stopped: slice pins moved from release 1.1's places),10,4.3,0.0,2.7,0,0,10649.5,80351,10413,4
 stash_slice_1300_pins_1,stash_slice,slice pins at release 1.1's places (sign-off slack and electrical pass; no whole run),10,0.0,0.0,7.9,0,0,10936.0,90773,10413,4
+stash_slice_repair_1,stash_slice,ECO of the top laid out anew on the repaired RTL (released pin places),10,12.6,0.0,8.7,0,0,11081.0,91333,10424,4
+bench_3,stash_slice,top bench with the reset / held-hint / credit-loop checks: 10 of 16 before the repair and 16 of 16 after,10,,,,,,,,,
+stash_slice_1300_repair_1,stash_slice,ECO of the grade's top on the repaired RTL (sign-off slack and electrical pass; no whole run),10,5.5,0.0,7.4,0,0,10974.4,91268,10424,4
