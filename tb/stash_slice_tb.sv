@@ -1933,6 +1933,111 @@ module stash_slice_tb;
   endtask
 
   // ===========================================================================
+  // Owner's evict in every way
+  // ===========================================================================
+  // In one empty set of each bank, a first core fills a line into every way
+  // and a second core fills it again, so every way holds an OWNED line of
+  // the second core. The evict of that core turns each line SHARED, and the
+  // hint that follows must go to the LLC.
+  task automatic owned_evict_sweep();
+    int                   sets [BANKS];
+    int                   start;
+    int                   way;
+    logic [ADDR_BITS-1:0] lines [BANKS][WAYS];
+    logic [5:0]           first_core [BANKS][WAYS];
+    logic [5:0]           owner_core [BANKS][WAYS];
+    int unsigned          owned_serials [BANKS][WAYS];
+    int unsigned          shared_serials [BANKS][WAYS];
+
+    // One empty set per bank
+    start = rng.below(SETS);
+    for (int b = 0; b < BANKS; b++) begin
+      sets[b] = -1;
+      for (int i = 0; i < SETS && sets[b] < 0; i++) begin
+        if (model[0].occupancy(b, (start + i) % SETS) == 0 &&
+            model[1].occupancy(b, (start + i) % SETS) == 0) begin
+          sets[b] = (start + i) % SETS;
+        end
+      end
+      if (sets[b] < 0) begin
+        fail($sformatf("owned evict sweep: bank %0d has no empty set", b));
+        return;
+      end
+    end
+
+    // First fill, one line a way
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b][w]      = new_line(b, sets[b]);
+        first_core[b][w] = 6'(rng.below(64));
+        owner_core[b][w] = first_core[b][w] + 6'(1 + rng.below(63));
+        send_update(first_core[b][w], 1'b0, lines[b][w]);
+      end
+    end
+    wait_quiet(ORDER_GUARD + 6 * WAYS);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        way = way_in_model(lines[b][w]);
+        if (way != w) begin
+          fail($sformatf("owned evict sweep: line %h of bank %0d set %0d in way %0d, not %0d",
+                         lines[b][w], b, sets[b], way, w));
+        end
+      end
+    end
+
+    // Second core's fill and a hint to it
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send_update(owner_core[b][w], 1'b0, lines[b][w]);
+      end
+    end
+    wait_quiet(ORDER_GUARD + 6 * WAYS);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        owned_serials[b][w] = send_hint(lines[b][w]);
+      end
+    end
+    wait_quiet(ORDER_GUARD + 6 * WAYS);
+
+    // Owner's evict, then a hint to the LLC
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send_update(owner_core[b][w], 1'b1, lines[b][w]);
+      end
+    end
+    wait_quiet(ORDER_GUARD + 6 * WAYS);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        shared_serials[b][w] = send_hint(lines[b][w]);
+      end
+    end
+    drain();
+
+    // Targets at the stash port
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (!seen(owned_serials[b][w]) || !seen(shared_serials[b][w])) begin
+          fail($sformatf("owned evict sweep: no stash for line %h of bank %0d way %0d",
+                         lines[b][w], b, w));
+          continue;
+        end
+        if (stash_llc_seen[owned_serials[b][w]] ||
+            stash_target_seen[owned_serials[b][w]] != owner_core[b][w]) begin
+          fail($sformatf("OWNED line %h of bank %0d way %0d: llc %0d target %0d, expected core %0d",
+                         lines[b][w], b, w, stash_llc_seen[owned_serials[b][w]],
+                         stash_target_seen[owned_serials[b][w]], owner_core[b][w]));
+        end
+        if (!stash_llc_seen[shared_serials[b][w]]) begin
+          fail($sformatf("line %h of bank %0d way %0d went to core %0d after its owner's evict, not to the LLC",
+                         lines[b][w], b, w, stash_target_seen[shared_serials[b][w]]));
+        end
+      end
+    end
+    $display("NOTE owned evict sweep: %0d banks, %0d ways each, owner's evict then hint to the LLC",
+             BANKS, WAYS);
+  endtask
+
+  // ===========================================================================
   // Test: spread
   // ===========================================================================
   task automatic test_spread();
@@ -1959,6 +2064,9 @@ module stash_slice_tb;
       fail($sformatf("spread traffic not taken in its cycle: %0d hints, %0d updates held", refused,
                      stalls));
     end
+
+    // Directed check after the traffic, so that its random draws stay as they were
+    owned_evict_sweep();
   endtask
 
   // ===========================================================================
