@@ -321,9 +321,8 @@ because the SRAMs have typical-only models.
 9. Hand-off views
 =================
 
-``make handoff-1.1`` (``make handoff`` up to release 1.1) builds every view
-of release 1.1 into ``build/handoff/`` from the final databases of both
-levels, and fails where a view is missing, empty or does
+``make handoff`` builds every view of release 1.2 into ``build/handoff/``
+from the final databases of both levels, and fails where a view is missing, empty or does
 not read back. The next table lists the views.
 
 +----------------------+------------------+----------------------------------------------------+
@@ -412,19 +411,20 @@ sign-off used (run handoff_2), against the 10 ns shift period.
 ----------------------
 
 Speed grade 1300 is the slice for the SoC's faster part, with the function
-of release 1.1 and the mesh clock at 1.3 GHz ("Whitney-SF stash slice:
-specification", section 14). It was to be released as 2.0, and is not:
-its slice pins do not yet stand where release 1.1's do. Module, port, clock
-and mode names are those of release 1.1, and so are the outline of
+of release 1.2 and the mesh clock at 1.3 GHz ("Whitney-SF stash slice:
+specification", section 14). It is to be released as 2.0, and is not yet
+signed off or handed off on release 1.2's RTL. Module, port, clock and mode
+names are those of release 1.2, and so are the outline of
 376.704 x 442.800 um, the edge and layer of every pin, the routing layers,
 the supply pins and the rows of the SoC's feed straps (sections 2.3 and 5).
 In run release_5, 1,287 of the 1,390 slice pins stood up to 29.6 um from
 their places in ``doc/stash_slice_pin_order.txt``, since the grade's top
 floorplan placed them anew on its own netlist, and the hand-off stopped on
 that table. The grade's top floorplan now places every pin at its
-released place (run stash_slice_1300_pins_1), but that layout has not yet
-been signed off or handed off, so the SoC floorplan cannot yet take the
-grade in place of release 1.1.
+released place (runs stash_slice_1300_pins_1 and, on release 1.2's RTL,
+stash_slice_1300_repair_1), but no layout of the grade has yet been
+signed off or handed off with those places, so the SoC floorplan cannot yet
+take the grade in place of release 1.2.
 
 10.2 Clocks and port budgets
 ----------------------------
