@@ -1043,8 +1043,12 @@ which drives its ports alone (section 11.4).
 |              |        | all four credit loops and acknowledging  |                                              |                            |
 |              |        | 48 cycles after each back-invalidation   |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
-| ``spread``   | 2      | From the empty filter after reset,       | Every offered hint and update is accepted    | Passes                     |
-|              |        | addresses round-robin over the banks     |                                              |                            |
+| ``spread``   | 2      | From the empty filter after reset,       | Every offered hint and update is accepted. A | Passes                     |
+|              |        | addresses round-robin over the banks.    | hint after the second fill goes to that      |                            |
+|              |        | Then in one empty set of each bank a     | core, and one after its evict goes to the    |                            |
+|              |        | line filled into every way by one core,  | LLC, in every way of every bank              |                            |
+|              |        | filled again by a second core and        |                                              |                            |
+|              |        | evicted by it                            |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``latency``  | 3      | Hints one at a time, the slice otherwise | ``stash_latency_cycles``, the largest        | Passes, 9 cycles           |
 |              |        | idle                                     | latency seen, is at most 9                   |                            |
@@ -1063,7 +1067,12 @@ which drives its ports alone (section 11.4).
 | ``overflow`` | 5      | Fills that overflow sets until the pool  | Each back-invalidation address equals the    | Passes                     |
 |              |        | is empty, hints to victim lines, an      | evicted line, fills wait while no entry is   |                            |
 |              |        | acknowledge with an unused ID, and walks | free, and ``ACK_STRAY`` counts the stray     |                            |
-|              |        | of the way-disable mask                  | acknowledge                                  |                            |
+|              |        | of the way-disable mask. Then 32 rounds  | acknowledge. No back-invalidation leaves     |                            |
+|              |        | with the stash credits spent and a stash | ahead of an older stash of its line          |                            |
+|              |        | held in the read stage, four lines       |                                              |                            |
+|              |        | hinted one at a time and then evicted,   |                                              |                            |
+|              |        | so that every tracker entry waits at     |                                              |                            |
+|              |        | every egress queue position              |                                              |                            |
 +--------------+--------+------------------------------------------+----------------------------------------------+----------------------------+
 | ``ecc``      | 6      | Single-bit errors in every way of every  | ``ECC_UNCORR`` rises by 2 over two reads,    | Passes                     |
 |              |        | bank over all data bits and double-bit   | the hint goes to the LLC,                    |                            |

@@ -2440,6 +2440,11 @@ module stash_slice_tb;
     logic [ADDR_BITS-1:0] expected;
     logic [WAYS-1:0]      mask;
     int                   used [$];
+    logic [ADDR_BITS-1:0] queued_lines [EGRESS_HINTS];
+    int                   queued_banks [EGRESS_HINTS];
+    int                   queued_sets [EGRESS_HINTS];
+    int                   queued_hints [EGRESS_HINTS];
+    int                   filler_bank;
 
     start_up();
     ack_delay = ACK_DELAY;
@@ -2508,40 +2513,68 @@ module stash_slice_tb;
       fail("held stash or its back-invalidation missing after the credits returned");
     end
 
-    // The same with up to three stashes queued ahead of the held one, and
-    // acknowledges held so that each round takes another tracker entry. With
-    // more ahead, the held hint can meet its race check only after the
-    // entry is written, and then waits and goes to the LLC.
-    ack_hold = 1'b1;
-    for (int round = 0; round < 8; round++) begin
-      bank   = rng.below(BANKS);
-      set    = rng.below(SETS);
-      victim = new_line(bank, set);
-      send_update(6'(rng.below(64)), 1'b0, victim);
-      wait_quiet();
-      stash_hold = 1'b1;
-      for (int i = 0; i < STASH_CREDITS + round % 4; i++) begin
-        void'(send_hint(new_line((bank + 1 + i % (BANKS - 1)) % BANKS, rng.below(SETS))));
+    // Every tracker entry waits behind a stash of its line at each position
+    // of the stash egress queue. A round spends the stash credits, holds one
+    // more stash in the read stage and queues one victim line's stash at each
+    // position behind it, then evicts the four lines. Acknowledges are held
+    // over eight rounds, so that the rounds write entries 0 to 31 in turn,
+    // and the positions rotate from one group of rounds to the next.
+    for (int group = 0; group < EGRESS_HINTS; group++) begin
+      ack_hold = 1'b1;
+      for (int round = 0; round < TRACKER_ENTRIES / EGRESS_HINTS; round++) begin
+
+        // Victim lines, each alone in its set
+        for (int v = 0; v < EGRESS_HINTS; v++) begin
+          queued_banks[v] = (round + v) % BANKS;
+          do begin
+            queued_sets[v] = rng.below(SETS);
+          end while (model[0].occupancy(queued_banks[v], queued_sets[v]) != 0);
+          queued_lines[v] = new_line(queued_banks[v], queued_sets[v]);
+          send_update(6'(rng.below(64)), 1'b0, queued_lines[v]);
+        end
+        wait_quiet();
+
+        // Stashes on the credits and in the read stage
+        stash_hold = 1'b1;
+        for (int i = 0; i < STASH_CREDITS + READ_STAGE_HINTS; i++) begin
+          filler_bank = (round + EGRESS_HINTS + i % (BANKS - EGRESS_HINTS)) % BANKS;
+          void'(send_hint(new_line(filler_bank, rng.below(SETS))));
+        end
+        wait_quiet();
+
+        // Victim stashes into the queue one at a time. Results of different
+        // banks that wait together for the egress are granted by bank, not by
+        // age, so a victim sent close behind another could take its position.
+        for (int position = 0; position < EGRESS_HINTS; position++) begin
+          queued_hints[(position + group) % EGRESS_HINTS] =
+            send_hint(queued_lines[(position + group) % EGRESS_HINTS]);
+          wait_quiet(2);
+        end
+        wait_quiet();
+
+        // Evictions while the stashes wait
+        binv_base = binvs_seen;
+        for (int v = 0; v < EGRESS_HINTS; v++) begin
+          send_update(6'(rng.below(64)), 1'b0, new_line(queued_banks[v], queued_sets[v]));
+        end
+        wait_quiet();
+        if (binvs_seen != binv_base) begin
+          fail($sformatf("back-invalidation left ahead of an older stash of its line, group %0d round %0d",
+                         group, round));
+        end
+        stash_hold = 1'b0;
+        wait_binvs(binv_base + EGRESS_HINTS);
+        wait_quiet();
+        for (int v = 0; v < EGRESS_HINTS; v++) begin
+          if (!seen(queued_hints[v])) begin
+            fail($sformatf("queued stash of line %h missing after the credits returned", queued_lines[v]));
+          end
+        end
       end
-      held_hint = send_hint(victim);
-      wait_quiet();
-      binv_base = binvs_seen;
-      send_update(6'(rng.below(64)), 1'b0, new_line(bank, set));
-      mesh_cycles(200);
-      if (binvs_seen != binv_base) begin
-        fail($sformatf("back-invalidation left ahead of an older stash of its line, %0d stashes ahead",
-                       round % 4));
-      end
-      stash_hold = 1'b0;
-      wait_binvs(binv_base + 1);
-      wait_quiet();
-      if (!seen(held_hint)) begin
-        fail("held stash missing after the credits returned");
-      end
+      release_all_acks();
+      ack_hold = 1'b0;
+      drain();
     end
-    release_all_acks();
-    ack_hold = 1'b0;
-    drain();
 
     // A back-invalidation with no older stash of its line must not wait for
     // a younger stash of another line. The line's own stash takes the last
