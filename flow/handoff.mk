@@ -21,8 +21,10 @@ HANDOFF_TOP_SPEF_DIR  ?= $(BUILD)/signoff/$(HANDOFF_TOP_CONFIG)/parasitics
 HANDOFF_FLAT_DIR      ?= $(FLAT_BUILD)
 
 # The register-to-port path of the slice that is timed on its Liberty view
-# and flat, at the corners of flat timing
-HANDOFF_CHECK_PORT   ?= mesh_stash_valid
+# and flat, at the corners of flat timing. The mesh valid and credit
+# outputs are gated by the mesh reset, so each has two start points, and a
+# port with one register behind it is taken.
+HANDOFF_CHECK_PORT   ?= mesh_stash_llc
 HANDOFF_FLAT_CORNERS := SS FF
 
 handoff_corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
