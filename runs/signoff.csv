@@ -1,5 +1,5 @@
 name,figure,value
-filter_part,bench_hint_rate_pct,99
+filter_part,bench_hint_rate_pct,100
 filter_part,bench_stash_latency_cycles,9
 filter_part,bench_update_rate_pct,100
 filter_part,cell_area_um2,5192.78
@@ -9,7 +9,7 @@ filter_part,excepted_endpoints,0
 filter_part,exceptions,4
 filter_part,hold_slack_ns,0.00116
 filter_part,period_ns,0.833
-filter_part,power_mw,121.442
+filter_part,power_mw,121.407
 filter_part,setup_slack_ns,0.000838
 filter_part,synth_cells,26571
 filter_part,timed_endpoints,23170
@@ -29,22 +29,22 @@ filter_part_1300,setup_slack_ns,0.001193
 filter_part_1300,synth_cells,26396
 filter_part_1300,timed_endpoints,23170
 filter_part_1300,wire_length_um,346550
-stash_slice,bench_hint_rate_pct,99
+stash_slice,bench_hint_rate_pct,100
 stash_slice,bench_stash_latency_cycles,9
 stash_slice,bench_update_rate_pct,100
-stash_slice,cell_area_um2,10748.1
+stash_slice,cell_area_um2,10747.4
 stash_slice,core_area_um2,165039
 stash_slice,die_area_um2,166805
-stash_slice,excepted_endpoints,565
+stash_slice,excepted_endpoints,574
 stash_slice,exceptions,15
-stash_slice,hold_slack_ns,0.006773
+stash_slice,hold_slack_ns,0.007644
 stash_slice,max_delays_ns,10.833
 stash_slice,period_ns,0.833
-stash_slice,power_mw,545.427
-stash_slice,setup_slack_ns,0.009615
-stash_slice,synth_cells,52258
-stash_slice,timed_endpoints,46121
-stash_slice,wire_length_um,1.08851e+06
+stash_slice,power_mw,544.796
+stash_slice,setup_slack_ns,0.011602
+stash_slice,synth_cells,53340
+stash_slice,timed_endpoints,46217
+stash_slice,wire_length_um,1.06312e+06
 stash_slice_1300,bench_hint_rate_pct,99
 stash_slice_1300,bench_stash_latency_cycles,9
 stash_slice_1300,bench_update_rate_pct,100
