@@ -351,33 +351,37 @@ not read back. The next table lists the views.
 
 Each view is read back once: the LEFs by the layout tool with the kit's
 technology LEF, and the Liberty views and SDC files by static timing. The register-to-port
-path from ``u_stash_egress.mesh_stash_valid`` to ``mesh_stash_valid`` is timed
+path from ``u_stash_egress.mesh_stash_llc`` to ``mesh_stash_llc`` is timed
 on the slice's Liberty view and flat, with the same SDC and load. The
 tolerance is the derate times the largest error of linear interpolation in
 the view's tables at that load (the slope difference between the chord and
 the neighbouring table segment, times the distance to the nearer table
 load), plus 0.005 ps for the rounding of the Liberty values. The next table
-gives the result of the first ``make handoff`` on the final layouts.
+gives the result on release 1.2's layouts (run release_6). Every difference
+lies on the safe side, later for setup and earlier for hold, but all eight exceed
+the tolerance, because the view already differs from flat timing by up to
++1.10 ps at its own table loads, which the tolerance does not cover; the
+hand-off therefore ends in HANDOFF FAIL.
 
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| Corner | Check       | View (ps) | Flat (ps) | Difference (ps)  | Tolerance (ps)  |
-+========+=============+===========+===========+==================+=================+
-| SS     | late rise   | 693.421   | 692.855   | +0.566           | 3.238           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| SS     | late fall   | 684.119   | 683.276   | +0.843           | 1.184           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| SS     | early rise  | 600.822   | 601.278   | -0.456           | 2.552           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| SS     | early fall  | 592.827   | 593.008   | -0.181           | 0.935           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| FF     | late rise   | 390.426   | 390.188   | +0.238           | 0.736           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| FF     | late fall   | 388.803   | 388.500   | +0.302           | 0.731           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| FF     | early rise  | 340.766   | 340.908   | -0.142           | 0.613           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
-| FF     | early fall  | 339.437   | 339.558   | -0.120           | 0.613           |
-+--------+-------------+-----------+-----------+------------------+-----------------+
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| Corner | Check       | View (ps) | Flat (ps) | Difference (ps) | Tolerance (ps) | Result |
++========+=============+===========+===========+=================+================+========+
+| SS     | late rise   | 805.043   | 804.523   | +0.520          | 0.477          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| SS     | late fall   | 791.116   | 790.102   | +1.014          | 0.161          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| SS     | early rise  | 702.029   | 702.660   | -0.632          | 0.429          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| SS     | early fall  | 689.696   | 689.868   | -0.173          | 0.144          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| FF     | late rise   | 445.028   | 444.778   | +0.250          | 0.084          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| FF     | late fall   | 444.618   | 444.277   | +0.341          | 0.111          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| FF     | early rise  | 390.533   | 390.643   | -0.110          | 0.076          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
+| FF     | early fall  | 390.114   | 390.241   | -0.127          | 0.100          | fail   |
++--------+-------------+-----------+-----------+-----------------+----------------+--------+
 
 The Liberty views hold functional mode only, and carry no derates, so the
 SoC's own derates apply to them. The timing writer drops exceptions written

@@ -573,3 +573,212 @@ stash_slice_eco1_probe_1).
 - Only ``RACE_WAIT``, ``ECC_CORR`` and ``ACK_STRAY`` were made to count on
   top of a clear in the probe; ``ECC_UNCORR`` and ``STATUS.ecc_error``
   share the ECC group's assertion.
+
+8. Release 1.2
+==============
+
+Release 1.2 is the slice of release 1.1, with functional ECO 1, with three
+defects of the top level repaired. The partition is release 1.0's build,
+unchanged. The top is synthesized, placed and routed anew from the
+repaired sources, on the same outline and with every slice pin at its
+released place, so the SoC floorplan takes it as it took release 1.1. Every
+figure of this release comes from one ``make signoff`` and one ``make
+handoff`` from a clean checkout of commit e8ff264, with an empty build
+folder and an empty HOME (run ``release_6``, ``runs/release_6.rst``).
+
+The verdicts of its whole sign-off runs are given in the next table.
+
++-----------------------+-------------------------------------------------------------+
+| Level                 | Verdict of its whole sign-off run in run release_6          |
++=======================+=============================================================+
+| ``filter_part``       | SIGNOFF PASS: 28 checks passed, 6 not applicable            |
++-----------------------+-------------------------------------------------------------+
+| ``stash_slice``       | SIGNOFF OPEN: 28 checks passed, ``ir`` open on its tool     |
+|                       | row, 5 not applicable                                       |
++-----------------------+-------------------------------------------------------------+
+
+The partition is signed off. The top is not: its static drop check stays
+open on the row ``stash_slice:ir`` of ``signoff/pending`` (section 8.4),
+and only SIGNOFF PASS is signed off.
+
+8.1 Defects repaired
+--------------------
+
+Releases 1.0 and 1.1 carry the three defects of the next table, which
+release 1.2 repairs. Each has a testbench check that fails on the earlier
+RTL and passes on the repaired one (run bench_3).
+
++------------------------------+----------------------------------------------+------------------------------------------+
+| Defect                       | Seen on releases 1.0 and 1.1                 | Repair                                   |
++==============================+==============================================+==========================================+
+| A hint taken at the first    | At the first rising edge of ``clk_mesh``     | ``br_hint_ready`` and the valid and      |
+| edge of a mesh reset is lost | after ``rst_mesh_n`` falls, ``br_hint_ready``| credit outputs of the mesh channels are  |
+|                              | is still high, so a hint offered then is     | gated by the synchronized mesh reset,    |
+|                              | handed over and never stashed, and           | which falls at the assertion             |
+|                              | ``mesh_stash_valid`` or ``mesh_upd_credit``  |                                          |
+|                              | may still be high                            |                                          |
++------------------------------+----------------------------------------------+------------------------------------------+
+| A hint held at the race      | Its tracker entries are freed on their       | The hint at the check keeps the entries  |
+| check gives up its tracker   | acknowledges, and it leaves with its lookup  | that it matches live, is stored when a   |
+| entries                      | result, to a core rather than the LLC, and   | waiting place frees, is counted once and |
+|                              | uncounted in ``RACE_WAIT``                   | goes to the LLC                          |
++------------------------------+----------------------------------------------+------------------------------------------+
+| The credit loops are two     | The slice takes 3 to 4 cycles of each mesh   | One register of the slice on each way of |
+| cycles too long              | loop, so a mesh stop at the allowed 6 cycles | each loop: credits pulse at the edge at  |
+|                              | gets about 80 hints and 80 updates per 100   | which their transfer leaves its queue,   |
+|                              | cycles, 0.444 acknowledges and 0.400         | the update intake's input register is    |
+|                              | back-invalidations a cycle                   | its queue's newest entry, and the stash  |
+|                              |                                              | and back-invalidation egresses count a   |
+|                              |                                              | returned credit at once, with the next   |
+|                              |                                              | stash read and the next pick registered  |
+|                              |                                              | ahead of it                              |
++------------------------------+----------------------------------------------+------------------------------------------+
+
+The credit counts, the ports, the registers and the hint latency of 9
+cycles are unchanged. The ``ID`` register still reads version 0x02, so
+software cannot tell release 1.2 from release 1.1 by it. The datasheet
+gives the timing of the repaired slice: which outputs fall at the assertion
+of a mesh reset (section 2.1), the cycle of each credit pulse (sections 4
+and 4.4), and the order of a hint and an update of one line (section 10).
+
+8.2 How it is built and judged
+------------------------------
+
+``make signoff`` builds both levels from synthesis to GDS, runs the whole
+sign-off of each level and the project's own checks on the final layouts:
+the floorplan and SRAM keep-out checks, the feed points, the four-state
+reset check, the SLVT share, scan shift of both levels, the top's drop
+script, flat timing over both levels and clock insertion and skew. ``make
+handoff`` then builds the views of section 3. The limits are those of
+releases 1.0 and 1.1.
+
+8.3 Figures
+-----------
+
+The next table gives each target against the measured figure of run
+release_6 unless the cell names another commit.
+
++------------------------------+------------------------+----------------------------------------------------------+
+| Target                       | Limit                  | Measured                                                 |
++==============================+========================+==========================================================+
+| Mesh clock, SS 0.63 V 100 C  | 833 ps                 | 833 ps in both sign-off configurations and in flat       |
+|                              |                        | timing                                                   |
++------------------------------+------------------------+----------------------------------------------------------+
+| Setup and hold slack         | 0 ps                   | Partition +0.84 ps setup and +1.16 ps hold in sign-off,  |
+|                              |                        | worst of SS, TT and FF in both modes. Top +11.60 ps and  |
+|                              |                        | +7.64 ps, 42 of 42 items. Flat over both levels +12.86   |
+|                              |                        | ps setup at SS and +7.90 ps hold at FF (+10.32 ps in     |
+|                              |                        | scan mode), all 56 groups met                            |
++------------------------------+------------------------+----------------------------------------------------------+
+| Hint throughput              | 99 per 100 cycles      | 100 hints and 100 updates per 100 cycles, run workload   |
+|                              |                        | with the mesh stop at 6 cycles on all four credit loops  |
++------------------------------+------------------------+----------------------------------------------------------+
+| Credit loops                 | the slice's part at    | 2 cycles on each loop; 1.000 hints, updates and          |
+|                              | most 2 cycles          | acknowledges a cycle and 0.500 acknowledges and back-    |
+|                              |                        | invalidations a cycle on 8-cycle loops (run credits)     |
++------------------------------+------------------------+----------------------------------------------------------+
+| Latency, hint to stash       | at most 9 cycles       | 9 cycles                                                 |
++------------------------------+------------------------+----------------------------------------------------------+
+| Testbench and mutants        | 26 of 30, 14 of 20 in  | Top 16 bench items pass. In run release_6 (bench of      |
+|                              | control logic          | commit e8ff264): top mutants 29 of 30 and 19 of 20 in    |
+|                              |                        | control logic (survivors 6 and 105), partition 29 of 30  |
+|                              |                        | and 19 of 20 by the top's bench alone (survivors 18 and  |
+|                              |                        | 93). With the bench of commit 4a14022: top 29 of 30 and  |
+|                              |                        | 20 of 20 (survivor 6, which only delays a back-          |
+|                              |                        | invalidation), partition 30 of 30 and 19 of 20 (survivor |
+|                              |                        | 93, as before)                                           |
++------------------------------+------------------------+----------------------------------------------------------+
+| Coverage                     | 90% of lines and of    | Top 1,017 of 1,020 lines and 369 of 370 branches         |
+|                              | branches               | (99.7%), partition 100% and 100%                         |
++------------------------------+------------------------+----------------------------------------------------------+
+| Clock insertion and skew     | at most 645 ps and 120 | Insertion at most 574.05 ps at SS and 367.38 ps at FF    |
+|                              | ps                     | over both levels, skew 33.60 ps and 51.47 ps             |
++------------------------------+------------------------+----------------------------------------------------------+
+| Static IR drop               | 1% partition, 2% top   | Partition 0.63% in sign-off. Top 1.536% (VDD) and 0.731% |
+|                              |                        | (VSS) by the project's drop script; 3.8617% and 3.0513%  |
+|                              |                        | in sign-off's check (open, section 8.4)                  |
++------------------------------+------------------------+----------------------------------------------------------+
+| Power                        | none                   | 544.8 mW at TT in the workload run (estimate)            |
++------------------------------+------------------------+----------------------------------------------------------+
+| Cells                        |                        | Top 53,340 in the synthesized netlist, 79,892 placed     |
+|                              |                        | without fill and tap cells, 10,424 flops; partition as   |
+|                              |                        | released                                                 |
++------------------------------+------------------------+----------------------------------------------------------+
+| Pins and outline             | as released            | Every slice pin at its released place, outline 376.704 x |
+|                              |                        | 442.800 um                                               |
++------------------------------+------------------------+----------------------------------------------------------+
+
+8.4 Open rows
+-------------
+
+``signoff/pending`` holds the row ``stash_slice:ir``, the drop check's tool
+fault of section 4, which applies to the release 1.2 top, whose supply
+grid, feed points and partitions are those of release 1.0. It was tried
+again in run release_6 and read 3.8617% (VDD, 27 mV at ``u_part2``) and
+3.0513% (VSS, 21.4 mV at ``u_part3``); the project's drop script stands in
+at 1.536% and 0.731%.
+
+The hand-off's comparison of the slice's Liberty view with flat timing
+fails. On the path to ``mesh_stash_llc`` the view reads +0.25 to +1.01 ps
+later than flat timing on the late paths and 0.11 to 0.63 ps earlier on the
+early paths, at SS and FF, against tolerances of 0.08 to 0.48 ps, which
+cover only the interpolation between the view's table loads. At those table
+loads the view already differs from flat by up to +1.10 ps (SS, late) and
+-0.11 ps (early). Every difference lies on the safe side, later for setup and
+earlier for hold. It stays open: the tolerance does not derive that offset,
+and no change was made to the check.
+
+8.5 What was run
+----------------
+
+From a clean checkout of commit e8ff264, with an empty build folder and an
+empty HOME (``runs/release_6.rst``):
+
+- ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=8`` (2 h 40 min): both flows
+  from synthesis to GDS, whose final DEFs were byte-equal to those of
+  the work tree's build (the top's of run stash_slice_repair_1), the
+  partition's whole sign-off run (SIGNOFF PASS), the top's whole sign-off
+  run (2 h 2 min, SIGNOFF OPEN on ``ir``), and the project's own checks
+  of the final layouts: flat timing at SS and FF in both modes, clock
+  insertion and skew, scan shift of both levels, the top's drop script,
+  the SLVT share, the feed points, the floorplan and keep-out checks and
+  the four-state reset check. All of the own checks pass. The 28 checks
+  that pass in the top's run include slack at every corner and mode,
+  clocks, sdc, constrained, exceptions, electrical, drc, lvs, routing,
+  power, gatesim, equiv, rtl, crossings, levels and goals, and the bench,
+  coverage and mutants.
+- ``make handoff``: HANDOFF FAIL. Every view was built, present and not
+  empty, the LEF, SDC and Liberty read-backs passed, and the pin order
+  equalled the released table. It first failed because the chosen path, to
+  ``mesh_stash_valid``, now has two start points (the stash valid register
+  and the reset synchronizer); at commit 0bc9ccb it times the path to
+  ``mesh_stash_llc`` instead and failed 8 of its 214 items (1,120 s): the
+  view against flat timing at SS and FF (section 8.4).
+- ``make model``: both protocol models pass (message model 3.6 million
+  states in 100 s, pipeline model 2.5 million states in 57 s), with the
+  model checker rumur installed from the distribution's package.
+
+After it, on commit 4a14022, which adds two testbench checks:
+
+- ``.ci/run`` (``make check``) from a clean clone with an empty build
+  folder and an empty HOME, niced beside run release_6: passed in 2,414 s. Its
+  lock, design, bench, mutant and coverage checks of both levels give the
+  mutant figures of section 8.3 for that bench, and its flows of both
+  levels at 833 ps and at 769 ps rebuilt the same final layouts.
+
+8.6 What was not run
+--------------------
+
+- The items of section 6 hold for this release too.
+- The whole sign-off runs did not run again on the testbench of commit
+  4a14022; only the checks that read the testbench did (above). The layouts,
+  constraints and RTL are those of commit e8ff264.
+- Mutant 6 of the top survives. It only adds wait-mask bits for an offer
+  that did not happen, so a back-invalidation can wait behind a younger
+  stash of another line until that stash leaves; the datasheet sets no
+  bound on that wait, and the unmutated design can wait so too. A check of
+  the back-invalidation's wait with the read stage full would fail it, but
+  the datasheet does not state that rule, so no such check was added.
+- The ``ID`` register still reads version 0x02, as in release 1.1.
+- The four flops of the reset synchronizers are on no scan chain, as in
+  every release.

@@ -107,3 +107,4 @@ stash_slice_1300_pins_1,stash_slice,slice pins at release 1.1's places (sign-off
 stash_slice_repair_1,stash_slice,ECO of the top laid out anew on the repaired RTL (released pin places),10,12.6,0.0,8.7,0,0,11081.0,91333,10424,4
 bench_3,stash_slice,top bench with the reset / held-hint / credit-loop checks: 10 of 16 before the repair and 16 of 16 after,10,,,,,,,,,
 stash_slice_1300_repair_1,stash_slice,ECO of the grade's top on the repaired RTL (sign-off slack and electrical pass; no whole run),10,5.5,0.0,7.4,0,0,10974.4,91268,10424,4
+release_6,both,make signoff and make handoff of release 1.2 from a clean checkout of e8ff264 (partition SIGNOFF PASS; top SIGNOFF OPEN on ir alone with 28 passed; own checks pass; hand-off views read back but HANDOFF FAIL on the view against flat timing),10,11.6,0.0,7.6,0,0,11081.0,79892,10424,4
