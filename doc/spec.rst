@@ -1340,6 +1340,16 @@ skew over both levels are within their limits, and the scan shift
 simulation passes on every chain of both routed levels, all in the same
 run.
 
+Release 1.2 rests on run ``release_6``, the same targets from a clean
+checkout of commit e8ff264, with the top laid out anew on the repaired RTL.
+The partition's whole run ends in SIGNOFF PASS (28 checks) and the top's in
+SIGNOFF OPEN with 28 checks passed (setup +11.60 ps, hold +7.64 ps) and the
+same drop check open (3.8617% and 3.0513%). Flat timing (SS setup +12.86
+ps, FF hold +7.90 ps), insertion and skew (574.05 ps and 51.47 ps at most),
+scan shift and the drop script (1.536% and 0.731%) pass. The hand-off's
+comparison of the slice's Liberty view with flat timing fails, on the safe
+side of each path (release note, section 8.4).
+
 13. Functional ECO 1
 ====================
 
