@@ -765,6 +765,9 @@ After it, on commit 4a14022, which adds two testbench checks:
   lock, design, bench, mutant and coverage checks of both levels give the
   mutant figures of section 8.3 for that bench, and its flows of both
   levels at 833 ps and at 769 ps rebuilt the same final layouts.
+- ``.ci/run`` again on commit a67af3d, the last that changes what CI reads
+  (the hand-off's port and the pending list's text): passed in 2,471 s,
+  with the same mutant figures and final layouts.
 
 8.6 What was not run
 --------------------
